@@ -50,30 +50,36 @@ module iltx
   output logic [31:0]                 reg_rdata
 );
 
-  // Reset synchronizers
+  // Reset synchronizers. Each gives the reset of its domain and an earlier,
+  // longer reset of the port registers in that domain.
   logic core_rst_sync_n;
+  logic core_port_rst_n;
   logic rx_rst_sync_n;
   logic reg_rst_sync_n;
+  logic reg_port_rst_n;
 
   iltx_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_sync_n)
+    .clk            (core_clk),
+    .rst_in_n       (core_rst_n),
+    .test_mode      (test_mode),
+    .rst_out_n      (core_rst_sync_n),
+    .port_rst_out_n (core_port_rst_n)
   );
 
   iltx_reset_sync u_rx_reset_sync (
-    .clk       (rx_clk),
-    .rst_in_n  (rx_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rx_rst_sync_n)
+    .clk            (rx_clk),
+    .rst_in_n       (rx_rst_n),
+    .test_mode      (test_mode),
+    .rst_out_n      (rx_rst_sync_n),
+    .port_rst_out_n ()
   );
 
   iltx_reset_sync u_reg_reset_sync (
-    .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (reg_rst_sync_n)
+    .clk            (reg_clk),
+    .rst_in_n       (reg_rst_n),
+    .test_mode      (test_mode),
+    .rst_out_n      (reg_rst_sync_n),
+    .port_rst_out_n (reg_port_rst_n)
   );
 
   // Configuration and status
@@ -144,17 +150,13 @@ module iltx
   logic [LANES-1:0][2:0]  lane_queue_count;
   logic [LANES-1:0]       lane_need;
 
-  // Port outputs before the reset gate
-  logic                   seg_ready_q;
-  logic [LANES-1:0]       lane_valid_q;
-  logic                   reg_ack_q;
-
   // Segment input
   iltx_seg_in u_seg_in (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .port_rst_n        (core_port_rst_n),
     .seg_valid         (seg_valid),
-    .seg_ready         (seg_ready_q),
+    .seg_ready         (seg_ready),
     .seg_data          (seg_data),
     .seg_channel       (seg_channel),
     .seg_start         (seg_start),
@@ -293,6 +295,7 @@ module iltx
     ) u_lane (
       .clk               (core_clk),
       .rst_n             (core_rst_sync_n),
+      .port_rst_n        (core_port_rst_n),
       .test_mode         (test_mode),
       .cfg_enable        (cfg_enable),
       .cfg_metaframe_len (cfg_metaframe_len),
@@ -303,7 +306,7 @@ module iltx
       .queue_count       (lane_queue_count[lane]),
       .need              (lane_need[lane]),
       .lane_data         (lane_data[lane]),
-      .lane_valid        (lane_valid_q[lane]),
+      .lane_valid        (lane_valid[lane]),
       .lane_ready        (lane_ready[lane])
     );
   end
@@ -340,21 +343,22 @@ module iltx
 
   // Register port
   iltx_reg_port u_reg_port (
-    .reg_clk    (reg_clk),
-    .reg_rst_n  (reg_rst_sync_n),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_sync_n),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack_q),
-    .reg_rdata  (reg_rdata),
-    .acc_valid  (acc_valid),
-    .acc_write  (acc_write),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_rdata  (acc_rdata)
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_sync_n),
+    .reg_port_rst_n (reg_port_rst_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_sync_n),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .acc_valid      (acc_valid),
+    .acc_write      (acc_write),
+    .acc_addr       (acc_addr),
+    .acc_wdata      (acc_wdata),
+    .acc_rdata      (acc_rdata)
   );
 
   // Flow-control calendar
@@ -374,11 +378,6 @@ module iltx
     .rxp_in_data  (rxp_in_data),
     .rxp_out_data (rxp_out_data)
   );
-
-  // Gate transfer outputs with the asynchronously asserted resets
-  assign seg_ready = seg_ready_q & core_rst_sync_n;
-  assign lane_valid = lane_valid_q & {LANES{core_rst_sync_n}};
-  assign reg_ack = reg_ack_q & reg_rst_sync_n;
 
   // Tie scan outputs until the chains are stitched
   assign scan_out = '0;

@@ -6,6 +6,7 @@ module iltx_lane
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        test_mode,
 
   input  logic        cfg_enable,
@@ -372,13 +373,18 @@ module iltx_lane
 
   always_ff @(posedge gated_clk) begin
     if (!running) begin
-      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_valid <= skid_valid | advance;
-      end
       skid_valid <= (skid_valid | advance) & ~out_free;
+    end
+  end
+
+  // Clear the port register one edge before the rest of the lane in a reset
+  always_ff @(posedge gated_clk) begin
+    if (!port_rst_n || !running) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | advance;
     end
   end
 

@@ -2,6 +2,7 @@
 module iltx_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_port_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -47,6 +48,8 @@ module iltx_reg_port (
   logic        req_sample;
   logic        req_level;
   logic        forward;
+  logic        complete;
+  logic        finish;
   logic        hold_write;
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -71,12 +74,14 @@ module iltx_reg_port (
   // Reg side handshake. RELEASE is also the reset state, so nothing is
   // forwarded after a reg reset until the core has dropped its acknowledge.
   assign forward = (reg_state == IDLE) & req_sample & ready_synced;
+  assign complete = ((reg_state == IDLE) & req_sample & ~ready_synced)
+                  | ((reg_state == FORWARD) & (~ready_synced | ack_synced));
+  assign finish = (reg_state == RELEASE) & ~ack_synced;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_state <= RELEASE;
       req_level <= 1'b0;
-      reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       case (reg_state)
@@ -86,18 +91,15 @@ module iltx_reg_port (
             req_level <= 1'b1;
           end else if (req_sample) begin
             reg_state <= ACKED;
-            reg_ack <= 1'b1;
             reg_rdata <= '0;
           end
         end
         FORWARD: begin
           if (!ready_synced) begin
             reg_state <= ACKED;
-            reg_ack <= 1'b1;
             reg_rdata <= '0;
           end else if (ack_synced) begin
             reg_state <= ACKED;
-            reg_ack <= 1'b1;
             reg_rdata <= acc_rdata;
           end
         end
@@ -108,12 +110,23 @@ module iltx_reg_port (
           end
         end
         RELEASE: begin
-          if (!ack_synced) begin
+          if (finish) begin
             reg_state <= IDLE;
-            reg_ack <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Drive the acknowledge from its own register, which a reg reset clears
+  // one edge ahead of the handshake
+  always_ff @(posedge reg_clk) begin
+    if (!reg_port_rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (complete) begin
+      reg_ack <= 1'b1;
+    end else if (finish) begin
+      reg_ack <= 1'b0;
     end
   end
 

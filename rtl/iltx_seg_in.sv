@@ -4,6 +4,7 @@ module iltx_seg_in
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
 
   input  logic                seg_valid,
   output logic                seg_ready,
@@ -321,9 +322,10 @@ module iltx_seg_in
     end
   end
 
-  // Take a segment only when the queue has room for it after its input cycle
+  // Take a segment only when the queue has room for it after its input cycle.
+  // The port reset clears seg_ready one edge before the rest of the unit.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       seg_ready <= 1'b0;
     end else begin
       seg_ready <= (next_count < 2'(SLOTS - 1)) | ((next_count == 2'(SLOTS - 1)) & !(seg_valid & seg_ready));

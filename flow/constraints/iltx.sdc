@@ -118,17 +118,13 @@ if {$iltx_mode eq "flow"} {
   set_max_delay 941 -ignore_clock_latency -from $test_inputs \
     -to [all_registers -clock [get_clocks {rx_clk reg_clk}]]
   set_false_path -hold -from $test_inputs
-
-  # test_mode also holds reg_ack's reset gate open; against the 4 ns output
-  # budget on reg_clk that path has less than nothing, and no sign-off mode
-  # lets test_mode change, so it is cut here.
-  set_false_path -from [get_ports test_mode] -to [get_ports reg_ack]
 }
 
 # Asynchronous resets
-# Each reset port is asserted asynchronously and released through its own
-# reset synchronizer. Its paths get one core period with no clock latency,
-# and no hold check.
+# Each reset port reaches only the asynchronous clear of the capture
+# flip-flop in its own reset synchronizer, which two synchronizer stages
+# follow. Its paths get one core period with no clock latency, and no hold
+# check.
 set reset_ports [get_ports {core_rst_n rx_rst_n reg_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
