@@ -22,20 +22,16 @@ module iltx_reg_port (
   input  logic [31:0] acc_rdata
 );
 
-  // Three levels cross, each through its own synchronizer: req_level to
-  // core_clk, core_ack and core_ready to reg_clk. The held request fields and
-  // acc_rdata are sampled only on a synchronized level, and are stable long
-  // before it rises.
+  // Four levels cross, each through its own synchronizer: req_level and
+  // ready_hold to core_clk, core_ack and core_ready to reg_clk. The held
+  // request fields and acc_rdata are sampled only on a synchronized level,
+  // and are stable long before it rises.
   //
-  // core_ready falls in a core reset and rises again only after the request
-  // level has been low for SETTLE_CYCLES core cycles. While the reg side sees
-  // it low it answers requests itself with reg_rdata 0, and the core side
-  // takes no request. A request forwarded on a stale core_ready therefore
-  // arrives while core_ready is still low, and never reaches the core after
-  // its reset. SETTLE_CYCLES must exceed two reg_clk periods plus four core
-  // cycles, about 26 core cycles at 10 ns and 941 ps.
-  localparam int SETTLE_CYCLES = 32;
-  localparam int SETTLE_BITS = $clog2(SETTLE_CYCLES);
+  // core_ready falls in a core reset and rises again only once ready_hold is
+  // seen low, which the reg side allows only after it has seen core_ready low
+  // and while it forwards no request. A core reset of any width is therefore
+  // seen by the reg side, and a request forwarded before it never reaches the
+  // core after it.
 
   typedef enum logic [1:0] {
     IDLE,
@@ -47,6 +43,7 @@ module iltx_reg_port (
   reg_state_t  reg_state;
   logic        req_sample;
   logic        req_level;
+  logic        ready_hold;
   logic        forward;
   logic        complete;
   logic        finish;
@@ -57,10 +54,10 @@ module iltx_reg_port (
   logic        ready_synced;
 
   logic        req_synced;
+  logic        hold_synced;
   logic        core_ready;
   logic        core_ack;
   logic        issue;
-  logic [SETTLE_BITS-1:0] settle_count;
 
   // Sample the host request
   always_ff @(posedge reg_clk) begin
@@ -71,11 +68,11 @@ module iltx_reg_port (
     end
   end
 
-  // Reg side handshake. RELEASE is also the reset state, so nothing is
-  // forwarded after a reg reset until the core has dropped its acknowledge.
+  // Reg side handshake. A request waits in IDLE while the core is not seen
+  // ready. RELEASE is also the reset state, so nothing is forwarded after a
+  // reg reset until the core has dropped its acknowledge.
   assign forward = (reg_state == IDLE) & req_sample & ready_synced;
-  assign complete = ((reg_state == IDLE) & req_sample & ~ready_synced)
-                  | ((reg_state == FORWARD) & (~ready_synced | ack_synced));
+  assign complete = (reg_state == FORWARD) & (~ready_synced | ack_synced);
   assign finish = (reg_state == RELEASE) & ~ack_synced;
 
   always_ff @(posedge reg_clk) begin
@@ -89,9 +86,6 @@ module iltx_reg_port (
           if (forward) begin
             reg_state <= FORWARD;
             req_level <= 1'b1;
-          end else if (req_sample) begin
-            reg_state <= ACKED;
-            reg_rdata <= '0;
           end
         end
         FORWARD: begin
@@ -130,6 +124,13 @@ module iltx_reg_port (
     end
   end
 
+  // Hold the core out of ready until the reg side has seen it not ready and
+  // forwards nothing. ready_hold is 0 only while req_level is 0, and
+  // req_level rises again only after core_ready is seen high.
+  always_ff @(posedge reg_clk) begin
+    ready_hold <= ready_synced | req_level;
+  end
+
   // Hold the request fields for the core
   always_ff @(posedge reg_clk) begin
     if (forward) begin
@@ -139,8 +140,8 @@ module iltx_reg_port (
     end
   end
 
-  // Synchronize the core levels. These stages have no reset, so the first
-  // cycle after a reg reset already sees the true core levels.
+  // Synchronize the levels. These stages have no reset, so the first cycle
+  // after a reset of either side already sees the true levels.
   iltx_sync u_ack_sync (
     .clk   (reg_clk),
     .rst_n (1'b1),
@@ -155,12 +156,18 @@ module iltx_reg_port (
     .q     (ready_synced)
   );
 
-  // Synchronize the request level
   iltx_sync u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (req_level),
     .q     (req_synced)
+  );
+
+  iltx_sync u_hold_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (ready_hold),
+    .q     (hold_synced)
   );
 
   // Core side handshake. The acknowledge rises only while the request is
@@ -177,20 +184,12 @@ module iltx_reg_port (
     end
   end
 
-  // Become ready after the request level has settled low
+  // Become ready once the reg side releases the hold with no request up
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
-      settle_count <= '0;
-    end else if (!core_ready) begin
-      if (req_synced) begin
-        settle_count <= '0;
-      end else begin
-        settle_count <= settle_count + 1'b1;
-      end
-      if (!req_synced && settle_count == SETTLE_BITS'(SETTLE_CYCLES - 1)) begin
-        core_ready <= 1'b1;
-      end
+    end else if (!hold_synced && !req_synced) begin
+      core_ready <= 1'b1;
     end
   end
 

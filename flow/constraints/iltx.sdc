@@ -137,10 +137,11 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks rx_clk] -to $xon_sync
 set_false_path -hold -from [get_clocks rx_clk] -to $xon_sync
 
 # Register port, reg_clk to core_clk
-# The request level enters a synchronizer. Address, write flag and write data
-# are held by the handshake and loaded only on the synchronized request, so
-# they get the same bound as the request and no hold check.
-set request_sync [get_pins {*u_reg_port*u_req_sync.sync_stage1*/D}]
+# The request level and the ready hold each enter a synchronizer. Address,
+# write flag and write data are held by the handshake and loaded only on the
+# synchronized request, so they get the same bound as the request and no hold
+# check.
+set request_sync [get_pins {*u_reg_port*u_req_sync.sync_stage1*/D *u_reg_port*u_hold_sync.sync_stage1*/D}]
 set request_fields [get_pins {*u_reg_port.acc_write*/D *u_reg_port.acc_addr*/D *u_reg_port.acc_wdata*/D}]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk] -to [concat $request_sync $request_fields]
 set_false_path -hold -from [get_clocks reg_clk] -to [concat $request_sync $request_fields]
