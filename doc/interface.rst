@@ -340,22 +340,47 @@ the rise of ``reg_ack`` until ``reg_req`` falls. The host then lowers
 ``reg_rdata`` is captured on the ``reg_clk`` side when the synchronized
 acknowledge from the core arrives, so it never changes while ``reg_ack`` is 1.
 
-A core reset seen while a request is open completes that request exactly once:
-``reg_ack`` rises with ``reg_rdata`` 0, whether the request was a read or a
-write. Whether a write took effect before the reset is undefined, and does not
-matter, because the core reset returns every register to its reset value. The
-request is not repeated to the core after its reset ends. A request raised
-while the core is in reset, or up to 32 core cycles and two ``reg_clk`` cycles
-after it ends, completes the same way. The port learns of a core reset through
-a synchronized core-ready level that falls with the reset and rises only after
-the forwarded request has been low for 32 core cycles, so a core reset shorter
-than a ``reg_clk`` period is still seen.
+Core reset. The register side learns of a core reset through ``core_ready``,
+a level of the core domain that is cleared at core edge 4 of the reset (see
+the specification's reset table) and reaches the register side through a
+two-stage synchronizer. Let Q1 be the first ``reg_clk`` edge that takes
+``core_ready`` low. ``core_ready`` stays low until the register side has seen
+it low and has no request forwarded to the core, so a core reset of any
+width is seen, and a request that was forwarded before the reset never
+reaches the core after it.
 
-A ``reg_rst_n`` reset drops ``reg_ack`` at once and abandons an open request,
-which may or may not have taken effect. After the reset the port forwards no
-new request until the core has dropped its acknowledge of the old one, so a
-request raised in the first cycle after the reset completes normally, only
-later.
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Outcome
+   * - Completed (``reg_ack`` risen) at Q2 or earlier
+     - A normal completion, with its read data. A write took effect, and the
+       reset then returned the register to its reset value.
+   * - Forwarded to the core at Q2 or earlier, which includes every
+       ``reg_req`` sampled 1 at Q1 or earlier while the port is idle, and
+       not yet completed
+     - ``reg_ack`` rises at Q3 with ``reg_rdata`` 0, read or write. The
+       request never reaches the core after the reset.
+   * - ``reg_req`` first sampled 1 at Q2 or later, before the register side
+       sees ``core_ready`` high again
+     - Held with ``reg_ack`` 0, forwarded once ``core_ready`` is seen high,
+       and then completed normally. A write takes effect.
+
+``core_ready`` rises at the first core edge at which the core domain runs
+(edge R + 3 of the core reset or later) and the register side is seen to
+have taken it low with no request forwarded. The register side sees the rise
+two ``reg_clk`` edges after the first edge that samples it. After a core
+reset every register reads its reset value until a request raised after that
+reset writes it.
+
+A ``reg_rst_n`` reset clears ``reg_ack`` at ``reg_clk`` edge 3 and resets the
+rest of the register side from edge 4, so an acknowledge can still rise at
+edge 1 or 2 and then fall at edge 3 while ``reg_req`` is 1. An open request
+is abandoned and may or may not have taken effect. After the reset the port
+forwards no new request until the core has dropped its acknowledge of the
+old one, so a request raised in the first cycle after the reset completes
+normally, only later.
 
 
 Resets of one domain
@@ -367,16 +392,20 @@ Resets of one domain
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every queue is emptied and its data lost, every register returns to
-       its reset value (so ``CONTROL.ENABLE`` is 0), ``seg_ready`` and every
-       ``lane_valid`` are 0, an open register request completes as above. The
-       pass-through and the calendar register run on.
+     - ``seg_ready`` and every ``lane_valid`` are cleared at core edge 3
+       (see the specification's reset table), and the rest of the core
+       domain is reset from edge 4. Every queue is emptied and its data lost,
+       every register returns to its reset value (so ``CONTROL.ENABLE`` is
+       0), and an open register request completes as in "Register port". A
+       segment accepted or a lane word taken at edges 1 to 3 is a normal
+       transfer, and the segment is lost with the queues. The pass-through
+       and the calendar register run on.
    * - ``rx_rst_n``
-     - The calendar clears to all XOFF. The pass-through stages keep passing
-       data. The core domain runs on.
+     - The calendar clears to all XOFF at ``rx_clk`` edge 4. The pass-through
+       stages keep passing data. The core domain runs on.
    * - ``reg_rst_n``
-     - ``reg_ack`` is 0 and an open request is abandoned. The core domain
-       runs on.
+     - ``reg_ack`` is cleared at ``reg_clk`` edge 3, and an open request is
+       abandoned. The core domain runs on.
 
 
 Where requests meet
@@ -410,8 +439,10 @@ Where requests meet
        XON bit is seen again. A calendar change is seen two to three core
        cycles after the ``rx_clk`` edge that loads it.
    * - ``fc_valid`` while ``rx_rst_n`` is asserted
-     - Ignored. The calendar stays all XOFF until the first load after the
-       reset.
+     - A load at ``rx_clk`` edges 1 to 3 after ``rx_rst_n`` falls is taken
+       and cleared again at edge 4, and the scheduler may see it in between.
+       A load at edges 4 to R + 2 is ignored. The calendar stays all XOFF
+       until the first load after that.
    * - A write to ``BURST_MAX`` or ``BURST_MIN`` while traffic flows
      - Which bursts take the new value is free: each burst uses the value in
        the register in the cycle before its grant. A packet whose bursts
@@ -429,11 +460,18 @@ Where requests meet
      - The read returns the value before that cycle's count.
    * - Two packets that end in one row of the word stream
      - ``PACKET_COUNT`` counts both, the second one cycle later.
-   * - A register request open when ``core_rst_n`` asserts, or raised up to
-       32 core cycles and two ``reg_clk`` cycles after it ends
+   * - A register request open when the register side sees a core reset
      - Completes once, with ``reg_rdata`` 0; see "Register port".
+   * - A register request raised while the register side sees the core in
+       reset
+     - Held until the core is seen ready, then completes normally and takes
+       effect; see "Register port".
+   * - A second core reset before the register side has seen the core ready
+       after the first
+     - The register side sees one reset. A request held across both is
+       forwarded after the second and takes effect.
    * - A register request open when ``reg_rst_n`` asserts
-     - Abandoned without ``reg_ack``; it may or may not have reached the
-       core. The next request after the reset completes normally.
+     - Abandoned; see "Register port". The next request after the reset
+       completes normally.
    * - A segment that breaks the protocol while its queue is full
      - Accepted and dropped at once; it takes no row and does not wait.

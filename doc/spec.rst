@@ -47,22 +47,80 @@ Clocks, resets and modes
      - 10 ns
      - the request and acknowledge side of the register port
 
-The three clocks are mutually asynchronous. Each reset (``core_rst_n``,
-``rx_rst_n``, ``reg_rst_n``, active low) is asserted asynchronously and
-released through a reset synchronizer in its own domain, two clock edges after
-the port rises. Every other flip-flop resets synchronously or not at all,
+The three clocks are mutually asynchronous. The block assumes that all three
+run while any reset is asserted, because each reset acts only through
+flip-flops on its own clock, and the register port needs both ``reg_clk``
+and ``core_clk`` to see a core reset. A reset pulse that falls while its
+clock is stopped is held by the capture flip-flop, and the table below then
+counts from the first edge after the clock starts.
+
+Each reset port (``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``, active low) is
+captured asynchronously by one flip-flop in the reset synchronizer of its
+domain, so a pulse of any width is seen. The capture holds the reset until
+two synchronizer stages have taken it, and only then does the reset reach any
+other logic. Every other flip-flop resets synchronously or not at all,
 because the ASAP7 scan flip-flop has no asynchronous reset.
 
-While a domain is in reset, its ports accept nothing and present nothing as
-valid: ``seg_ready``, ``lane_valid`` and ``reg_ack`` are the AND of their
-register and the synchronized reset of their domain, so each falls in the same
-instant as its reset asserts and no transfer completes at that edge.
+Each synchronizer gives two resets. The port reset clears the port registers
+of its domain (``seg_ready`` and every ``lane_valid`` on ``core_clk``,
+``reg_ack`` on ``reg_clk``), and the domain reset clears the rest. The port
+reset asserts one edge before the domain reset and releases one edge after it,
+so no port register changes while the logic behind it is in reset. No reset
+gate stands between a port register and its port. The only gate after one is
+the AND of each lane's output register with ``CONTROL.ENABLE``, itself a
+``core_clk`` register. The rx domain has no port registers, and its calendar
+register takes the domain reset.
+
+The table counts rising edges of the domain's own clock. Edge 1 is the first
+edge after the reset port falls. Edge R is the first edge after the port
+rises, or edge 3 if that is later, so a pulse narrower than a clock period
+still resets the domain for two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Reset synchronizer
+     - Port registers
+     - Rest of the domain
+   * - 1
+     - stage 1 takes the captured reset
+     - run
+     - runs
+   * - 2
+     - stage 2 asserts the port reset
+     - run
+     - runs
+   * - 3
+     - the delay stage asserts the domain reset
+     - cleared
+     - runs
+   * - 4 to R + 2
+     - capture released at R, stage 2 releases the domain reset at R + 2
+     - held clear
+     - reset
+   * - R + 3
+     - the delay stage releases the port reset
+     - held clear
+     - runs
+   * - R + 4
+     -
+     - run, and can first be 1 after this edge
+     - runs
+
+A transfer that completes at an edge up to and including edge 3 is a normal
+transfer: a segment accepted then is lost with the queues, and a lane word
+taken then is a valid word. No transfer completes at edges 4 to R + 4, and
+the first can complete at edge R + 5. The counts are exact in simulation. In
+silicon a reset port that changes within the setup window of a clock edge
+may be taken one edge later, as with any synchronizer.
 
 In scan shift mode ``scan_en`` and ``test_mode`` are 1, every clock port
 carries a 100 MHz shift clock, the synchronized resets are held released and
 every clock gate is open. Each of the 24 chains holds flip-flops of one clock
 only: chains 0 to 19 are on ``core_clk``, 20 to 22 on ``rx_clk`` and 23 on
-``reg_clk``. Synchronizer and reset-synchronizer stages are on no chain.
+``reg_clk``. Synchronizer and reset-synchronizer stages (every flip-flop
+inside an ``iltx_sync`` or ``iltx_reset_sync`` instance) are on no chain.
 ``scan_en`` and ``test_mode`` are 0 in function mode.
 
 

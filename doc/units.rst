@@ -2,9 +2,9 @@ Units and their interfaces
 ==========================
 
 The block is one level, ``iltx``, with one module a file. The top instantiates
-the units below and gates the transfer outputs with the reset. This page gives
-the cycle-level contract between units. Edge numbers are those of the latency
-table in the specification.
+the units below, and every output port but the tied ``scan_out`` comes
+straight from a unit. This page gives the cycle-level contract between units.
+Edge numbers are those of the latency table in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +52,38 @@ table in the specification.
    * - ``iltx_sram_64x256``, ``iltx_sram_256x32``
      -
      - macro wrappers, instance ``u_macro``
-   * - ``iltx_clock_gate``, ``iltx_sync``, ``iltx_reset_sync``
+   * - ``iltx_clock_gate``, ``iltx_sync``
      -
-     - clock gate, two-stage synchronizer, reset synchronizer
+     - clock gate, two-stage synchronizer
+   * - ``iltx_reset_sync``
+     - ``u_core_reset_sync``, ``u_rx_reset_sync``, ``u_reg_reset_sync``
+     - reset capture, two synchronizer stages, port and domain resets
 
 Kit cells and macros appear only inside the wrappers. Every unit takes the
-synchronized reset of its domain as ``rst_n`` and uses it synchronously.
+domain reset of its domain as ``rst_n`` and uses it synchronously. The units
+that hold a port register also take the port reset of that domain, which
+asserts one edge earlier and releases one edge later, and clear that register
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port register
+     - Unit
+     - Reset input
+   * - ``seg_ready``
+     - ``u_seg_in``
+     - ``port_rst_n``, from ``u_core_reset_sync``
+   * - ``out_valid``, which drives ``lane_valid[i]`` through an AND with
+       ``CONTROL.ENABLE``
+     - ``g_lane[i].u_lane``
+     - ``port_rst_n``, from ``u_core_reset_sync``
+   * - ``reg_ack``
+     - ``u_reg_port``
+     - ``reg_port_rst_n``, from ``u_reg_reset_sync``
+
+The rx domain has no port register, so the port reset of
+``u_rx_reset_sync`` is left open.
 
 
 Write side
@@ -145,3 +171,42 @@ popcount stage and registers the encoded word at edge 8 into the output stage,
 which drives ``lane_data`` and ``lane_valid``. ``lane_ready`` reaches only the
 output stage. Earlier stages advance on registered state, and the output
 stage has room for the word that is in flight when ``lane_ready`` falls.
+
+
+Register port
+-------------
+
+``u_reg_port`` passes four levels between ``reg_clk`` and ``core_clk``, each
+through its own ``iltx_sync``. The synchronizers have no reset, so either
+side sees the true levels from its first cycle after a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - Meaning
+   * - ``req_level``
+     - ``reg_clk``
+     - a request is forwarded; ``hold_write``, ``hold_addr`` and
+       ``hold_wdata`` are stable while it is 1
+   * - ``ready_hold``
+     - ``reg_clk``
+     - 0 only while the register side sees ``core_ready`` low and forwards
+       no request
+   * - ``core_ack``
+     - ``core_clk``
+     - the request was executed; ``acc_rdata`` is stable while it is 1
+   * - ``core_ready``
+     - ``core_clk``
+     - the core takes requests; cleared by the core domain reset
+
+The core issues a request (``acc_valid`` for one cycle) when ``core_ready``
+and the synchronized ``req_level`` are 1 and neither ``acc_valid`` nor
+``core_ack`` is. ``core_ack`` rises one cycle later and falls when
+``req_level`` is seen low. ``u_regs`` loads ``acc_rdata`` at the edge that
+ends the ``acc_valid`` cycle, and never resets it. ``core_ready`` rises at
+the first running core edge at which ``ready_hold`` and ``req_level`` are
+both seen low. Because ``ready_hold`` is 0 only while ``req_level`` is 0, and
+``req_level`` rises only after ``core_ready`` has been seen high, a request
+forwarded before a core reset cannot reach the core after it.
