@@ -170,7 +170,8 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - medium
      - Open. The interface document states the window as built. Proposed:
        hold such a request until the core-ready level rises.
-     - ``reset_core``, with the access swept over the window
+     - ``reset_core``, with requests raised during a core reset and 20 ns
+       and 60 ns after it, each read back
    * - 17
      - Second review: ``CONTROL.ENABLE`` cleared in traffic at a stripe
        phase other than 0 leaves older words in some lanes, and after the
@@ -179,8 +180,9 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - The interface document now requires the lanes to be drained before
        ``ENABLE`` is cleared. Proposed: stop at a stripe boundary after a
        control word.
-     - not yet covered; a register run that toggles ``ENABLE`` at each
-       stripe phase is planned
+     - ``regs``, ``ENABLE`` cleared six times in full traffic at several
+       stripe phases, with the stop, the refused lane settings and the
+       restart checked
    * - 18
      - Second review: the size record cited a run that did not exist, and 12
        lanes leave the block at about three times the planned instances.
@@ -188,3 +190,50 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - ``runs/r06_twelve_lanes.rst`` records the 12-lane synthesis; the size
        stays open in ``signoff/pending``.
      - ``make synth``; the sign-off size check
+   * - 19
+     - Second review: every channel backlogged with 65-byte packets at
+       ``BURST_SHORT`` 64 and every lane read at the line rate. The lane
+       queues run low, and after a row that ends in a data word the striper
+       may not add idle words, so lanes present bubbles while packets wait.
+     - high
+     - When the lane queues run low, the framer ends each row with an idle
+       control word, after which the striper may add rows of idle words.
+       Once the stream has started, every lane presents a word whenever its
+       ready is 1, for any packet length, ``BURST_SHORT`` and ``LANES``.
+     - ``linerate``, bubbles counted with 65-byte packets at ``BURST_SHORT``
+       64 and 8-byte packets at ``BURST_SHORT`` 32; ``make bench16`` runs
+       the same count at 16 lanes
+   * - 20
+     - Second review: ``BURST_SHORT`` 64 with channels 1 and 2 backlogged
+       with 8-byte packets. Each burst carries one data word, so burst rule 4
+       holds only if every gap is padded to seven words.
+     - low
+     - None needed. The framer adds idle control words to make up the gap.
+     - ``bursts``, with every gap counted against the minimum; a bench
+       self-check shows the rule-4 check a gap of six words
+   * - 21
+     - Second review: the reset gate after the port registers (row 8) lets
+       ``seg_ready``, ``lane_valid`` and ``reg_ack`` change between clock
+       edges.
+     - medium
+     - The ports come straight from flip-flops that change only at a rising
+       edge of their own clock. Each reset is captured asynchronously and
+       passes a two-flop synchronizer, and the ports are 0 from the third
+       edge after the reset falls. A segment taken before then is lost with
+       the queues, and a lane word presented before then is a valid word.
+     - ``reset_core``, ``reset_rx``, ``reset_reg``, with resets asserted
+       mid-cycle in traffic and the time of every port change compared with
+       the last rising edge of its clock
+   * - 22
+     - Second review: a write is open and the core has acknowledged it when
+       ``core_rst_n`` pulses low for 4 ns between two ``reg_clk`` edges. The
+       register side can miss the pulse, or forward the request again after
+       it, so the write runs twice.
+     - medium
+     - The core-ready level stays low until the register side has seen it
+       and the old request has fallen, so a reset of any width is seen and
+       the open request completes once with ``reg_rdata`` 0. A request
+       raised later is held until the core is ready and then completes
+       normally.
+     - ``reset_core``, with the pulse swept over the periods before
+       ``reg_ack`` and the register read back at its reset value

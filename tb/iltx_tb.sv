@@ -53,20 +53,39 @@ module iltx_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+`ifdef ILTX_LANES
+  iltx #(.LANES(LANES)) dut (.*);
+`else
   iltx dut (.*);
+`endif
 
   // Progress and failures
   longint cycle = 0;
   longint rx_cycle = 0;
   int error_count = 0;
+  int errors_printed = 0;
+
+  // A self-check of the bench collects its failures here instead
+  bit capture_failures = 1'b0;
+  int captured_count = 0;
+  string captured_message = "";
 
   function automatic void fail(string message);
+    if (capture_failures) begin
+      captured_count++;
+      captured_message = message;
+      return;
+    end
     error_count++;
-    if (error_count <= 40)
+    if (errors_printed < 40) begin
+      errors_printed++;
       $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    end
   endfunction
 
   function automatic void finish_run();
+    if (port_edge_changes != 0)
+      $display("%s: %0d port changes away from a rising clock edge", test_name, port_edge_changes);
     if (error_count == 0) begin
       $display("%s: done at cycle %0d, no errors", test_name, cycle);
       $display("BENCH PASS");
@@ -75,6 +94,13 @@ module iltx_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endfunction
+
+  function automatic bit has_text(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Pseudo-random numbers, own generator so that every simulator agrees
@@ -91,7 +117,10 @@ module iltx_tb;
     return random32() % limit;
   endfunction
 
-  // Clocks
+  // Clocks, with the time of each rising edge kept for the port checks
+  realtime core_rise_time = 0;
+  realtime reg_rise_time = 0;
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name))
@@ -105,6 +134,7 @@ module iltx_tb;
     core_low_ns = $floor(core_period_ns * 1000.0 + 0.5) / 1000.0 - core_high_ns;
     #0.5;
     forever begin
+      core_rise_time = $realtime;
       core_clk = 1'b1;
       #(core_high_ns);
       core_clk = 1'b0;
@@ -125,6 +155,7 @@ module iltx_tb;
   initial begin
     #3.1;
     forever begin
+      reg_rise_time = $realtime;
       reg_clk = 1'b1;
       #5.0;
       reg_clk = 1'b0;
@@ -166,6 +197,7 @@ module iltx_tb;
   longint old_until = -1;
   bit status_refused = 1'b0;
   bit status_seg_error = 1'b0;
+  bit lane_stage_stopped = 1'b1;
 
   function automatic void config_defaults();
     cfg_burst_max = 256;
@@ -175,6 +207,7 @@ module iltx_tb;
     cfg_metaframe = 2048;
     cfg_diag = 3;
     cfg_enable = 1'b0;
+    lane_stage_stopped = 1'b1;
     old_until = -1;
     status_refused = 1'b0;
     status_seg_error = 1'b0;
@@ -182,7 +215,8 @@ module iltx_tb;
 
   function automatic bit note_write(logic [11:0] address, logic [31:0] value);
     bit refused;
-    refused = write_refused(address, value, cfg_burst_max, cfg_burst_min, cfg_afull_rows, cfg_enable);
+    refused = write_refused(address, value, cfg_burst_max, cfg_burst_min, cfg_afull_rows,
+                            cfg_enable || !lane_stage_stopped);
     if (refused) begin
       status_refused = 1'b1;
       return 1'b1;
@@ -194,7 +228,11 @@ module iltx_tb;
       old_until = NEVER;
     end
     case (address)
-      ADDR_CONTROL: cfg_enable = value[0];
+      ADDR_CONTROL: begin
+        cfg_enable = value[0];
+        if (value[0])
+          lane_stage_stopped = 1'b0;
+      end
       ADDR_STATUS: begin
         if (value[0])
           status_seg_error = 1'b0;
@@ -225,6 +263,7 @@ module iltx_tb;
   bit tx_whole_packets = 1'b0;
   int unsigned tx_gap_percent = 0;
   int tx_size_mode = 0;
+  int unsigned tx_fixed_length = 64;
   int tx_last_channel = CHANNELS - 1;
   int tx_end_pause = 0;
   int pause_left = 0;
@@ -251,6 +290,8 @@ module iltx_tb;
       3: return 128;
       // One segment
       4: return 64;
+      // One length for every packet
+      5: return tx_fixed_length;
       default: return 1 + random_below(9216);
     endcase
   endfunction
@@ -393,6 +434,7 @@ module iltx_tb;
   int unsigned ready_phase [LANE_SLOTS];
   longint stall_until [LANE_SLOTS];
   int stall_percent = 0;
+  bit hold_lanes = 1'b0;
 
   function automatic void drive_ready();
     logic [LANES-1:0] ready;
@@ -407,7 +449,7 @@ module iltx_tb;
         if (ready[lane])
           ready_phase[lane] -= 276;
       end
-      if (stall_until[lane] >= cycle)
+      if (stall_until[lane] >= cycle || hold_lanes)
         ready[lane] = 1'b0;
     end
     lane_ready = ready;
@@ -443,12 +485,14 @@ module iltx_tb;
   longint rx_metaframes [LANE_SLOTS];
   bit present_seen [LANE_SLOTS];
   longint present_cycle [LANE_SLOTS];
+  longint lane_payload_words [LANE_SLOTS];
+  longint rx_sync_words [LANE_SLOTS];
   bit lanes_may_run = 1'b0;
   int unsigned rx_metaframe = 2048;
 
-  function automatic void lanes_restart();
+  // Each lane starts a new metaframe when ENABLE rises
+  function automatic void lanes_resume();
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_queue[lane].delete();
       rx_position[lane] = 0;
       rx_disparity[lane] = 0;
       rx_scrambler[lane] = SCRAMBLER_SEED ^ 58'(lane);
@@ -456,8 +500,17 @@ module iltx_tb;
       rx_meta_present[lane] = -1;
       rx_metaframes[lane] = 0;
       present_seen[lane] = 1'b0;
+      lane_payload_words[lane] = 0;
+      rx_sync_words[lane] = 0;
     end
     rx_metaframe = cfg_metaframe;
+    stripe_lane = 0;
+  endfunction
+
+  function automatic void lanes_restart();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].delete();
+    lanes_resume();
     stream_restart();
   endfunction
 
@@ -490,6 +543,7 @@ module iltx_tb;
     if (position == 0) begin
       if (!control || raw != SYNC_WORD)
         fail($sformatf("lane %0d metaframe position 0: %b %h, expected the synchronization word", lane, word[65:64], raw));
+      rx_sync_words[lane]++;
       rx_crc32[lane] = crc32_word('1, raw);
       state = rx_scrambler[lane];
       void'(scramble_word(state, raw));
@@ -535,6 +589,7 @@ module iltx_tb;
       entry.meta_present = rx_meta_present[lane];
       entry.lane = lane;
       lane_queue[lane].push_back(entry);
+      lane_payload_words[lane]++;
     end
   endfunction
 
@@ -549,6 +604,9 @@ module iltx_tb;
   bit burst_seen = 1'b0;
   int unsigned words_since_burst = 0;
   int unsigned gap_needed = 0;
+  longint gaps_checked = 0;
+  longint gaps_at_minimum = 0;
+  int unsigned smallest_gap = 1000;
   int unsigned burst_max_now = 256;
   int unsigned burst_min_now = 64;
   int unsigned burst_max_then = 256;
@@ -734,6 +792,12 @@ module iltx_tb;
     if (burst_seen && words_since_burst < gap_needed)
       fail($sformatf("%0d words between burst control words, BURST_SHORT needs %0d (burst rule 4)",
                      words_since_burst, gap_needed));
+    if (burst_seen) begin
+      gaps_checked++;
+      gaps_at_minimum += words_since_burst == gap_needed;
+      if (words_since_burst < smallest_gap)
+        smallest_gap = words_since_burst;
+    end
     burst_seen = 1'b1;
     words_since_burst = 0;
 
@@ -798,9 +862,27 @@ module iltx_tb;
     return 1'b1;
   endfunction
 
+  // Bubbles: a started lane ready with no word while packets are queued
+  longint bubble_count = 0;
+
+  function automatic void watch_bubbles(logic [LANES-1:0] ready, logic [LANES-1:0] valid);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_payload_words[lane] != 0 && ready[lane] && !valid[lane]) begin
+        bubble_count++;
+        if (bubble_count <= 3)
+          fail($sformatf("lane %0d ready with no word while packets are queued (bubble %0d)", lane, bubble_count));
+      end
+  endfunction
+
   // Core clock monitor and drivers
   int core_hold_edges = 0;
   bit core_in_reset = 1'b1;
+  int core_fall_edges = 3;
+  bit core_reset_taken = 1'b1;
+  longint window_segments = 0;
+  longint window_words = 0;
+  bit bubble_watch = 1'b0;
+  longint lanes_quiet = 0;
   logic ready_before;
   logic [LANES-1:0] valid_before;
   logic reset_before;
@@ -817,20 +899,29 @@ module iltx_tb;
     if (error_count > 400)
       finish_run();
 
-    // Ports in reset accept nothing and present nothing
-    if (core_in_reset || core_hold_edges != 0) begin
+    // Ports fall by the third edge after core_rst_n falls and stay 0 until two edges after it rises
+    if (core_in_reset && core_fall_edges < 1000)
+      core_fall_edges++;
+    if ((core_in_reset && core_fall_edges > 3) || core_hold_edges != 0) begin
       if (seg_ready || lane_valid != 0)
-        fail($sformatf("seg_ready %b lane_valid %h while the core is in reset", seg_ready, lane_valid));
+        fail($sformatf("seg_ready %b lane_valid %h at core edge %0d after core_rst_n fell, 0 from the third edge on",
+                       seg_ready, lane_valid, core_fall_edges));
       if (core_hold_edges != 0)
         core_hold_edges--;
-    end else begin
+    end else if (!core_in_reset) begin
       if ($isunknown({seg_ready, seg_afull, lane_valid}))
         fail("control output unknown after reset");
       if (!lanes_may_run && lane_valid != 0)
         fail($sformatf("lane_valid %h while CONTROL.ENABLE is 0", lane_valid));
     end
 
+    if (bubble_watch)
+      watch_bubbles(lane_ready, lane_valid);
+    lanes_quiet = lane_valid == 0 ? lanes_quiet + 1 : 0;
+
     // Segment bus
+    if (core_in_reset && seg_valid && seg_ready)
+      window_segments++;
     if (seg_valid && seg_ready)
       segment_moved();
     afull_seen = seg_afull;
@@ -843,6 +934,8 @@ module iltx_tb;
           present_cycle[lane] = cycle - 1;
         end
         if (lane_ready[lane]) begin
+          if (core_in_reset)
+            window_words++;
           lane_receive(lane, lane_data[lane], present_cycle[lane]);
           present_seen[lane] = 1'b0;
         end
@@ -858,6 +951,10 @@ module iltx_tb;
     valid_before = lane_valid;
     reset_before = core_rst_n;
     #0.05;
+
+    // Words that moved up to the third edge of a core reset were real; the queues go now
+    if (core_in_reset && core_fall_edges >= 3 && !core_reset_taken)
+      core_reset_take();
     if (!offer_active) begin
       seg_valid = 1'b0;
       offer_segment();
@@ -867,6 +964,31 @@ module iltx_tb;
     if (reset_before && core_rst_n && (seg_ready != ready_before || lane_valid != valid_before))
       fail($sformatf("seg_ready or lane_valid changed with the inputs inside a cycle (%b to %b, %h to %h)",
                      ready_before, seg_ready, valid_before, lane_valid));
+  end
+
+  // Port registers change only at a rising edge of their own clock
+  localparam real EDGE_SLACK_NS = 0.005;
+  longint port_edge_changes = 0;
+
+  // Report the first few in full and count the rest, so that other failures still show
+  function automatic void port_off_edge(string message);
+    port_edge_changes++;
+    if (port_edge_changes <= 3)
+      fail(message);
+    else if (!capture_failures)
+      error_count++;
+  endfunction
+
+  always @(seg_ready or lane_valid) begin
+    if ($realtime - core_rise_time > EDGE_SLACK_NS)
+      port_off_edge($sformatf("seg_ready %b lane_valid %h changed %.3f ns after the core_clk edge, not at an edge",
+                              seg_ready, lane_valid, $realtime - core_rise_time));
+  end
+
+  always @(reg_ack) begin
+    if ($realtime - reg_rise_time > EDGE_SLACK_NS)
+      port_off_edge($sformatf("reg_ack changed to %b %.3f ns after the reg_clk edge, not at an edge", reg_ack,
+                              $realtime - reg_rise_time));
   end
 
   // Pass-through and calendar, rx clock
@@ -905,9 +1027,13 @@ module iltx_tb;
   logic [31:0] rdata_before = '0;
   longint ack_rises = 0;
 
+  int reg_fall_edges = 3;
+
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_ack)
-      fail("reg_ack high during reg_rst_n");
+    if (!reg_rst_n && reg_fall_edges < 1000)
+      reg_fall_edges++;
+    if (!reg_rst_n && reg_fall_edges > 3 && reg_ack)
+      fail($sformatf("reg_ack high at reg_clk edge %0d after reg_rst_n fell, 0 from the third edge on", reg_fall_edges));
     if (reg_rst_n) begin
       if (reg_ack && !ack_before && !reg_req)
         fail("reg_ack rose with no request");
@@ -927,13 +1053,19 @@ module iltx_tb;
   end
 
   bit reg_abandon = 1'b0;
+  int ack_edges = 0;
 
-  // Four-phase access
+  // Four-phase access, raised 2 ns after a reg_clk edge
   task automatic reg_access(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
-    int waited;
-    longint rises;
     @(posedge reg_clk);
     #2.0;
+    reg_access_now(write, address, value, data);
+  endtask
+
+  // Four-phase access raised at once, for requests placed against a core reset
+  task automatic reg_access_now(bit write, logic [11:0] address, logic [31:0] value, output logic [31:0] data);
+    int waited;
+    longint rises;
     reg_addr = address;
     reg_write = write;
     reg_wdata = value;
@@ -944,6 +1076,7 @@ module iltx_tb;
       @(posedge reg_clk);
       waited++;
     end while (!reg_ack && waited < 300 && !reg_abandon);
+    ack_edges = waited;
     data = reg_rdata;
     if (!reg_ack && !reg_abandon)
       fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
@@ -1023,6 +1156,29 @@ module iltx_tb;
     end
   endtask
 
+  // Wait until no lane has presented a word for 64 cycles
+  task automatic wait_lanes_stopped(int limit);
+    int waited;
+    waited = 0;
+    while (lanes_quiet < 64 && waited < limit) begin
+      wait_core(1);
+      waited++;
+    end
+    if (lanes_quiet < 64)
+      fail($sformatf("lanes still running %0d cycles after CONTROL.ENABLE was cleared", waited));
+    lanes_may_run = 1'b0;
+    lane_stage_stopped = 1'b1;
+  endtask
+
+  // Set ENABLE after a stop: new metaframes on every lane, the stream carries on from where it stopped
+  task automatic enable_again();
+    logic [31:0] data;
+    lanes_may_run = 1'b1;
+    void'(note_write(ADDR_CONTROL, 32'd1));
+    lanes_resume();
+    reg_access(1'b1, ADDR_CONTROL, 32'd1, data);
+  endtask
+
   // Wait until every packet sent has been seen
   task automatic drain(int limit);
     int waited;
@@ -1054,9 +1210,14 @@ module iltx_tb;
   task automatic core_reset_assert();
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
-    #0.01;
-    if (seg_ready || lane_valid != 0)
-      fail($sformatf("seg_ready %b lane_valid %h just after core_rst_n fell", seg_ready, lane_valid));
+    core_fall_edges = 0;
+    core_reset_taken = 1'b0;
+    core_hold_edges = 0;
+  endtask
+
+  // Segments taken after core_rst_n fell are lost with the queues
+  function automatic void core_reset_take();
+    core_reset_taken = 1'b1;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       lost_packets += expect_queue[channel].size();
       expect_queue[channel].delete();
@@ -1069,21 +1230,29 @@ module iltx_tb;
     errors_injected = 0;
     packets_received = 0;
     bursts_received = 0;
-  endtask
+  endfunction
 
   function automatic void core_reset_release();
+    if (!core_reset_taken)
+      fail("bench: core_rst_n released before the third core edge of its reset");
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_hold_edges = 2;
   endfunction
 
-  task automatic core_reset(int cycles);
+  task automatic core_reset(int cycles, real offset = 0.6);
     @(posedge core_clk);
-    #0.6;
+    #(offset);
     core_reset_assert();
     repeat (cycles) @(posedge core_clk);
     #0.6;
     core_reset_release();
+  endtask
+
+  // Move to 0.3 to 0.6 ns after a core edge, so that a 4 ns pulse starts and ends clear of the edges
+  task automatic core_mid_cycle();
+    while ($realtime - core_rise_time < 0.3 || $realtime - core_rise_time > 0.6)
+      #0.05;
   endtask
 
   // Checks of the bench against the model's vectors
@@ -1238,6 +1407,93 @@ module iltx_tb;
     $display("%s: %0d register writes from the model checked", test_name, lines);
   endtask
 
+  // Close a CRC24 span into a control word
+  function automatic logic [63:0] closed_word(inout logic [23:0] span, input logic [63:0] word);
+    logic [23:0] crc;
+    crc = ~crc24_word(span, {word[63:24], 24'd0});
+    span = '1;
+    return {word[63:24], crc};
+  endfunction
+
+  function automatic logic [63:0] control_fields(bit burst, bit sop, logic [3:0] eop_format, int channel);
+    return {1'b1, burst, sop, eop_format, 1'b0, 16'hFFFF, 8'(channel), 8'd0, 24'd0};
+  endfunction
+
+  // Feed the stream receiver two 8-byte packets whose burst control words stand gap words apart
+  function automatic void rule4_stream(int unsigned gap);
+    logic [23:0] span;
+    lane_word_t entry;
+    int packet [2];
+    span = '1;
+    entry.present = 0;
+    entry.meta_present = -1;
+    entry.lane = 0;
+    for (int index = 0; index < 2; index++) begin
+      packet[index] = new_packet(1 + index, 8);
+      packet_accept[packet[index]] = 0;
+      expect_queue[1 + index].push_back(packet[index]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      entry.control = 1'b1;
+      entry.data = closed_word(span, control_fields(1'b1, 1'b1, 4'b0000, 1 + index));
+      control_word(entry);
+      entry.control = 1'b0;
+      entry.data = content_word(packet[index], 0);
+      span = crc24_word(span, entry.data);
+      data_word(entry);
+      if (index == 0)
+        for (int idle = 1; idle < gap; idle++) begin
+          entry.control = 1'b1;
+          entry.data = closed_word(span, control_fields(1'b0, 1'b0, idle == 1 ? 4'b1000 : 4'b0000, 0));
+          control_word(entry);
+        end
+    end
+    entry.control = 1'b1;
+    entry.data = closed_word(span, control_fields(1'b0, 1'b0, 4'b1000, 0));
+    control_word(entry);
+  endfunction
+
+  // Show the rule-4 check a gap one word short at BURST_SHORT 64, then the exact minimum
+  function automatic void rule4_self_check();
+    logic [31:0] saved_calendar;
+    int short_count;
+    string short_message;
+    saved_calendar = calendar;
+    calendar = '1;
+    cfg_burst_short = 64;
+    for (int gap = 6; gap <= 7; gap++) begin
+      stream_restart();
+      capture_failures = 1'b1;
+      captured_count = 0;
+      captured_message = "";
+      rule4_stream(gap);
+      capture_failures = 1'b0;
+      if (gap == 6) begin
+        short_count = captured_count;
+        short_message = captured_message;
+      end else if (captured_count != 0) begin
+        fail($sformatf("bench: a gap of 7 words at BURST_SHORT 64 fails the receiver: %s", captured_message));
+      end
+    end
+    if (short_count != 1 || !has_text(short_message, "burst rule 4"))
+      fail($sformatf("bench: the burst rule 4 check missed a gap of 6 words at BURST_SHORT 64 (%0d failures, last: %s)",
+                     short_count, short_message));
+    else
+      $display("%s: bench self-check, burst rule 4 flags 6 words at BURST_SHORT 64: %s", test_name, short_message);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      expect_queue[channel].delete();
+    packets_received = 0;
+    bursts_received = 0;
+    payload_bytes = 0;
+    stream_words = 0;
+    gaps_checked = 0;
+    gaps_at_minimum = 0;
+    smallest_gap = 1000;
+    calendar = saved_calendar;
+    config_defaults();
+    stream_restart();
+  endfunction
+
   // Runs
   real figure_gbps;
 
@@ -1381,7 +1637,7 @@ module iltx_tb;
     logic [31:0] data;
     int seg_wait;
     longint accepted;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     start_link(2048, 3, '1);
     tx_size_mode = 1;
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -1405,16 +1661,20 @@ module iltx_tb;
       if ((seg_afull | xon_mask) != '1)
         fail($sformatf("seg_afull %h: the XOFF channels did not fill before the core reset", seg_afull));
 
-      // Reset with an offered segment waiting
+      // Reset in mid-cycle with an offered segment waiting; the ports may still move up to the third edge
       accepted = packets_received;
-      core_reset(6);
+      core_reset(6, round == 0 ? 0.6 : 0.3);
       $display("reset_core: core reset at cycle %0d after %0d packets, %0d lost, queues %h almost full", cycle,
                accepted, lost_packets, ~xon_mask);
+      $display("reset_core: %0d segments and %0d lane words moved after core_rst_n fell so far", window_segments,
+               window_words);
+
+      // A request raised just after the reset is held until the core is ready, then answered
       fork
         begin
           reg_access(1'b0, ADDR_ID, 32'd0, data);
-          if (data != ID_VALUE && data != 0)
-            fail($sformatf("read in the first cycle after the core reset returned %h", data));
+          if (data != ID_VALUE)
+            fail($sformatf("read of ID raised in the first reg_clk cycle after a core reset returned %h", data));
         end
         begin
           seg_wait = 0;
@@ -1472,12 +1732,123 @@ module iltx_tb;
     end
     $display("reset_core: 48 register accesses cut by a core reset");
 
-    // Traffic after the last reset
-    start_link(2048, 3, '1);
+    reset_core_short_pulse();
+    reset_core_held_requests();
+
+    // Traffic after the last reset, on the link that the held CONTROL write started
     for (int index = 0; index < 200; index++)
       send_packet(random_below(CHANNELS), pick_length(1));
     drain(4000);
     check_counters();
+  endtask
+
+  // A 4 ns core reset between two reg_clk edges, one or more periods before reg_ack of a write would rise
+  task automatic reset_core_short_pulse();
+    logic [11:0] addresses [5] = '{ADDR_BURST_SHORT, ADDR_AFULL_ROWS, ADDR_BURST_MAX, ADDR_METAFRAME_LENGTH,
+                                   ADDR_DIAG_STATUS};
+    logic [31:0] written [5] = '{48, 5, 512, 100, 1};
+    logic [31:0] reset_values [5] = '{32, 2, 256, 2048, 3};
+    real offsets [3] = '{0.5, 3.0, 5.2};
+    logic [31:0] data;
+    int ack_after;
+    int ran_twice;
+
+    // Time a write on a quiet core
+    reg_write_checked(ADDR_BURST_SHORT, 48);
+    ack_after = ack_edges;
+    reg_write_checked(ADDR_BURST_SHORT, 32);
+    $display("reset_core: the host sees reg_ack of a write %0d reg_clk edges after the edge that raised it", ack_after);
+    if (ack_after < 4)
+      fail($sformatf("reg_ack after %0d edges leaves no period for a pulse before it", ack_after));
+
+    // The earliest period starts at the edge after the one that raised the request
+    ran_twice = 0;
+    for (int trial = 0; trial < 3 * (ack_after - 2); trial++) begin
+      int register;
+      int lead;
+      longint rises;
+      register = trial % 5;
+      lead = 1 + trial / 3;
+      rises = ack_rises;
+      fork
+        reg_access(1'b1, addresses[register], written[register], data);
+        begin
+          // reg_ack would rise at edge ack_after - 1 after the raise; the host sees it one edge later
+          @(posedge reg_req);
+          repeat (ack_after - 1 - lead) @(posedge reg_clk);
+          #(offsets[trial % 3]);
+          core_mid_cycle();
+          core_reset_assert();
+          #4.0;
+          core_reset_release();
+        end
+      join
+      wait_core(200);
+      if (ack_rises != rises + 1)
+        fail($sformatf("%0d acknowledges for a write cut by a 4 ns core reset", ack_rises - rises));
+      reg_access(1'b0, addresses[register], 0, data);
+      if (data == written[register])
+        ran_twice++;
+      if (data != reset_values[register])
+        fail($sformatf("register %h reads %0d after a 4 ns core reset %0d periods before reg_ack, expected its reset value %0d%s",
+                       addresses[register], data, lead, reset_values[register],
+                       data == written[register] ? " (the write ran again after the reset)" : ""));
+    end
+    $display("reset_core: %0d writes cut by a 4 ns core reset 1 to %0d reg_clk periods before reg_ack, %0d ran again",
+             3 * (ack_after - 2), ack_after - 2, ran_twice);
+  endtask
+
+  // Requests raised while core_rst_n is low, and 20 ns and 60 ns after it rises, take effect
+  task automatic reset_core_held_requests();
+    logic [31:0] data;
+
+    // Raised 60 ns into a 150 ns reset
+    core_mid_cycle();
+    core_reset_assert();
+    fork
+      begin
+        #60.0;
+        reg_access(1'b1, ADDR_BURST_SHORT, 56, data);
+      end
+      begin
+        #150.0;
+        core_mid_cycle();
+        core_reset_release();
+      end
+    join
+    void'(note_write(ADDR_BURST_SHORT, 56));
+    reg_read_expect(ADDR_BURST_SHORT, 56, "BURST_SHORT written by a request raised during a core reset");
+
+    // Raised 20 ns after a 50 ns reset ends
+    core_mid_cycle();
+    core_reset_assert();
+    #50.0;
+    core_mid_cycle();
+    core_reset_release();
+    #20.0;
+    reg_access_now(1'b1, ADDR_AFULL_ROWS, 6, data);
+    void'(note_write(ADDR_AFULL_ROWS, 6));
+    reg_read_expect(ADDR_AFULL_ROWS, 6, "AFULL_ROWS written by a request raised 20 ns after a core reset");
+
+    // Raised 60 ns after a 50 ns reset ends: CONTROL.ENABLE, which starts the link
+    core_mid_cycle();
+    core_reset_assert();
+    #50.0;
+    core_mid_cycle();
+    core_reset_release();
+    lanes_may_run = 1'b1;
+    void'(note_write(ADDR_CONTROL, 32'd1));
+    lanes_restart();
+    #60.0;
+    reg_access_now(1'b1, ADDR_CONTROL, 32'd1, data);
+    reg_read(ADDR_CONTROL, data);
+    if (data != 1) begin
+      fail($sformatf("CONTROL reads %h after a write raised 60 ns after a core reset, the write was lost", data));
+      lanes_may_run = 1'b0;
+      cfg_enable = 1'b0;
+      start_link(2048, 3, '1);
+    end
+    $display("reset_core: requests raised during and 20 ns and 60 ns after a core reset done at cycle %0d", cycle);
   endtask
 
   task automatic run_reset_rx();
@@ -1526,7 +1897,9 @@ module iltx_tb;
 
   task automatic run_reset_reg();
     logic [31:0] data;
+    int acks_cut;
     watchdog_cycles = 30000;
+    acks_cut = 0;
     start_link(2048, 3, '1);
     tx_size_mode = 1;
     tx_gap_percent = 20;
@@ -1538,7 +1911,7 @@ module iltx_tb;
       real delay;
       longint accepted;
       write = trial[0];
-      delay = 2.5 + 4.0 * (trial / 2);
+      delay = 2.5 + 10.3 * (trial / 2);
       reg_write_checked(ADDR_BURST_SHORT, 40);
 
       // Open a request and reset the reg domain under it
@@ -1550,18 +1923,18 @@ module iltx_tb;
         begin
           @(posedge reg_req);
           #(delay);
+          acks_cut += reg_ack;
           reg_rst_n = 1'b0;
+          reg_fall_edges = 0;
           reg_abandon = 1'b1;
-          #0.01;
-          if (reg_ack)
-            fail("reg_ack high just after reg_rst_n fell");
           old_burst_short = 40;
           cfg_burst_short = write ? 48 : 40;
           old_until = NEVER;
         end
       join
+      // Hold the reset past the third reg_clk edge, by which reg_ack must be 0
       accepted = segments_accepted;
-      wait_core(30);
+      wait_core(45);
       if (segments_accepted == accepted)
         fail("no segment taken during reg_rst_n");
 
@@ -1579,7 +1952,9 @@ module iltx_tb;
       reg_read_expect(ADDR_BURST_SHORT, 56, "BURST_SHORT written after a reg reset");
       old_until = cycle + 200;
     end
-    $display("reset_reg: 16 requests cut by a reg reset");
+    $display("reset_reg: 16 requests cut by a reg reset, %0d of them with reg_ack high", acks_cut);
+    if (acks_cut == 0)
+      fail("no reg reset fell while reg_ack was high");
     reg_write_checked(ADDR_BURST_SHORT, 32);
     stop_fill();
     drain(6000);
@@ -1705,12 +2080,9 @@ module iltx_tb;
   endtask
 
   task automatic run_linerate();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     xon_window = 600;
-    ready_mode = READY_LINE;
-    for (int lane = 0; lane < LANES; lane++)
-      ready_phase[lane] = (lane * 97) % 276;
-    start_link(1024, 1, '1);
+    run_bubbles();
     tx_size_mode = 1;
     tx_gap_percent = 10;
     for (int channel = 0; channel < CHANNELS; channel++)
@@ -1721,6 +2093,100 @@ module iltx_tb;
     stall_percent = 0;
     stop_fill();
     drain(8000);
+    check_counters();
+  endtask
+
+  // Count the cycles in which a started lane is ready and presents no word
+  task automatic count_bubbles(int unsigned length, int unsigned burst_short, int cycles);
+    string phases;
+    if (ready_phase[1] == ready_phase[0])
+      phases = "equal";
+    else
+      phases = "spread";
+    bubble_count = 0;
+    bubble_watch = 1'b1;
+    wait_core(cycles);
+    bubble_watch = 1'b0;
+    $display("%s: %0d-byte packets at BURST_SHORT %0d, %0d lanes at the line rate (%s phases), %0d cycles: %0d bubbles",
+             test_name, length, burst_short, LANES, phases, cycles, bubble_count);
+    if (bubble_count != 0)
+      fail($sformatf("%0d bubbles on lanes at the line rate with every channel backlogged (lanes never run dry)",
+                     bubble_count));
+  endtask
+
+  // Every channel backlogged and every lane at the line rate, with 65-byte packets, then 8-byte ones
+  task automatic run_bubbles();
+    int waited;
+    int started;
+    int first_short;
+    bit old_queued;
+    watchdog_cycles = 30000;
+    ready_mode = READY_LINE;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = (lane * 97) % 276;
+
+    // Feed the count a started lane that is ready with no word, then lanes that all present a word
+    capture_failures = 1'b1;
+    captured_count = 0;
+    lane_payload_words[LANES - 1] = 1;
+    watch_bubbles({1'b1, {(LANES - 1){1'b0}}}, '0);
+    watch_bubbles('1, '1);
+    capture_failures = 1'b0;
+    lane_payload_words[LANES - 1] = 0;
+    if (captured_count != 1 || bubble_count != 1 || !has_text(captured_message, "bubble"))
+      fail($sformatf("bench: the bubble count missed a ready lane with no word (%0d failures, %0d bubbles)",
+                     captured_count, bubble_count));
+    else
+      $display("%s: bench self-check, the bubble count flags a ready lane with no word: %s", test_name,
+               captured_message);
+    bubble_count = 0;
+    reg_write_checked(ADDR_BURST_SHORT, 64);
+
+    // Fill the queues with ENABLE at 0, then start the stream on them
+    tx_size_mode = 5;
+    tx_fixed_length = 65;
+    tx_gap_percent = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      tx_fill[channel] = 1'b1;
+    waited = 0;
+    while (seg_afull != '1 && waited < 1000) begin
+      wait_core(10);
+      waited += 10;
+    end
+    start_link(1024, 1, '1);
+
+    // A lane has started once it has sent a payload word
+    waited = 0;
+    do begin
+      wait_core(1);
+      waited++;
+      started = 0;
+      for (int lane = 0; lane < LANES; lane++)
+        started += lane_payload_words[lane] != 0;
+    end while (started < LANES && waited < 500);
+    if (started < LANES)
+      fail($sformatf("only %0d lanes sent a payload word within 500 cycles of ENABLE", started));
+    count_bubbles(65, 64, 3000);
+
+    // Switch to 8-byte packets at BURST_SHORT 32 with every lane in one ready phase, and count once the
+    // 65-byte packets have left
+    first_short = next_packet;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = 0;
+    tx_fixed_length = 8;
+    reg_write_checked(ADDR_BURST_SHORT, 32);
+    waited = 0;
+    do begin
+      wait_core(10);
+      waited += 10;
+      old_queued = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (expect_queue[channel].size() != 0 && expect_queue[channel][0] < first_short)
+          old_queued = 1'b1;
+    end while (old_queued && waited < 3000);
+    count_bubbles(8, 32, 2000);
+    stop_fill();
+    drain(6000);
     check_counters();
   endtask
 
@@ -1750,14 +2216,81 @@ module iltx_tb;
     for (int channel = 0; channel < CHANNELS; channel += 4)
       tx_fill[channel] = 1'b1;
     check_register_writes();
+    enable_cleared_in_traffic();
     stop_fill();
     drain(4000);
     check_counters();
   endtask
 
+  // ENABLE cleared in full traffic at several stripe phases, then set again
+  task automatic enable_cleared_in_traffic();
+    tx_size_mode = 2;
+    tx_gap_percent = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      tx_fill[channel] = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      bit held;
+      int phase;
+      int unsigned metaframe;
+      int unsigned diag;
+      longint words;
+      ready_mode = trial % 2 == 0 ? READY_ALL : READY_LINE;
+      wait_core(150 + 53 * trial);
+
+      // Every lane sent words of the stream and began a metaframe since ENABLE rose
+      for (int lane = 0; lane < LANES; lane++)
+        if (rx_sync_words[lane] == 0 || lane_payload_words[lane] == 0)
+          fail($sformatf("lane %0d: %0d metaframes begun and %0d payload words since ENABLE rose", lane,
+                         rx_sync_words[lane], lane_payload_words[lane]));
+
+      // Clear ENABLE; with the lanes held the lane stage cannot stop, so its settings stay refused
+      held = trial % 3 == 0;
+      hold_lanes = held;
+      phase = int'(stream_words % LANES);
+      reg_write_checked(ADDR_CONTROL, 0);
+      if (held) begin
+        reg_write_checked(ADDR_METAFRAME_LENGTH, 1024);
+        reg_write_checked(ADDR_DIAG_STATUS, 1);
+        reg_read_expect(ADDR_METAFRAME_LENGTH, cfg_metaframe, "METAFRAME_LENGTH written before the lanes stopped");
+        reg_read_expect(ADDR_DIAG_STATUS, cfg_diag, "DIAG_STATUS written before the lanes stopped");
+        reg_read_expect(ADDR_STATUS, {30'd0, status_refused, status_seg_error}, "STATUS after writes before the lanes stopped");
+        reg_write_checked(ADDR_STATUS, 32'h2);
+        hold_lanes = 1'b0;
+      end
+
+      // The lanes stop at a whole stripe, after a control word
+      wait_lanes_stopped(3000);
+      words = lane_payload_words[0];
+      for (int lane = 1; lane < LANES; lane++)
+        if (lane_payload_words[lane] != words)
+          fail($sformatf("lanes stopped apart: lane 0 sent %0d words since ENABLE rose, lane %0d sent %0d", words, lane,
+                         lane_payload_words[lane]));
+      if (last_was_data)
+        fail("the stream stopped after a data word, with its CRC24 span open");
+      $display("regs: ENABLE cleared, raised at stripe phase %0d, lanes %s, stopped after %0d stream words at cycle %0d",
+               phase, held ? "held" : "free", stream_words, cycle);
+
+      // Now the lane settings are taken
+      metaframe = cfg_metaframe == 2048 ? 1024 : 2048;
+      diag = 1 + trial % 3;
+      reg_write_checked(ADDR_METAFRAME_LENGTH, metaframe);
+      reg_write_checked(ADDR_DIAG_STATUS, diag);
+      reg_read_expect(ADDR_METAFRAME_LENGTH, metaframe, "METAFRAME_LENGTH written once the lanes stopped");
+      reg_read_expect(ADDR_DIAG_STATUS, diag, "DIAG_STATUS written once the lanes stopped");
+      reg_read_expect(ADDR_STATUS, {30'd0, status_refused, status_seg_error}, "STATUS after writes once the lanes stopped");
+      enable_again();
+    end
+    wait_core(400);
+    for (int lane = 0; lane < LANES; lane++)
+      if (rx_sync_words[lane] == 0)
+        fail($sformatf("lane %0d began no metaframe after ENABLE was set again", lane));
+    ready_mode = READY_ALL;
+  endtask
+
   task automatic run_bursts();
     int line;
     watchdog_cycles = 16000;
+    rule4_self_check();
     start_link(2048, 3, '1);
     tx_obey_afull = 1'b0;
     reg_write_checked(ADDR_AFULL_ROWS, 0);
@@ -1798,6 +2331,22 @@ module iltx_tb;
     for (int index = 0; index < 120; index++)
       send_packet(index % CHANNELS, 1 + random_below(24));
     drain(3000);
+
+    // Channels 1 and 2 backlogged with 8-byte packets: every gap is padded up to seven words
+    gaps_checked = 0;
+    gaps_at_minimum = 0;
+    smallest_gap = 1000;
+    tx_size_mode = 5;
+    tx_fixed_length = 8;
+    tx_fill[1] = 1'b1;
+    tx_fill[2] = 1'b1;
+    wait_core(1500);
+    stop_fill();
+    drain(3000);
+    $display("bursts: 8-byte packets on channels 1 and 2 at BURST_SHORT 64, %0d gaps checked, %0d at the minimum of 7, smallest %0d",
+             gaps_checked, gaps_at_minimum, smallest_gap);
+    if (gaps_checked < 200)
+      fail($sformatf("only %0d gaps between burst control words checked with channels 1 and 2 backlogged", gaps_checked));
     check_counters();
   endtask
 
@@ -1891,6 +2440,7 @@ module iltx_tb;
       "regs": run_regs();
       "bursts": run_bursts();
       "review": run_review();
+      "bubbles": run_bubbles();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1,7 +1,12 @@
 // ILTX testbench functions
 package iltx_tb_pkg;
 
+  // A build for another lane count than the design's 12 defines ILTX_LANES
+`ifdef ILTX_LANES
+  localparam int LANES = `ILTX_LANES;
+`else
   localparam int LANES = 12;
+`endif
   localparam int CHANNELS = 32;
 
   // Interlaken words

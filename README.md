@@ -49,6 +49,7 @@ Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
 |---|---|
 | `bash .ci/run` | the checks that run at every landing |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
+| `make bench16` | the line-rate bubble count of the testbench at 16 lanes, built with Verilator outside the sign-off runs |
 | `make model` | the Murphi models of the queue and scheduler protocol |
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
 | `make ci-flow` | the flow through global placement with its checks |
