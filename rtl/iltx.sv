@@ -118,6 +118,8 @@ module iltx
   logic [5:0]   rd_addr;
   logic [4:0]   rd_channel;
   logic [3:0]   rd_row;
+  logic         rd_next_valid;
+  logic [2:0]   rd_next_bank;
 
   // Read results at the read register
   logic [511:0] row_data;
@@ -165,6 +167,8 @@ module iltx
     .rd_valid          (rd_valid),
     .rd_bank           (rd_bank),
     .rd_channel        (rd_channel),
+    .rd_next_valid     (rd_next_valid),
+    .rd_next_bank      (rd_next_bank),
     .wr_valid          (wr_valid),
     .wr_bank           (wr_bank),
     .wr_addr           (wr_addr),
@@ -238,6 +242,8 @@ module iltx
     .rd_addr            (rd_addr),
     .rd_channel         (rd_channel),
     .rd_row             (rd_row),
+    .rd_next_valid      (rd_next_valid),
+    .rd_next_bank       (rd_next_bank),
     .row_valid          (row_valid),
     .row_channel        (row_channel),
     .row_words          (row_words),

@@ -29,6 +29,10 @@ module iltx_sched
   output logic [4:0]          rd_channel,
   output logic [3:0]          rd_row,
 
+  // Bank of the next grant, known early while a burst continues
+  output logic                rd_next_valid,
+  output logic [2:0]          rd_next_bank,
+
   // Row tag at the read register
   output logic                row_valid,
   output logic [4:0]          row_channel,
@@ -328,6 +332,9 @@ module iltx_sched
   assign issue_continue = more & credit_ok;
   assign issue_new = !more & credit_ok & any_request;
   assign issue = issue_continue | issue_new;
+
+  assign rd_next_valid = issue_continue;
+  assign rd_next_bank = burst_bank_q;
 
   assign next_channel = issue_continue ? burst_channel_q : pick_channel;
   assign next_row = issue_continue ? burst_row_q : pick_row;

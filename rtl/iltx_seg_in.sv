@@ -18,6 +18,8 @@ module iltx_seg_in
   input  logic                rd_valid,
   input  logic [2:0]          rd_bank,
   input  logic [4:0]          rd_channel,
+  input  logic                rd_next_valid,
+  input  logic [2:0]          rd_next_bank,
 
   output logic                wr_valid,
   output logic [2:0]          wr_bank,
@@ -122,7 +124,7 @@ module iltx_seg_in
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_judge
     assign order_ok[c] = in_start ? !open_packet[c] : open_packet[c];
-    assign writable[c] = order_ok[c] & !allocated[c][4] & !(rd_valid & (tail_bank[c] == rd_bank));
+    assign writable[c] = order_ok[c] & !allocated[c][4] & !(rd_next_valid & (tail_bank[c] == rd_next_bank));
   end
 
   logic       empty_ok;
@@ -197,7 +199,7 @@ module iltx_seg_in
           slot_waits[s] = slot_waits[s] | slot_behind[s][j] | (slot_room_wait[j] & slot_older[j][s]);
         end
       end
-      slot_writable[s] = slot_valid[s] & (slot_ahead[s] == 2'd0) & !slot_waits[s] & !(rd_valid & (rd_bank == slot_tag[s].bank));
+      slot_writable[s] = slot_valid[s] & (slot_ahead[s] == 2'd0) & !slot_waits[s] & !(rd_next_valid & (rd_next_bank == slot_tag[s].bank));
     end
   end
 
@@ -213,32 +215,63 @@ module iltx_seg_in
     end
   end
 
-  // Write the input register only when no slot can be written
+  // Stage the input register only when no slot can be staged
   assign in_pick = !(|slot_writable);
-  assign wr_valid = rec_ready & ((|slot_writable) | in_direct);
 
-  // Select the picked row
-  row_tag_t     write_tag;
-  logic [511:0] write_data;
+  // Select the row to stage
+  row_tag_t     stage_tag;
+  logic [511:0] stage_data;
 
   always_comb begin
-    write_tag = in_pick ? in_tag : '0;
-    write_data = in_pick ? in_data : '0;
+    stage_tag = in_pick ? in_tag : '0;
+    stage_data = in_pick ? in_data : '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_pick[s]) begin
-        write_tag = write_tag | slot_tag[s];
-        write_data = write_data | slot_data[s];
+        stage_tag = stage_tag | slot_tag[s];
+        stage_data = stage_data | slot_data[s];
       end
     end
   end
 
+  // Write register. The row is chosen a cycle ahead against the read that a
+  // continuing burst will issue, and the write is dropped at the macros when
+  // the grant of a new burst lands on its bank, so the grant reaches the
+  // buffer write only through a compare of two registers. A dropped row stays
+  // in the register and is written in a later cycle.
+  logic         write_valid;
+  row_tag_t     write_tag;
+  logic [511:0] write_data;
+  logic         write_done;
+  logic         write_free;
+  logic         write_load;
+
+  assign write_done = write_valid & rec_ready & !(rd_valid & (rd_bank == write_tag.bank));
+  assign write_free = !write_valid | write_done;
+  assign write_load = write_free & ((|slot_writable) | in_direct);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (write_free) begin
+      write_valid <= write_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      write_tag <= stage_tag;
+      write_data <= stage_data;
+    end
+  end
+
   // Buffer write
+  assign wr_valid = write_done;
   assign wr_bank = write_tag.bank;
   assign wr_addr = {write_tag.channel, write_tag.row[3]};
   assign wr_data = write_data;
 
   // Row record
-  assign rec_valid = wr_valid;
+  assign rec_valid = write_done;
   assign rec_channel = write_tag.channel;
   assign rec_row = write_tag.row;
   assign rec_start = write_tag.packet_start;
@@ -246,7 +279,7 @@ module iltx_seg_in
   assign rec_bytes = 7'd64 - 7'(write_tag.empty);
 
   // Queue commit
-  assign commit_valid = wr_valid;
+  assign commit_valid = write_done;
   assign commit_channel = write_tag.channel;
   assign commit_row = write_tag.row;
   assign commit_end = write_tag.packet_end;
@@ -258,8 +291,8 @@ module iltx_seg_in
   logic [SLOTS-1:0] next_valid;
   logic [1:0]       next_count;
 
-  assign pop = {SLOTS{rec_ready}} & slot_pick;
-  assign push = in_take & !(rec_ready & in_pick & in_direct);
+  assign pop = {SLOTS{write_free}} & slot_pick;
+  assign push = in_take & !(write_free & in_pick & in_direct);
   assign next_valid = (slot_valid & ~pop) | ({SLOTS{push}} & load);
 
   always_comb begin
