@@ -396,10 +396,12 @@ Where requests meet
    * - A segment accepted in the cycle a read frees a row of its queue
      - The freed row counts for that segment.
    * - A buffer read and a buffer write on one bank in one cycle
-     - The read goes ahead and the write waits. A younger row of another
-       channel whose bank is free may be written in its place; rows of one
-       channel are always written in order. Seen at the ports only as a
-       later ``seg_ready``.
+     - The read goes ahead and the write waits. When the read continues a
+       burst, its bank is known a cycle ahead, and a younger row of another
+       channel whose bank is free may be written in its place. When the read
+       is the first row of a new burst, the write waits one cycle and no
+       other row is written in that cycle. Rows of one channel are always
+       written in order. Seen at the ports only as a later ``seg_ready``.
    * - A row-store read and a record write on one macro in one cycle
      - The read goes ahead and the record waits in the row-store write queue
        (four entries). A read of a record still waiting is served from that

@@ -72,6 +72,14 @@ With three rows a queue the message model holds BurstMax + BurstMin equal to
 the queue, which is the case where a cut-through packet fills its queue before
 it becomes eligible.
 
+The pipeline model folds the ring position of an empty queue onto rows 0 and
+1 at the end of each cycle: head, tail, the checker's next row, the even-row
+register's pair and the channel's entries in the row-store write queue move
+back by two rows. Rows two apart share their bank and differ only in their
+address and record pair, so the folded state behaves exactly as the original.
+The model asserts that a folded queue holds no row and no record. The fold
+halves the states.
+
 
 What each model covers
 ----------------------
@@ -92,16 +100,18 @@ source either obeys ``seg_afull`` or ignores it, chosen at reset.
 The pipeline model has one rule, a core cycle, with the offered segment, the
 calendar and a framer credit pulse as its inputs. It holds the input register,
 the write queue in age order with a count of rows still to be freed for each
-waiting row, the buffer slots, the even-row registers, the row-store write
+waiting row, the write register, the buffer slots, the even-row registers, the row-store write
 queue and macro, the kept odd record of each channel, the scheduler's head,
 count and row flags, the burst state, the round-robin pointer, the
-registered grant and the framer's input buffer. The stalls are exactly these: a row waits while its
-bank is read, while an older row of its channel waits, while its queue has no
-free row or an older row waits for one, and while the row store cannot take a
-record. The bypasses are exactly these: a row of another channel passes a row
-that waits for its bank, the pick sees the commit of the same cycle, and a
-record is taken from the even-row register, the row-store write queue or the
-kept odd record before the macro.
+registered grant and the framer's input buffer. The stalls are exactly these:
+a row is not taken into the write register while its bank is the next read of
+a continuing burst, while an older row of its channel waits, while its queue
+has no free row or an older row waits for one, or while the register keeps a
+row, and the register keeps its row while the grant reads its bank or the row
+store cannot take a record. The bypasses are exactly these: a row of another
+channel passes a row that waits for its bank, the pick sees the commit of the
+same cycle, and a record is taken from the even-row register, the row-store
+write queue or the kept odd record before the macro.
 
 Both models check these four properties, except that only the pipeline model
 checks the scheduler's row flags and the burst rules.
@@ -112,8 +122,10 @@ checks the scheduler's row flags and the burst rules.
    * - Property
      - Checks
    * - Ownership
-     - no row or record is overwritten before its read; no read of a row that
-       is not committed; no record read misses a write still on its way
+     - no row or record is overwritten before its read; no write meets the
+       read of its bank; no row is taken into an occupied write register; no
+       read of a row that is not committed; no record read misses a write
+       still on its way
    * - Data
      - the row read is the one written; its record and the scheduler's end
        flag and word count belong to it
@@ -148,7 +160,8 @@ The pipeline model was cut down to finish within five minutes. It leaves out:
 
 The message model leaves out bank conflicts, the row-store structure and rows
 passing each other in the write queue, and its channel 1 also carries one-row
-packets only. The unit testbench of the scheduler covers the scheduler's part
+packets only. The write register needs no change to it: the model already lets
+any delay pass between a row's allocation and its buffer write. The unit testbench of the scheduler covers the scheduler's part
 of these cases at full size.
 
 
@@ -158,14 +171,18 @@ Decisions
 These rules were fixed while the models were written. The specification must
 state them.
 
-#. A row's buffer write, record write and commit fall in one cycle. The row
-   is committed at the edge that ends that cycle, and the pick in that cycle
+#. A row's buffer write, record write and commit fall in one cycle, the
+   cycle after the row enters the write register at the earliest. The row is
+   committed at the edge that ends that cycle, and the pick in that cycle
    counts it. A read granted from that pick samples the macro one edge after
-   the write.
+   the write. A write whose bank the grant reads in its cycle is dropped and
+   the row stays in the write register, which takes no other row until it is
+   written.
 #. A row is released when its grant is seen (``rd_valid``), in the cycle in
-   which the macros sample the read. A row that waits for that release is
-   written in the next cycle at the earliest, and a write that meets the read
-   on its bank waits, so the release needs no further delay.
+   which the macros sample the read. A row that waits for that release enters
+   the write register in the next cycle at the earliest and is written a cycle
+   later, and a write that meets the read on its bank waits, so the release
+   needs no further delay.
 #. A segment for a full queue takes its row at acceptance and waits in the
    write queue with the number of rows its queue must still free, and every
    younger row waits too. A row of one channel never passes an older row of
@@ -213,26 +230,32 @@ the last burst.
    * - ``iltx_messages.m``
      - 2,214,855
      - 9,395,046
-     - 28 to 34 s
+     - 31 to 34 s
      - a packet longer than the queue
    * - ``iltx_pipeline.m``
-     - 2,045,236
-     - 10,832,416
-     - 175 to 199 s
-     - a write waits for the read of its bank; a row passes an older row that
-       waits for its bank; enhancement cut; a row waits for its queue to free
-       a row; a packet longer than the queue
+     - 1,630,462
+     - 9,216,544
+     - 197 to 218 s
+     - a staged write is dropped for the read of its bank; a row waits for
+       the read of its bank; a row passes an older row that waits for its
+       bank; enhancement cut; a row waits for its queue to free a row; a
+       packet longer than the queue
 
-Times are for four threads on a shared 15-core host. The pipeline model spends
-about 30 s exploring and the rest proving the liveness property, which Rumur
-does on one thread. With two rows of channel 1 in the block the pipeline model
-took 614 s, and with four rows a queue the message model took 404 s.
+Times are for four threads on a shared 15-core host, with synthesis running
+beside them. The pipeline model spends about 25 s exploring and the rest
+proving the liveness property, which Rumur does on one thread. With two rows
+of channel 1 in the block the pipeline model took 614 s, and with four rows a
+queue the message model took 404 s, both before the write register. Without
+the fold of empty queues the pipeline model with the write register reached
+3,263,548 states and took 384 s.
 
 
 Broken variants
 ---------------
 
 Each check was seen to fail on a scratch copy of a model with one rule broken.
+P1 to P10 and M1 to M5 were run on the models before the write register, P11
+and P12 on the current pipeline model.
 In the pipeline model a step is one cycle, written as the segment offered
 (``0m`` a row of an open packet on channel 0, ``0e`` or ``1e`` an end row,
 ``-`` none), with ``x`` where channel 0 is XOFF. M is BurstMax in rows.
@@ -280,6 +303,15 @@ In the pipeline model a step is one cycle, written as the segment offered
    * - P10 cut-through bursts one row over BurstMax
      - a burst carries at most BurstMax
      - M 2: 0m x, 1e x, - x, 0m x, 0m x, then - five times.
+   * - P11 a staged write is not dropped for the read of its bank
+     - no write meets the read of its bank
+     - M 2: 0e x, 1e x, 0m x, - x, - x. Channel 1's row 0 is read from
+       bank 1 in the cycle that writes channel 0's row 1, also in bank 1.
+   * - P12 the write register takes a row while it keeps a dropped one
+     - no row is taken into an occupied write register
+     - M 2: 0e x, 0e x, 0m x, 0m, - x. The first read of channel 0's burst
+       (row 0, bank 0) drops the write of row 2, and row 3 is taken in
+       behind it.
    * - M1 the release travels with the grant, ahead of the read
      - buffer write: slot holds an unread row
      - a one-row packet is granted while three more segments of channel 0

@@ -76,6 +76,14 @@ two 256x32 macros keeps each row's record: start flag, end flag and byte count
 (1 to 64). A row joins its channel's queue (becomes committed) at the edge at
 which its buffer write completes.
 
+Each row reaches the buffer through a write register. The segment input loads
+it with the oldest row that may be written, choosing among rows whose bank
+differs from the next read of a burst that continues. In the next cycle the
+register writes the buffer and the row store, and the row is committed. A read
+always goes ahead: when the first row of a new burst is read from the same
+bank, or the row store has no room for the record, the write is dropped and
+the row stays in the register for the next cycle.
+
 A channel is eligible for a new burst when all of these hold:
 
 * ``CONTROL.ENABLE`` is 1;
@@ -291,7 +299,8 @@ synthesis was at 16 lanes; at the built 12 lanes the cells shrink by about
        two-way read selects and write-data buffers; bits 255:0 of each bank
        south of bits 511:256
    * - North band, about 50 um
-     - segment input register and write queue under the segment pins, the
+     - segment input register, write queue and write register under the
+       segment pins, the
        scheduler and the two row-store macros to the west, registers,
        register port and calendar synchronizers at the west edge, stage B of
        the pass-through at the east end under the exit pins
@@ -348,26 +357,33 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
    * - 0
      - segment accepted into the input register
    * - 1
+     - write register loaded
+   * - 2
      - buffer and row store written; the pick sees this write and registers
        the grant
-   * - 2
-     - macros sample the read address
    * - 3
-     - read register (access, wire and eight-way select)
+     - macros sample the read address
    * - 4
-     - realignment rotate, control word inserted, CRC24 data terms
+     - read register (access, wire and eight-way select)
    * - 5
-     - CRC24 closed into the control word
+     - realignment rotate, control word inserted, CRC24 data terms
    * - 6
-     - striper writes the lane queues
+     - CRC24 closed into the control word
    * - 7
-     - lane: metaframe select, scramble and popcount
+     - striper writes the lane queues
    * - 8
+     - lane: metaframe select, scramble and popcount
+   * - 9
      - lane: disparity, encode, presented at the port
 
-With every lane ready, a metaframe collision brings the latency to 12. At the
+With every lane ready, a metaframe collision brings the latency to 13. At the
 line rate each lane holds at most one word ahead of new data beyond the word
-it presents, which brings it to 12 at most.
+it presents, which brings it to 13 at most.
+
+The write register costs one cycle of this latency. It takes the grant out of
+the path that carries write data across the macro band: the row to write is
+chosen a cycle ahead, and the grant decides only whether the write goes
+ahead.
 
 
 Throughput

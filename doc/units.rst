@@ -14,8 +14,8 @@ table in the specification.
      - Does
    * - ``iltx_seg_in``
      - ``u_seg_in``
-     - input register, protocol checks, write queue, bank and address,
-       buffer and row-store writes, queue commit, ``seg_afull``
+     - input register, protocol checks, write queue, write register, bank
+       and address, buffer and row-store writes, queue commit, ``seg_afull``
    * - ``iltx_buffer``
      - ``u_buffer``
      - eight banks of two ``iltx_sram_64x256``, eight-way read select into the
@@ -64,23 +64,27 @@ Write side
 ----------
 
 ``u_seg_in`` accepts a segment at edge 0 into its input register. A row that
-is not written in the next cycle moves into the write queue (three entries).
-In every cycle the oldest row in the queue or the input register is written
-to the buffer, among the rows whose bank is not the bank being read, whose
-channel has a free row in its queue, that have no older row of their own
-channel still waiting and no older row waiting for room in a full queue.
-Nothing is written while the row store cannot take a record (``rec_ready`` is
-0). Rows of one channel are therefore written in acceptance order, a row of
-another channel can pass a row that waits on a bank conflict, and a row for a
-full queue blocks every row behind it, as the specification's segment bus
-requires. ``seg_ready`` is a register that is 1 when the
-write queue can take one more segment after the current edge.
+does not move into the write register at edge 1 moves into the write queue
+(three entries). At every edge at which the write register is empty or
+writes its row, it takes the oldest row in the queue or the input register
+among the rows whose bank is not the bank of the scheduler's next read
+(``rd_next_valid``, ``rd_next_bank``), whose channel has a free row in its
+queue, that have no older row of their own channel still waiting and no older
+row waiting for room in a full queue. Rows of one channel are therefore
+written in acceptance order, a row of another channel can pass a row that
+waits on a bank conflict, and a row for a full queue blocks every row behind
+it, as the specification's segment bus requires. ``seg_ready`` is a register
+that is 1 when the write queue can take one more segment after the current
+edge.
 
-In the cycle of a write, ``wr_valid``, ``rec_valid`` and ``commit_valid`` are
-all 1 and the row is committed at the edge that ends the cycle. These
-signals come from registers of ``u_seg_in`` and the registered grant
-(``rd_valid``, ``rd_bank``) alone, so the scheduler can add the committed row
-to its pick in the same cycle.
+The write register drives ``wr_bank``, ``wr_addr`` and ``wr_data`` straight
+from its flip-flops. Its row is written when ``rec_ready`` is 1 and the
+registered grant does not read its bank (``rd_valid`` and ``rd_bank``), and
+otherwise stays for the next cycle. In the cycle of a write, ``wr_valid``,
+``rec_valid`` and ``commit_valid`` are all 1 and the row is committed at the
+edge that ends the cycle. These three signals depend on the grant only
+through a compare of ``rd_bank`` with the write register's bank, so the
+scheduler can add the committed row to its pick in the same cycle.
 
 ``u_seg_in`` owns the per-channel tail and allocated count. A row is
 allocated at acceptance and freed when the scheduler issues its read
@@ -92,13 +96,19 @@ Read side
 ---------
 
 The scheduler's registered grant (``rd_valid``, ``rd_bank``, ``rd_addr``,
-``rd_channel``, ``rd_row``), loaded at edge 1, drives the address of every
+``rd_channel``, ``rd_row``), loaded at edge 2, drives the address of every
 macro and the chip enable of one bank directly. The macros sample it at edge
-2. At edge 3 the read register in ``u_buffer`` (``row_data``), the record
+3. At edge 4 the read register in ``u_buffer`` (``row_data``), the record
 register in ``u_row_store`` (``row_start``, ``row_end``, ``row_bytes``) and
 the tag register in ``u_sched`` (``row_valid``, ``row_channel``,
 ``row_words``, ``row_burst_start``, ``row_burst_end``) all hold the same row.
 ``row_valid`` is 1 for exactly one cycle per issued row.
+
+While a burst continues and a framer credit is held, the next grant reads the
+burst's next row, and the scheduler gives its bank as ``rd_next_bank`` with
+``rd_next_valid`` at 1. Both come from the burst registers. The first row of a
+new burst is known only when it is granted, so ``rd_next_valid`` is 0 in the
+cycle that picks it.
 
 ``u_row_store`` reads a macro entry at most once for every two rows of a
 stream. A record that is still in an even-row register or in the row-store
@@ -119,8 +129,8 @@ Framer to striper
 ``448 - 64 j``, and ``frame_ctrl[7 - j]`` is 1 when word j is a control word.
 Word 0 goes out first. A row moves at an edge with ``frame_valid`` and
 ``frame_ready`` both 1. ``frame_ready`` depends on registers only, never on
-``frame_valid``, so the framer registers at edge 5 and the striper writes the
-lane queues at edge 6.
+``frame_valid``, so the framer registers at edge 6 and the striper writes the
+lane queues at edge 7.
 
 
 Striper to lanes
@@ -140,8 +150,8 @@ stripe order has ``need`` set, and all eight have room.
 Lane
 ----
 
-``iltx_lane`` reads its queue at edge 7 into the metaframe, scramble and
-popcount stage and registers the encoded word at edge 8 into the output stage,
+``iltx_lane`` reads its queue at edge 8 into the metaframe, scramble and
+popcount stage and registers the encoded word at edge 9 into the output stage,
 which drives ``lane_data`` and ``lane_valid``. ``lane_ready`` reaches only the
 output stage. Earlier stages advance on registered state, and the output
 stage has room for the word that is in flight when ``lane_ready`` falls.

@@ -75,6 +75,10 @@ var
   tail: array [ch_t] of row_t;
   alloc: array [ch_t] of alloc_t;
 
+  -- write register, staged a cycle before the buffer write
+  wr_valid: boolean;
+  wr_row: entry_t;
+
   -- buffer, a slot a row, empty once read
   slot: array [bank_t] of array [addr_t] of payload_t;
 
@@ -261,6 +265,8 @@ begin
 
   in_valid := false;
   undefine in_seg;
+  wr_valid := false;
+  undefine wr_row;
   undefine wq;
   wq_n := 0;
   seg_ready := true;
@@ -332,10 +338,15 @@ var
   keep: boolean;
   keep_rec: payload_t;
 
-  have_cand: boolean;
-  from_wq: boolean;
   cand: entry_t;
   write: boolean;
+  next_known: boolean;
+  next_bank: bank_t;
+  skipped: boolean;
+  stage: boolean;
+  stage_free: boolean;
+  from_wq: boolean;
+  staged: entry_t;
   pick_slot: -1..WQ_DEPTH-1;
   cm_ch: ch_t;
   cm_last: boolean;
@@ -409,49 +420,73 @@ begin
     end;
   end;
 
-  -- Write the oldest row that its bank, its queue and the rows ahead of it allow
-  have_cand := false;
+  -- Write the staged row unless the read of this cycle takes its bank
+  write := false;
+  if wr_valid & rsq_n < RSQ_DEPTH then
+    cand := wr_row;
+    write := true;
+    if g_valid then
+      if bank_of(cand.ch, cand.row) = bank_of(rd_c, rd_r) then
+        write := false;
+        cover "a staged write is dropped for the read of its bank" true;
+      end;
+    end;
+  end;
+  if write then
+    if g_valid then
+      assert "a write never meets the read of its bank"
+        bank_of(cand.ch, cand.row) != bank_of(rd_c, rd_r);
+    end;
+    assert "no row is overwritten before its read"
+      isundefined(slot[bank_of(cand.ch, cand.row)][addr_of(cand.ch, cand.row)].row);
+    assert "rows commit in queue order" cand.row = (head[cand.ch] + cnt[cand.ch]) % ROWS;
+  end;
+
+  -- Bank of the next read, known only while a burst continues
+  next_known := b_active & credits > 0;
+  if next_known then
+    next_bank := bank_of(b_ch, head[b_ch]);
+  else
+    next_bank := 0;
+  end;
+
+  -- Stage the oldest row that its bank, its queue and the rows ahead of it
+  -- allow, when the write register is written or empty at this edge
+  stage_free := !wr_valid | write;
+  stage := false;
   from_wq := false;
+  skipped := false;
   pick_slot := -1;
   for q: 0..WQ_DEPTH-1 do
     if pick_slot = -1 & q < wq_n then
       if wq[q].ahead = 0 & !held_back(q) then
-        if !g_valid then
+        if !next_known | bank_of(wq[q].ch, wq[q].row) != next_bank then
           pick_slot := q;
-        elsif bank_of(wq[q].ch, wq[q].row) != bank_of(rd_c, rd_r) then
-          pick_slot := q;
-          cover "a row passes an older row that waits for its bank" q > 0;
+          cover "a row passes an older row that waits for its bank" skipped;
         else
-          cover "a write waits for the read of its bank" true;
+          skipped := true;
+          cover "a row waits for the read of its bank" true;
         end;
       end;
     end;
   end;
   if pick_slot >= 0 then
-    have_cand := true;
+    stage := stage_free;
     from_wq := true;
-    cand := wq[pick_slot];
+    staged := wq[pick_slot];
   elsif in_valid then
     if alloc[in_seg.ch] < ROWS & !slot_of(in_seg.ch) & !held_back(wq_n) then
-      have_cand := true;
-      cand.ch := in_seg.ch;
-      cand.row := tail[in_seg.ch];
-      cand.data.row := tail[in_seg.ch];
-      cand.data.last := in_seg.last;
-      cand.data.full := in_seg.full;
-      cand.ahead := 0;
-      if g_valid then
-        if bank_of(cand.ch, cand.row) = bank_of(rd_c, rd_r) then
-          have_cand := false;
-        end;
+      staged.ch := in_seg.ch;
+      staged.row := tail[in_seg.ch];
+      staged.data.row := tail[in_seg.ch];
+      staged.data.last := in_seg.last;
+      staged.data.full := in_seg.full;
+      staged.ahead := 0;
+      stage := stage_free;
+      if next_known & bank_of(staged.ch, staged.row) = next_bank then
+        stage := false;
       end;
     end;
-  end;
-  write := have_cand & rsq_n < RSQ_DEPTH;
-  if write then
-    assert "no row is overwritten before its read"
-      isundefined(slot[bank_of(cand.ch, cand.row)][addr_of(cand.ch, cand.row)].row);
-    assert "rows commit in queue order" cand.row = (head[cand.ch] + cnt[cand.ch]) % ROWS;
   end;
   cm_ch := 0;
   cm_last := false;
@@ -646,8 +681,20 @@ begin
     end;
   end;
 
+  -- Write register
+  if write then
+    wr_valid := false;
+    undefine wr_row;
+  end;
+  if stage then
+    assert "the write register is free" !wr_valid;
+    wr_valid := true;
+    wr_row := staged;
+    wr_row.ahead := 0;
+  end;
+
   -- Leave the write queue, take the input register's row, accept
-  if write & from_wq then
+  if stage & from_wq then
     for q: 0..WQ_DEPTH-2 do
       if q >= pick_slot & q + 1 < wq_n then
         wq[q] := wq[q + 1];
@@ -668,7 +715,7 @@ begin
       in_ahead := alloc[c] - (ROWS - 1);
     end;
     cover "a row waits for its queue to free a row" in_ahead > 0;
-    push := !(write & !from_wq);
+    push := !(stage & !from_wq);
     if push then
       assert "the write queue has room for the input register" wq_n < WQ_DEPTH;
       wq[wq_n].ch := c;
@@ -694,6 +741,33 @@ begin
     undefine in_seg;
   end;
   seg_ready := wq_n < WQ_DEPTH - 1 | (wq_n = WQ_DEPTH - 1 & seg = 0);
+
+  -- Fold the ring position of an empty queue onto rows 0 and 1. Rows two
+  -- apart share their bank and differ only in address and record pair, so
+  -- the folded state behaves exactly as the original.
+  for e: ch_t do
+    if alloc[e] = 0 & !(g_valid & g_ch = e) & head[e] >= BANKS then
+      assert "an empty queue has its head at its tail"
+        tail[e] = head[e] & out_row[e] = head[e] & cnt[e] = 0 & !kept_valid[e];
+      for k: pair_t do
+        assert "an empty queue holds no record"
+          isundefined(store[e][k].even.row) & isundefined(store[e][k].odd.row);
+      end;
+      head[e] := head[e] - BANKS;
+      tail[e] := tail[e] - BANKS;
+      out_row[e] := out_row[e] - BANKS;
+      if even_pend[e] then
+        even_pair[e] := (even_pair[e] + 1) % (ROWS / 2);
+      end;
+      for j: 0..RSQ_DEPTH-1 do
+        if j < rsq_n then
+          if rsq[j].ch = e then
+            rsq[j].pair := (rsq[j].pair + 1) % (ROWS / 2);
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 end;
 
@@ -710,5 +784,5 @@ invariant "credits are conserved"
   credits + framer_n + (g_valid ? 1 : 0) = CREDITS;
 
 liveness "every queue drains"
-  !in_valid & wq_n = 0 & !b_active & !g_valid
+  !in_valid & !wr_valid & wq_n = 0 & !b_active & !g_valid
   & forall c: ch_t do alloc[c] = 0 endforall;
