@@ -104,8 +104,8 @@ waiting row, the write register, the buffer slots, the even-row registers, the r
 queue and macro, the kept odd record of each channel, the scheduler's head,
 count and row flags, the burst state, the round-robin pointer, the
 registered grant and the framer's input buffer. The stalls are exactly these:
-a row is not taken into the write register while its bank is the next read of
-a continuing burst, while an older row of its channel waits, while its queue
+a row is not taken into the write register while its bank is that of a read
+that may continue a burst, while an older row of its channel waits, while its queue
 has no free row or an older row waits for one, or while the register keeps a
 row, and the register keeps its row while the grant reads its bank or the row
 store cannot take a record. The bypasses are exactly these: a row of another
@@ -230,19 +230,21 @@ the last burst.
    * - ``iltx_messages.m``
      - 2,214,855
      - 9,395,046
-     - 31 to 34 s
+     - 31 to 51 s
      - a packet longer than the queue
    * - ``iltx_pipeline.m``
-     - 1,630,462
-     - 9,216,544
-     - 197 to 218 s
+     - 1,670,380
+     - 9,512,140
+     - 277 s
      - a staged write is dropped for the read of its bank; a row waits for
        the read of its bank; a row passes an older row that waits for its
        bank; enhancement cut; a row waits for its queue to free a row; a
        packet longer than the queue
 
-Times are for four threads on a shared 15-core host, with synthesis running
-beside them. The pipeline model spends about 25 s exploring and the rest
+Times are for four threads on a shared 15-core host, with placement and other
+jobs running beside them (load average 18); the same model took 197 to 218 s
+at a load of 10 before ``rd_next_valid`` was widened to the cycle after a
+one-row burst starts. The pipeline model spends about 25 s exploring and the rest
 proving the liveness property, which Rumur does on one thread. With two rows
 of channel 1 in the block the pipeline model took 614 s, and with four rows a
 queue the message model took 404 s, both before the write register. Without

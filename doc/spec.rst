@@ -78,7 +78,7 @@ which its buffer write completes.
 
 Each row reaches the buffer through a write register. The segment input loads
 it with the oldest row that may be written, choosing among rows whose bank
-differs from the next read of a burst that continues. In the next cycle the
+differs from that of a read that may continue the open burst. In the next cycle the
 register writes the buffer and the row store, and the row is committed. A read
 always goes ahead: when the first row of a new burst is read from the same
 bank, or the row store has no room for the record, the write is dropped and

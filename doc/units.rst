@@ -104,11 +104,13 @@ the tag register in ``u_sched`` (``row_valid``, ``row_channel``,
 ``row_words``, ``row_burst_start``, ``row_burst_end``) all hold the same row.
 ``row_valid`` is 1 for exactly one cycle per issued row.
 
-While a burst continues and a framer credit is held, the next grant reads the
-burst's next row, and the scheduler gives its bank as ``rd_next_bank`` with
-``rd_next_valid`` at 1. Both come from the burst registers. The first row of a
-new burst is known only when it is granted, so ``rd_next_valid`` is 0 in the
-cycle that picks it.
+``rd_next_valid`` is 1 while a framer credit is held and the open burst may
+issue another row: in the cycle after a burst starts and while rows of it
+remain. A grant that continues the burst then reads bank ``rd_next_bank``.
+Both come from the burst registers through a gate or two, so
+``rd_next_valid`` is also 1 after a one-row burst starts, which costs at most
+a cycle's wait to a row in that bank. The first row of a new burst is known
+only when it is granted.
 
 ``u_row_store`` reads a macro entry at most once for every two rows of a
 stream. A record that is still in an even-row register or in the row-store

@@ -442,12 +442,20 @@ begin
     assert "rows commit in queue order" cand.row = (head[cand.ch] + cnt[cand.ch]) % ROWS;
   end;
 
-  -- Bank of the next read, known only while a burst continues
-  next_known := b_active & credits > 0;
-  if next_known then
-    next_bank := bank_of(b_ch, head[b_ch]);
-  else
-    next_bank := 0;
+  -- Bank of a read that may continue a burst, taken also in the cycle after
+  -- a one-row burst starts
+  next_known := false;
+  next_bank := 0;
+  if credits > 0 then
+    if b_active then
+      next_known := true;
+      next_bank := bank_of(b_ch, head[b_ch]);
+    elsif g_valid then
+      if g_start & g_end then
+        next_known := true;
+        next_bank := bank_of(g_ch, head[g_ch]);
+      end;
+    end;
   end;
 
   -- Stage the oldest row that its bank, its queue and the rows ahead of it

@@ -333,7 +333,9 @@ module iltx_sched
   assign issue_new = !more & credit_ok & any_request;
   assign issue = issue_continue | issue_new;
 
-  assign rd_next_valid = issue_continue;
+  // Give the bank of a row that may continue the burst. This leaves out the
+  // one-row burst, so that it comes from registers a gate or two away.
+  assign rd_next_valid = (burst_first_q | (burst_left_q != 5'd0)) & credit_ok;
   assign rd_next_bank = burst_bank_q;
 
   assign next_channel = issue_continue ? burst_channel_q : pick_channel;
