@@ -29,7 +29,7 @@ module iltx_sched
   output logic [4:0]          rd_channel,
   output logic [3:0]          rd_row,
 
-  // Bank of the next grant, known early while a burst continues
+  // Bank of a grant that may continue the burst
   output logic                rd_next_valid,
   output logic [2:0]          rd_next_bank,
 
@@ -333,8 +333,8 @@ module iltx_sched
   assign issue_new = !more & credit_ok & any_request;
   assign issue = issue_continue | issue_new;
 
-  // Give the bank of a row that may continue the burst. This leaves out the
-  // one-row burst, so that it comes from registers a gate or two away.
+  // Flag a possible next row from the burst registers alone. The one-row
+  // burst is left out of the test, which keeps it a gate or two deep.
   assign rd_next_valid = (burst_first_q | (burst_left_q != 5'd0)) & credit_ok;
   assign rd_next_bank = burst_bank_q;
 

@@ -233,11 +233,9 @@ module iltx_seg_in
     end
   end
 
-  // Write register. The row is chosen a cycle ahead against the read that a
-  // continuing burst will issue, and the write is dropped at the macros when
-  // the grant of a new burst lands on its bank, so the grant reaches the
-  // buffer write only through a compare of two registers. A dropped row stays
-  // in the register and is written in a later cycle.
+  // Hold the chosen row in the write register, which drives the macros. A
+  // write whose bank the grant reads is dropped and the row stays for a later
+  // cycle, so the grant reaches the write only through one compare.
   logic         write_valid;
   row_tag_t     write_tag;
   logic [511:0] write_data;
