@@ -159,10 +159,16 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        the pick back to the grant. The placed design already missed by
        380 ps on that loop with in-order writes.
      - high
-     - Open. Proposed: add the same-cycle commit to the pick only for a row
-       written straight from the input register with no read in flight,
-       which depends on registers alone, and register every other commit.
-     - placed timing of the grant loop; ``latency``
+     - Each row now waits a cycle in a write register that drives the
+       macros. The row is chosen against the bank of a read that may continue
+       the open burst, and a write whose bank the grant reads is dropped and
+       tried again, so the grant reaches the write enable and the commit
+       through one compare of two registers. The pick still counts the
+       commit of the same cycle. The idle-link latency rises by one cycle.
+     - ``make place`` at commit c729ccb: WNS -4.3 ps, all in the framer;
+       grant to commit 19.5 ps, write data into the bank 7 macros 272.6 ps,
+       write-register input 34.1 ps. ``latency`` (12 cycles), ``workload``
+       (506 Gb/s), the Murphi pipeline model (P11, P12)
    * - 16
      - Second review: a register request raised within about 60 ns after a
        core reset ends is answered with 0 and not forwarded, so a write of
