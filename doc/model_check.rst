@@ -100,18 +100,18 @@ source either obeys ``seg_afull`` or ignores it, chosen at reset.
 The pipeline model has one rule, a core cycle, with the offered segment, the
 calendar and a framer credit pulse as its inputs. It holds the input register,
 the write queue in age order with a count of rows still to be freed for each
-waiting row, the write register, the buffer slots, the even-row registers, the row-store write
-queue and macro, the kept odd record of each channel, the scheduler's head,
-count and row flags, the burst state, the round-robin pointer, the
-registered grant and the framer's input buffer. The stalls are exactly these:
-a row is not taken into the write register while its bank is that of a read
-that may continue a burst, while an older row of its channel waits, while its queue
-has no free row or an older row waits for one, or while the register keeps a
-row, and the register keeps its row while the grant reads its bank or the row
-store cannot take a record. The bypasses are exactly these: a row of another
-channel passes a row that waits for its bank, the pick sees the commit of the
-same cycle, and a record is taken from the even-row register, the row-store
-write queue or the kept odd record before the macro.
+waiting row, the write register, the buffer slots, the even-row registers, the
+row-store write queue and macro, the kept odd record of each channel, the
+scheduler's head, count and row flags, the burst state, the round-robin
+pointer, the registered grant and the framer's input buffer. The stalls are
+exactly these: a row is not taken into the write register while its bank is
+that of a read that may continue a burst, while an older row of its channel
+waits, while its queue has no free row or an older row waits for one, or while
+the register keeps a row, and the register keeps its row while the grant reads
+its bank or the row store cannot take a record. The bypasses are exactly
+these: a row of another channel passes a row that waits for its bank, the pick
+sees the commit of the same cycle, and a record is taken from the even-row
+register, the row-store write queue or the kept odd record before the macro.
 
 Both models check these four properties, except that only the pipeline model
 checks the scheduler's row flags and the burst rules.
@@ -161,8 +161,9 @@ The pipeline model was cut down to finish within five minutes. It leaves out:
 The message model leaves out bank conflicts, the row-store structure and rows
 passing each other in the write queue, and its channel 1 also carries one-row
 packets only. The write register needs no change to it: the model already lets
-any delay pass between a row's allocation and its buffer write. The unit testbench of the scheduler covers the scheduler's part
-of these cases at full size.
+any delay pass between a row's allocation and its buffer write. The unit
+testbench of the scheduler covers the scheduler's part of these cases at full
+size.
 
 
 Decisions
@@ -244,12 +245,12 @@ the last burst.
 Times are for four threads on a shared 15-core host, with placement and other
 jobs running beside them (load average 18); the same model took 197 to 218 s
 at a load of 10 before ``rd_next_valid`` was widened to the cycle after a
-one-row burst starts. The pipeline model spends about 25 s exploring and the rest
-proving the liveness property, which Rumur does on one thread. With two rows
-of channel 1 in the block the pipeline model took 614 s, and with four rows a
-queue the message model took 404 s, both before the write register. Without
-the fold of empty queues the pipeline model with the write register reached
-3,263,548 states and took 384 s.
+one-row burst starts. The pipeline model spends about 25 s exploring and the
+rest proving the liveness property, which Rumur does on one thread. With two
+rows of channel 1 in the block the pipeline model took 614 s, and with four
+rows a queue the message model took 404 s, both before the write register.
+Without the fold of empty queues the pipeline model with the write register
+reached 3,263,548 states and took 384 s.
 
 
 Broken variants
@@ -307,29 +308,13 @@ In the pipeline model a step is one cycle, written as the segment offered
      - M 2: 0m x, 1e x, - x, 0m x, 0m x, then - five times.
    * - P11 a staged write is not dropped for the read of its bank
      - no write meets the read of its bank
-     - M 2: 0e x, 1e x, 0m x, - x, - x. Channel 1's row 0 is read from
-       bank 1 in the cycle that writes channel 0's row 1, also in bank 1.
+     - M 2: 0e x, 0m x, 0m x, -, - x. The one-row burst of channel 0 reads
+       row 0 from bank 0 in the cycle that writes row 2, also in bank 0.
    * - P12 the write register takes a row while it keeps a dropped one
      - no row is taken into an occupied write register
-     - M 2: 0e x, 0e x, 0m x, 0m, - x. The first read of channel 0's burst
-       (row 0, bank 0) drops the write of row 2, and row 3 is taken in
-       behind it.
-   * - M1 the release travels with the grant, ahead of the read
-     - buffer write: slot holds an unread row
-     - a one-row packet is granted while three more segments of channel 0
-       arrive; the third takes row 0 and is written before row 0 is read.
-   * - M2 the commit is sent at allocation
-     - buffer read: slot is empty
-     - one one-row packet.
-   * - M3 grants without credits
-     - credit: scheduler holds every credit
-     - a row granted without a credit returns one.
-   * - M4 seg_afull one row early, source obeys it
-     - every queue drains (liveness)
-     - the open packet stops at two rows, short of the three it needs.
-   * - M5 the second committed row is granted first
-     - framer: row out of order
-     - a one-row packet, then a two-row packet on channel 0.
+     - M 2: 1e x, - x, - x, 0e x, 1e x, 0m, -. The read of channel 0's row 0
+       drops the write of channel 1's row 1, both in bank 0, and channel 0's
+       row 1 is taken in over it.
 
 
 Testbench cases

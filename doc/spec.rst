@@ -78,11 +78,11 @@ which its buffer write completes.
 
 Each row reaches the buffer through a write register. The segment input loads
 it with the oldest row that may be written, choosing among rows whose bank
-differs from that of a read that may continue the open burst. In the next cycle the
-register writes the buffer and the row store, and the row is committed. A read
-always goes ahead: when the first row of a new burst is read from the same
-bank, or the row store has no room for the record, the write is dropped and
-the row stays in the register for the next cycle.
+differs from that of a read that may continue the open burst. In the next
+cycle the register writes the buffer and the row store, and the row is
+committed. A read always goes ahead. When the first row of a new burst is read
+from the same bank, or the row store has no room for the record, the write is
+dropped and the row stays in the register for the next cycle.
 
 A channel is eligible for a new burst when all of these hold:
 
