@@ -29,6 +29,10 @@ module iltx_sched
   output logic [4:0]          rd_channel,
   output logic [3:0]          rd_row,
 
+  // Bank of a grant that may continue the burst
+  output logic                rd_next_valid,
+  output logic [2:0]          rd_next_bank,
+
   // Row tag at the read register
   output logic                row_valid,
   output logic [4:0]          row_channel,
@@ -328,6 +332,11 @@ module iltx_sched
   assign issue_continue = more & credit_ok;
   assign issue_new = !more & credit_ok & any_request;
   assign issue = issue_continue | issue_new;
+
+  // Flag a possible next row from the burst registers alone. The one-row
+  // burst is left out of the test, which keeps it a gate or two deep.
+  assign rd_next_valid = (burst_first_q | (burst_left_q != 5'd0)) & credit_ok;
+  assign rd_next_bank = burst_bank_q;
 
   assign next_channel = issue_continue ? burst_channel_q : pick_channel;
   assign next_row = issue_continue ? burst_row_q : pick_row;
