@@ -136,6 +136,8 @@ module iltx
   logic         frame_ready;
   logic [511:0] frame_data;
   logic [7:0]   frame_ctrl;
+  logic         framer_idle;
+  logic         lanes_low;
 
   // Striper to lanes
   logic [LANES-1:0]       lane_wr_valid;
@@ -143,6 +145,10 @@ module iltx
   logic [LANES-1:0]       lane_wr_ctrl;
   logic [LANES-1:0][2:0]  lane_queue_count;
   logic [LANES-1:0]       lane_need;
+  logic [LANES-1:0]       lane_drained;
+  logic                   lane_run;
+  logic                   lane_drain;
+  logic                   lanes_stopped;
 
   // Port outputs before the reset gate
   logic                   seg_ready_q;
@@ -250,6 +256,8 @@ module iltx
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .cfg_burst_short_words (cfg_burst_short_words),
+    .lanes_low             (lanes_low),
+    .rd_valid              (rd_valid),
     .row_valid             (row_valid),
     .row_data              (row_data),
     .row_channel           (row_channel),
@@ -264,6 +272,7 @@ module iltx
     .frame_ready           (frame_ready),
     .frame_data            (frame_data),
     .frame_ctrl            (frame_ctrl),
+    .framer_idle           (framer_idle),
     .stat_packet_sent      (stat_packet_sent),
     .stat_burst_sent       (stat_burst_sent)
   );
@@ -279,11 +288,17 @@ module iltx
     .frame_ready      (frame_ready),
     .frame_data       (frame_data),
     .frame_ctrl       (frame_ctrl),
+    .framer_idle      (framer_idle),
+    .lanes_low        (lanes_low),
     .lane_wr_valid    (lane_wr_valid),
     .lane_wr_data     (lane_wr_data),
     .lane_wr_ctrl     (lane_wr_ctrl),
     .lane_queue_count (lane_queue_count),
-    .lane_need        (lane_need)
+    .lane_need        (lane_need),
+    .lane_drained     (lane_drained),
+    .lane_run         (lane_run),
+    .lane_drain       (lane_drain),
+    .lanes_stopped    (lanes_stopped)
   );
 
   // Lanes
@@ -294,7 +309,8 @@ module iltx
       .clk               (core_clk),
       .rst_n             (core_rst_sync_n),
       .test_mode         (test_mode),
-      .cfg_enable        (cfg_enable),
+      .run               (lane_run),
+      .drain             (lane_drain),
       .cfg_metaframe_len (cfg_metaframe_len),
       .cfg_diag_status   (cfg_diag_status),
       .wr_valid          (lane_wr_valid[lane]),
@@ -302,6 +318,7 @@ module iltx
       .wr_ctrl           (lane_wr_ctrl[lane]),
       .queue_count       (lane_queue_count[lane]),
       .need              (lane_need[lane]),
+      .drained           (lane_drained[lane]),
       .lane_data         (lane_data[lane]),
       .lane_valid        (lane_valid_q[lane]),
       .lane_ready        (lane_ready[lane])
@@ -330,6 +347,7 @@ module iltx
     .cfg_afull_rows        (cfg_afull_rows),
     .cfg_metaframe_len     (cfg_metaframe_len),
     .cfg_diag_status       (cfg_diag_status),
+    .lanes_stopped         (lanes_stopped),
     .xon                   (xon),
     .seg_afull             (seg_afull),
     .stat_seg_accepted     (stat_seg_accepted),

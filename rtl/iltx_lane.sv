@@ -8,7 +8,8 @@ module iltx_lane
   input  logic        rst_n,
   input  logic        test_mode,
 
-  input  logic        cfg_enable,
+  input  logic        run,
+  input  logic        drain,
   input  logic [12:0] cfg_metaframe_len,
   input  logic [1:0]  cfg_diag_status,
 
@@ -17,6 +18,7 @@ module iltx_lane
   input  logic        wr_ctrl,
   output logic [2:0]  queue_count,
   output logic        need,
+  output logic        drained,
 
   output logic [66:0] lane_data,
   output logic        lane_valid,
@@ -124,23 +126,23 @@ module iltx_lane
   localparam logic [31:0] CRC_START = crc32_word(32'hFFFF_FFFF, 64'd0);
   localparam logic [32 * 96 - 1:0] CRC_UPDATE = crc_update_masks();
 
-  // Ungated enable history
-  logic enable_seen;
+  // Ungated run history
+  logic run_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_seen <= 1'b0;
+      run_seen <= 1'b0;
     end else begin
-      enable_seen <= cfg_enable;
+      run_seen <= run;
     end
   end
 
-  // Gate the pipeline while disabled, open for one edge after the fall to
+  // Gate the pipeline while stopped, open for one edge after the stop to
   // load the start state and throughout reset
   logic gate_enable;
   logic gated_clk;
 
-  assign gate_enable = cfg_enable | enable_seen | ~rst_n;
+  assign gate_enable = run | run_seen | ~rst_n;
 
   iltx_clock_gate u_clock_gate (
     .clk       (clk),
@@ -171,8 +173,7 @@ module iltx_lane
     end
   end
 
-  // Count words from their write until the port takes them, so that a word
-  // still in the pipeline at a disable can be sent again
+  // Count words from their write until the port takes them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -204,27 +205,22 @@ module iltx_lane
 
   logic        skid_valid;
 
-  assign running = rst_n & cfg_enable;
+  // While draining, a metaframe word is loaded only ahead of a queued word,
+  // so that the lane falls silent once its last queued word is sent
+  assign running = rst_n & run;
   assign queue_empty = write_pointer == read_pointer;
   assign last_payload = position == cfg_metaframe_len - 13'd2;
   assign advance = scrambled_valid & ~skid_valid;
-  assign load = (~scrambled_valid | advance) & ~(slot_payload & queue_empty);
+  assign load = (~scrambled_valid | advance) & ~((slot_payload | drain) & queue_empty);
 
-  // Rewind the read side at a restart to the oldest word not yet taken.
-  // A one-hot copy of the pointer selects the head, so that no decode
-  // precedes the scrambler.
-  logic [2:0] rewind_pointer;
+  // A one-hot copy of the read pointer selects the head, so that no decode
+  // precedes the scrambler
   logic [3:0] read_select;
-
-  assign rewind_pointer = write_pointer - queue_count;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       read_select <= 4'b0001;
-    end else if (!cfg_enable) begin
-      read_pointer <= rewind_pointer;
-      read_select <= 4'b0001 << rewind_pointer[1:0];
     end else if (load && slot_payload) begin
       read_pointer <= read_pointer + 3'd1;
       read_select <= {read_select[2:0], read_select[3]};
@@ -364,8 +360,7 @@ module iltx_lane
   logic        take;
   logic        out_free;
 
-  // Present nothing from the cycle in which the enable falls
-  assign lane_valid = out_valid & cfg_enable;
+  assign lane_valid = out_valid;
   assign take = lane_valid & lane_ready;
   assign out_free = ~out_valid | take;
   assign retire = take & out_from_queue;
@@ -400,5 +395,6 @@ module iltx_lane
   assign unread = write_pointer - read_pointer;
   assign staged = 2'(scrambled_valid) + 2'(out_valid) + 2'(skid_valid);
   assign need = (unread == 3'd0 && staged <= 2'd1) || (unread == 3'd1 && staged == 2'd0);
+  assign drained = (queue_count == 3'd0) && (staged == 2'd0);
 
 endmodule

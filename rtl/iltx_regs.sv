@@ -22,6 +22,7 @@ module iltx_regs
   output logic [1:0]          cfg_diag_status,
 
   // Status
+  input  logic                lanes_stopped,
   input  logic [CHANNELS-1:0] xon,
   input  logic [CHANNELS-1:0] seg_afull,
   input  logic                stat_seg_accepted,
@@ -126,8 +127,8 @@ module iltx_regs
   assign accept_burst_short = write_burst_short & burst_short_in_range;
   assign accept_burst_min = write_burst_min & burst_min_in_range & burst_rules_met;
   assign accept_afull_rows = write_afull_rows & afull_rows_in_range & burst_rules_met;
-  assign accept_metaframe_len = write_metaframe_len & metaframe_len_in_range & ~enable;
-  assign accept_diag_status = write_diag_status & ~enable;
+  assign accept_metaframe_len = write_metaframe_len & metaframe_len_in_range & ~enable & lanes_stopped;
+  assign accept_diag_status = write_diag_status & ~enable & lanes_stopped;
 
   assign refuse = (write_burst_max & ~accept_burst_max)
                 | (write_burst_short & ~accept_burst_short)

@@ -13,12 +13,18 @@ module iltx_striper
   output logic                   frame_ready,
   input  logic [511:0]           frame_data,
   input  logic [7:0]             frame_ctrl,
+  input  logic                   framer_idle,
+  output logic                   lanes_low,
 
   output logic [LANES-1:0]       lane_wr_valid,
   output logic [LANES-1:0][63:0] lane_wr_data,
   output logic [LANES-1:0]       lane_wr_ctrl,
   input  logic [LANES-1:0][2:0]  lane_queue_count,
-  input  logic [LANES-1:0]       lane_need
+  input  logic [LANES-1:0]       lane_need,
+  input  logic [LANES-1:0]       lane_drained,
+  output logic                   lane_run,
+  output logic                   lane_drain,
+  output logic                   lanes_stopped
 );
 
   // Stripe geometry
@@ -84,7 +90,15 @@ module iltx_striper
   logic               ready_q;
   logic               last_ctrl;
 
-  assign frame_ready = ready_q & cfg_enable;
+  // Stage state: running, draining after ENABLE falls, stopped
+  logic running;
+  logic draining;
+  logic stripe_done;
+  logic stop;
+
+  assign frame_ready = ready_q;
+  assign stripe_done = (phase == '0);
+  assign stop = draining & framer_idle & stripe_done & (&lane_drained);
 
   // Choose the row: the framer's, or constant idle words when it has none
   logic [0:7][63:0] row_word;
@@ -105,7 +119,8 @@ module iltx_striper
 
   assign target = TARGET[phase];
   assign write_frame = frame_valid & frame_ready;
-  assign write_idle = !frame_valid & frame_ready & last_ctrl & (|(lane_need & target));
+  assign write_idle = !frame_valid & frame_ready & last_ctrl
+                    & (draining ? framer_idle & !stripe_done : |(lane_need & target));
   assign write = write_frame | write_idle;
 
   // Spread the row over its eight lanes
@@ -123,9 +138,7 @@ module iltx_striper
   logic [LANES-1:0]   room_next;
 
   always_comb begin
-    if (!cfg_enable) begin
-      phase_next = '0;
-    end else if (write) begin
+    if (write) begin
       phase_next = PHASE_W'((int'(phase) + ADVANCE) % PHASES);
     end else begin
       phase_next = phase;
@@ -146,17 +159,68 @@ module iltx_striper
     end
   end
 
+  // Take rows while running, and while draining until the stripe is whole
+  logic accept_next;
+  logic running_next;
+  logic draining_next;
+
+  always_comb begin
+    running_next = running;
+    draining_next = draining;
+    if (!running) begin
+      running_next = cfg_enable;
+    end else if (cfg_enable) begin
+      draining_next = 1'b0;
+    end else if (stop) begin
+      running_next = 1'b0;
+      draining_next = 1'b0;
+    end else begin
+      draining_next = 1'b1;
+    end
+  end
+
+  assign accept_next = running_next & !(draining_next & framer_idle & (phase_next == '0));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       ready_q <= 1'b0;
       last_ctrl <= 1'b1;
+      running <= 1'b0;
+      draining <= 1'b0;
     end else begin
       phase <= phase_next;
-      ready_q <= cfg_enable & (&(room_next | ~target_next));
+      ready_q <= accept_next & (&(room_next | ~target_next));
+      running <= running_next;
+      draining <= draining_next;
       if (write_frame) begin
         last_ctrl <= frame_ctrl[0];
       end
+    end
+  end
+
+  assign lane_run = running;
+  assign lane_drain = draining;
+  assign lanes_stopped = !running;
+
+  // Flag low lane queues to the framer. A lane at the line rate takes a word
+  // two or three cycles apart, and a row that the framer builds after seeing
+  // the flag reaches the port seven edges after the count that raised it, so
+  // a lane must still hold three words then, and one more covers a cycle
+  // without room in the stripe.
+  logic [LANES-1:0] lane_low;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_low[lane] = lane_queue_count[lane] < 3'(LANE_QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_low <= 1'b0;
+    end else begin
+      lanes_low <= |lane_low;
     end
   end
 
