@@ -184,7 +184,9 @@ A lane word moves when ``lane_valid[i]`` and ``lane_ready[i]`` are 1 at an
 edge. Each lane advances on its own ready. ``lane_valid[i]`` never depends on
 ``lane_ready[i]``, and a lane with nothing to send presents ``lane_valid[i]``
 0 (a bubble) for as long as that lasts. Bubbles carry no word and take no
-metaframe position. While ``CONTROL.ENABLE`` is 0 every ``lane_valid`` is 0.
+metaframe position. While the lane stage is stopped every ``lane_valid`` is 0.
+It stops some cycles after ``CONTROL.ENABLE`` is cleared, once every lane has
+sent its last word (see "Registers").
 
 Lanes are meant to be read at the line rate, one word every 2.76 core cycles
 (25.78125 Gb/s a lane against 67 bits at 1.0625 GHz). The stream supplies at
@@ -236,7 +238,7 @@ access is acknowledged.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``ENABLE``: scheduler and lane stage run
+     - bit 0 ``ENABLE``: the scheduler starts bursts and the lane stage runs
    * - 0x008
      - ``STATUS``
      - RW1C
@@ -314,19 +316,27 @@ register unchanged and sets ``STATUS.REFUSED``:
 * ``AFULL_ROWS`` over ``17 - (BURST_MAX + BURST_MIN) / 64``, which would raise
   ``seg_afull`` before a queue holds ``BURST_MAX + BURST_MIN`` bytes and could
   stop a cut-through packet for good;
-* ``METAFRAME_LENGTH`` and ``DIAG_STATUS`` while ``CONTROL.ENABLE`` is 1.
+* ``METAFRAME_LENGTH`` and ``DIAG_STATUS`` while ``CONTROL.ENABLE`` is 1 or
+  the lane stage has not yet stopped.
 
 Points of effect. ``BURST_MAX`` and ``BURST_MIN`` are sampled by the scheduler
 in the cycle before each burst's grant, the values that its eligibility used, and ``BURST_SHORT`` by the framer at each burst control
 word. ``AFULL_ROWS`` acts from the cycle after the write. ``METAFRAME_LENGTH``
 and ``DIAG_STATUS`` can change only while the lane stage is stopped.
-``CONTROL.ENABLE`` must be cleared only while no segment is queued and the
-lanes have drained. Cleared in traffic, it stops every lane at its next word
-and starts no burst. The words still in the lane stage are sent after the
-first metaframe words when ``ENABLE`` is set again, but the striper restarts
-at lane 0, so unless the lanes stopped at a whole stripe the word order
-across lanes is broken and the receiver sees CRC24 errors until the next
-burst control word after the old words.
+You may clear ``CONTROL.ENABLE`` at any time, in traffic too. The scheduler
+starts no new burst from the cycle after the write. The burst already started
+is sent in full and closed by its control word, the striper completes the
+stripe with idle control words, and each lane presents ``lane_valid`` 0 once
+it has sent its last queued word. The lane stage has then stopped. Segments
+are still accepted and queued meanwhile. When you set ``ENABLE`` again, the
+striper starts at lane 0 and every lane starts a new metaframe, so the word
+order across lanes is intact, and a packet whose later bursts were not yet
+granted continues with its next burst. If you set ``ENABLE`` again before the
+lane stage has stopped, the stage runs on without a restart. The stop needs
+every lane to be read, so to change ``METAFRAME_LENGTH`` or ``DIAG_STATUS``,
+clear ``ENABLE``, keep the lanes read until every ``lane_valid`` has fallen,
+and then write. A refused write sets ``STATUS.REFUSED``, so you can also
+write and read ``STATUS`` until the write is taken.
 
 
 Register port
@@ -421,8 +431,15 @@ Where requests meet
      - Each burst control word uses the value at the moment the framer
        emits it.
    * - A write to ``METAFRAME_LENGTH`` or ``DIAG_STATUS`` while
-       ``CONTROL.ENABLE`` is 1
-     - Refused; ``STATUS.REFUSED`` is set.
+       ``CONTROL.ENABLE`` is 1 or the lane stage has not stopped
+     - Refused, and ``STATUS.REFUSED`` is set.
+   * - ``CONTROL.ENABLE`` cleared inside a burst, at any stripe phase
+     - The burst completes, the stripe is completed with idle control words
+       and the lanes stop after their last word. The next start begins at
+       lane 0 with new metaframes.
+   * - ``CONTROL.ENABLE`` set again before the lane stage has stopped
+     - The stage runs on with no restart and no new metaframe. New bursts
+       follow in the same stream.
    * - A write of 1 to a ``STATUS`` bit in the cycle of a new event for it
      - The event wins and the bit stays 1.
    * - A read of a counter in the cycle it counts

@@ -206,12 +206,29 @@ otherwise run dry, so no idle word it adds ever falls inside a CRC24 span.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
 
+While the striper reports the lanes low (see "Striping and metaframe"), the
+framer makes sure that it never stops after a row that ends in a data word:
+
+* a row whose data would end exactly at position 7, with no word left over
+  for the next row, gets an idle control word at position 7 instead. It closes
+  the span with EOP_Format ``0000``, and the burst continues in the next
+  row, which begins with that data word;
+* an open span with no word left over and no row to follow is closed by a
+  row of idle control words, the first closing the span with EOP_Format
+  ``0000``.
+
+A row that leaves words over for the next row is always followed at once by
+that row, which ends in a control word if no more data comes. Only these two
+cases are changed, because with every lane ready the lanes are always low and
+an idle control word at the end of every row would take one word in eight of
+the peak rate.
+
 
 Striping and metaframe
 ----------------------
 
-Word k of the stream, counted from the first word after ``CONTROL.ENABLE``
-rises, goes to lane ``k mod LANES``. Each lane sends a metaframe of
+Word k of the stream, counted from the first word after the lane stage
+starts, goes to lane ``k mod LANES``. Each lane sends a metaframe of
 ``METAFRAME_LENGTH`` words (L) over and over:
 
 .. list-table::
@@ -239,7 +256,7 @@ rises, goes to lane ``k mod LANES``. Each lane sends a metaframe of
      - yes
 
 All four metaframe words are control words (framing bits ``10``). Each lane
-starts with position 0 when ``CONTROL.ENABLE`` rises. Because every lane
+starts with position 0 when the lane stage starts. Because every lane
 places the same number of payload words in each metaframe, lanes that have run
 apart under their own ready are realigned by their synchronization words.
 
@@ -253,8 +270,8 @@ Scrambler. Each lane has a 58-bit state S and the polynomial
 ``x^58 + x^39 + 1``. For each bit of a word, bit 63 first, the key bit is
 ``S[57] xor S[38]``; the scrambled bit is the payload bit xor the key bit, and
 S shifts left by one with the key bit in S[0]. The state advances 64 steps on
-every word, scrambled or not. After reset and at each rise of
-``CONTROL.ENABLE``, lane i starts from ``0x2AAAAAAAAAAAAAA xor i``. A receiver
+every word, scrambled or not. Each time the lane stage starts, lane i starts
+from ``0x2AAAAAAAAAAAAAA xor i``. A receiver
 takes S from the scrambler state word, advances it 64 steps over that word and
 descrambles from the next word on.
 
@@ -262,11 +279,53 @@ descrambles from the next word on.
 is ``{invert, framing, payload}``: bits 65:64 are ``01`` for a data word and
 ``10`` for any control word, and bits 63:0 are the scrambled payload, inverted
 when bit 66 is 1. The disparity of 67 bits is the number of ones minus the
-number of zeros. The running disparity starts at 0 with each metaframe stream
-start. Each word is first formed with bit 66 at 0; when its disparity and the
+number of zeros. The running disparity starts at 0 each time the lane stage
+starts. Each word is first formed with bit 66 at 0; when its disparity and the
 running disparity are both positive or both negative, bits 63:0 are inverted
 and bit 66 set, which negates the word's disparity. The running disparity then
 adds the disparity of the word sent, and never leaves the range -65 to +65.
+
+
+Low lanes. The striper raises its lanes-low flag, a register, when any lane
+holds fewer than four words (``LANE_QUEUE_DEPTH``), counting every word from
+its write into the lane queue until the port takes it. The threshold follows
+from the path between the count and the port. A row that the framer builds
+after the flag rises can be taken at the port seven edges after the count that
+raised it: the flag register, the framer's two stages, the lane queue write,
+the scramble stage, the output stage and the take. At the line rate a lane
+takes a word two or three cycles apart and never two apart twice in a row
+(27.6 cycles for ten words). A lane whose count has just fallen to three
+words took one at that edge, so its three words last through takes at the
+second, fourth and seventh edges, and the next take comes at the ninth at the
+earliest. The two edges to spare cover a cycle in which the striper waits for
+room in the stripe. Every lane therefore presents a word whenever its
+``lane_ready`` is 1 once the stream has started, with all channels
+backlogged, for any packet length, either ``BURST_SHORT`` and any ``LANES``
+from 12 to 16.
+
+Stopping and starting. The lane stage starts when ``CONTROL.ENABLE`` is set
+while it is stopped, as after reset. The striper then begins at lane 0 and
+every lane begins a new metaframe, with the scrambler, the running disparity
+and the CRC32 at their start values. When ``ENABLE`` is cleared, the
+scheduler starts no new burst from the cycle after the write, and the stage
+drains:
+
+#. The burst already started is sent in full and closed by its control
+   word, and the framer completes the row with idle control words.
+#. Once the framer holds no row and no read is on its way to it, the striper
+   writes rows of idle control words until the number of words since the
+   start is a multiple of ``LANES``, so the stripe is whole.
+#. Each lane sends its queued words, with metaframe words only ahead of a
+   queued word, and then presents ``lane_valid`` 0.
+#. When the stripe is whole and every lane has sent its last word, the stage
+   has stopped and each lane returns to metaframe position 0.
+
+The next start therefore finds the word order across lanes intact. A packet
+whose later bursts were not yet granted continues with its next burst after
+``ENABLE`` is set again. If ``ENABLE`` is set again before the stage has
+stopped, the stage carries on without a restart, and the stream stays one
+stream. A stop waits for every lane's ``lane_ready``, so a lane that the PCS
+never reads keeps the stage from stopping.
 
 
 Floorplan

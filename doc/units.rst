@@ -33,7 +33,8 @@ table in the specification.
      - input buffer, realignment into eight-word rows, control words, CRC24
    * - ``iltx_striper``
      - ``u_striper``
-     - word order across lanes, constant idle rows on demand
+     - word order across lanes, constant idle rows on demand, lanes-low flag,
+       start and stop of the lane stage
    * - ``iltx_lane``
      - ``g_lane[i].u_lane``
      - lane queue, metaframe words, CRC32, scrambler, 64b/67b, output stage
@@ -122,6 +123,16 @@ Word 0 goes out first. A row moves at an edge with ``frame_valid`` and
 ``frame_valid``, so the framer registers at edge 5 and the striper writes the
 lane queues at edge 6.
 
+``lanes_low`` is a striper register, 1 when any lane's ``queue_count`` is
+below ``LANE_QUEUE_DEPTH``. The framer reads it in the cycle in which it
+builds a row and uses it only to choose between row layouts (specification,
+"Word stream and control words"), so it adds no depth to the CRC24 loop of
+stage 5. ``framer_idle`` is 1 when the framer holds no row in its input
+buffer, stages 4 and 5 or its carry, has no open span or burst, and no read
+is on its way: ``rd_valid`` from the scheduler is 0 in this cycle and was 0
+in the cycle before, and ``row_valid`` is 0. It is built from registers
+alone.
+
 
 Striper to lanes
 ----------------
@@ -136,12 +147,28 @@ constant idle control words, in stripe order, only when it has no framer row,
 the last row it wrote ended in a control word, one of the next eight lanes in
 stripe order has ``need`` set, and all eight have room.
 
+The striper also runs the lane stage. ``lane_run`` is 1 from the start of the
+stage until it has stopped, and ``lane_drain`` is 1 from the cycle after
+``CONTROL.ENABLE`` falls. While draining, the striper writes framer rows until
+``framer_idle`` is 1, then idle rows, regardless of ``need``, until its stripe
+phase is 0. A lane raises ``drained`` when it holds no word at all. The stage
+stops (``lane_run`` falls) in a cycle with ``lane_drain``, ``framer_idle``,
+stripe phase 0 and every ``drained`` at 1. ``lanes_stopped``, the inverse of
+``lane_run``, lets ``u_regs`` take ``METAFRAME_LENGTH`` and ``DIAG_STATUS``
+writes. ``CONTROL.ENABLE`` back at 1 ends the drain, and starts the stage
+again if it had stopped.
+
 
 Lane
 ----
 
 ``iltx_lane`` reads its queue at edge 7 into the metaframe, scramble and
 popcount stage and registers the encoded word at edge 8 into the output stage,
-which drives ``lane_data`` and ``lane_valid``. ``lane_ready`` reaches only the
-output stage. Earlier stages advance on registered state, and the output
-stage has room for the word that is in flight when ``lane_ready`` falls.
+which drives ``lane_data`` and ``lane_valid`` straight from its registers.
+``lane_ready`` reaches only the output stage. Earlier stages advance on
+registered state, and the output stage has room for the word that is in
+flight when ``lane_ready`` falls. While ``lane_drain`` is 1 the lane loads a
+word, metaframe or not, only when its queue holds one, so it falls silent
+after its last queued word. While ``lane_run`` is 0 the lane holds its
+metaframe position, scrambler, CRC32 and disparity at their start values,
+with its clock gated after the first edge.

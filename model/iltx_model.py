@@ -154,10 +154,10 @@ def burst_rule_breaks(cuts, length, burst_max, burst_min):
     return breaks
 
 
-# Register refusal rules
-def write_refused(registers, address, value):
+# Register refusal rules; the lane stage stops some cycles after ENABLE falls
+def write_refused(registers, address, value, lanes_stopped=True):
     if address in (METAFRAME_LENGTH, DIAG_STATUS):
-        return registers[CONTROL] & 1 == 1
+        return registers[CONTROL] & 1 == 1 or not lanes_stopped
     if address not in (BURST_MAX, BURST_SHORT, BURST_MIN, AFULL_ROWS):
         return False
     after = dict(registers)
@@ -176,13 +176,13 @@ def write_refused(registers, address, value):
     return after[AFULL_ROWS] > 17 - (burst_max + burst_min) // 64
 
 
-def register_write(registers, address, value):
+def register_write(registers, address, value, lanes_stopped=True):
     if address == STATUS:
         registers[STATUS] &= ~value
         return False
     if address not in registers:
         return False
-    if write_refused(registers, address, value):
+    if write_refused(registers, address, value, lanes_stopped):
         registers[STATUS] |= 2
         return True
     registers[address] = value & 1 if address == CONTROL else value
@@ -190,7 +190,11 @@ def register_write(registers, address, value):
 
 
 # Transmit reference: bursts, striping, metaframes, lanes
-def frame_packets(packets, burst_max, burst_min, burst_short, rng):
+#
+# With lanes_low, a data word that ends its buffer row and would fall at the
+# last position of a stream row is moved to the next row behind an idle
+# control word that closes the span.
+def frame_packets(packets, burst_max, burst_min, burst_short, rng, lanes_low=False):
     queues = {}
     for packet_id, channel, length in packets:
         queues.setdefault(channel, []).append((packet_id, length))
@@ -227,6 +231,10 @@ def frame_packets(packets, burst_max, burst_min, burst_short, rng):
                     close(control_word(False, False, None, 0))
                     since_burst += 1
                 word = words.pop(0)
+                row_last = index % 8 == 7 or index == count - 1
+                if lanes_low and row_last and len(stream) % 8 == 7:
+                    close(control_word(False, False, None, 0))
+                    since_burst += 1
                 span.append(word)
                 stream.append((word, False))
                 since_burst += 1
@@ -237,10 +245,20 @@ def frame_packets(packets, burst_max, burst_min, burst_short, rng):
     return stream
 
 
-def lane_streams(stream, metaframe_length, diag_status=3):
+# Stopped: ENABLE cleared after the stream, so the stripe is completed with
+# idle control words and each lane ends with its last payload word
+def complete_stripe(stream):
+    return stream + [(IDLE_WORD, True)] * (-len(stream) % LANES)
+
+
+def lane_streams(stream, metaframe_length, diag_status=3, stopped=False):
     payload_slots = metaframe_length - 4
-    per_lane = -(-len(stream) // (LANES * payload_slots)) * payload_slots
-    stream = stream + [(IDLE_WORD, True)] * (per_lane * LANES - len(stream))
+    if stopped:
+        stream = complete_stripe(stream)
+        per_lane = len(stream) // LANES
+    else:
+        per_lane = -(-len(stream) // (LANES * payload_slots)) * payload_slots
+        stream = stream + [(IDLE_WORD, True)] * (per_lane * LANES - len(stream))
     lanes = []
     for lane in range(LANES):
         payload = stream[lane::LANES]
@@ -250,7 +268,9 @@ def lane_streams(stream, metaframe_length, diag_status=3):
         for start in range(0, per_lane, payload_slots):
             frame = [(SYNC_WORD, True, False), (None, True, False), (SKIP_WORD, True, True)]
             frame += [(word, control, True) for word, control in payload[start:start + payload_slots]]
-            frame.append((None, True, True))
+            # A stopped lane sends nothing after its last payload word
+            if not (stopped and start + payload_slots >= per_lane):
+                frame.append((None, True, True))
             crc_words = []
             for position, (word, control, scrambled) in enumerate(frame):
                 if position == 1:
@@ -307,6 +327,47 @@ def selftest():
     for encoded in lanes[0]:
         payload, control, disparity = decode(encoded, disparity)
     check("lane 0 disparity stays bounded", -65 <= disparity <= 65, True)
+    registers[CONTROL] = 0
+    check("DIAG_STATUS before the lanes stop", write_refused(registers, DIAG_STATUS, 0, lanes_stopped=False), True)
+    check("DIAG_STATUS once the lanes stop", write_refused(registers, DIAG_STATUS, 0), False)
+
+    # Lanes low: the last word of a buffer row never ends a stream row
+    class NoIdles:
+        def random(self):
+            return 1.0
+
+    packets = [(index, index % 5, 64 * (2 + index % 6) - index % 3) for index in range(1, 30)]
+    lengths = {}
+    for packet_id, channel, length in packets:
+        lengths.setdefault(channel, []).append((length + 7) // 8)
+    for lanes_low in (False, True):
+        stream = frame_packets(packets, 256, 64, 32, NoIdles(), lanes_low=lanes_low)
+        taken = {channel: 0 for channel in lengths}
+        channel = None
+        row_ends = 0
+        for position, (word, control) in enumerate(stream):
+            if control and (word >> 62) & 1:
+                channel = (word >> 32) & 0xFF
+            elif not control:
+                index = taken[channel]
+                taken[channel] += 1
+                if taken[channel] == lengths[channel][0]:
+                    lengths[channel].pop(0)
+                    taken[channel] = 0
+                    last = True
+                else:
+                    last = index % 8 == 7
+                row_ends += last and position % 8 == 7
+        for packet_id, channel, length in packets:
+            lengths.setdefault(channel, []).append((length + 7) // 8)
+        check("buffer row ends at a row end, low %d" % lanes_low, row_ends > 0, not lanes_low)
+
+    # Stop at a whole stripe, every lane ending with a payload word
+    stream = frame_packets(packets[:7], 256, 64, 32, random.Random(5))
+    check("stripe completed", len(complete_stripe(stream)) % LANES, 0)
+    lanes = lane_streams(stream, 64, stopped=True)
+    words = len(complete_stripe(stream)) // LANES
+    check("lane length after a stop", len(lanes[0]), 4 * -(-words // 60) + words - 1)
     print("selftest %s" % ("PASS" if failures == 0 else "FAIL"))
     return failures == 0
 
