@@ -245,21 +245,23 @@ module iltx_framer
   logic [3:0] second_eop;
   logic       ends_ctrl;
 
+  // A control word past the row can only be the wrapped one at position 7,
+  // so the positions saturate and do not wait for lanes_low
   assign has_burst_word = take & new_burst;
   assign first_valid = close_only | has_burst_word | (take & fits) | wrap;
   assign first_is_burst_word = (burst_word_pos == carry_count[2:0]);
   assign second_valid = has_burst_word & (fits | wrap_take);
-  assign second_pos = wrap_take ? 3'd7 : data_end[2:0];
-  assign second_eop = wrap_take ? 4'b0000 : head_eop;
+  assign second_pos = data_end[2:0] | {3{!fits}};
+  assign second_eop = fits ? head_eop : 4'b0000;
   assign ends_ctrl = close_only | (take & (fits | data_start[3])) | wrap;
 
   always_comb begin
     if (take & !new_burst) begin
-      first_pos = wrap_take ? 3'd7 : data_end[2:0];
-      first_eop = wrap_take ? 4'b0000 : head_eop;
+      first_pos = data_end[2:0] | {3{!fits}};
+      first_eop = fits ? head_eop : 4'b0000;
     end else begin
-      first_pos = wrap_carry ? 3'd7 : carry_count[2:0];
-      first_eop = wrap_carry ? 4'b0000 : span_eop;
+      first_pos = carry_count[2:0] | {3{carry_full}};
+      first_eop = carry_full ? 4'b0000 : span_eop;
     end
   end
 
@@ -292,6 +294,8 @@ module iltx_framer
   logic [7:0]       is_data;
   logic [7:0]       first_mark;
   logic [7:0]       second_mark;
+  logic [7:0]       first_word;
+  logic [7:0]       second_word;
   logic [7:0]       first_mask;
   logic [7:0]       second_mask;
 
@@ -302,12 +306,17 @@ module iltx_framer
       first_mark[position] = first_valid & (3'(position) == first_pos);
       second_mark[position] = second_valid & (3'(position) == second_pos);
 
+      // A wrapped row's idle control word matches IDLE_WORD above its CRC
+      // field, which stage 5 fills, so the word choice ignores the wrap
+      first_word[position] = (close_only | has_burst_word | (take & fits)) & (3'(position) == first_pos);
+      second_word[position] = has_burst_word & fits & (3'(position) == second_pos);
+
       if (has_burst_word & (3'(position) == burst_word_pos)) begin
         ctrl_word[position] = control_word(1'b1, head_info.packet_start, first_is_burst_word ? span_eop : 4'b0000,
                                            head_info.channel, first_is_burst_word ? 24'h0 : burst_word_alone_crc);
-      end else if (first_mark[position]) begin
+      end else if (first_word[position]) begin
         ctrl_word[position] = control_word(1'b0, 1'b0, first_eop, 5'd0, 24'h0);
-      end else if (second_mark[position]) begin
+      end else if (second_word[position]) begin
         ctrl_word[position] = control_word(1'b0, 1'b0, second_eop, 5'd0, 24'h0);
       end else begin
         ctrl_word[position] = IDLE_WORD;
