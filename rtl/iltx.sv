@@ -143,7 +143,6 @@ module iltx
   logic [511:0] frame_data;
   logic [7:0]   frame_ctrl;
   logic         framer_idle;
-  logic         lanes_low;
 
   // Striper to lanes
   logic [LANES-1:0]       lane_wr_valid;
@@ -258,7 +257,6 @@ module iltx
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .cfg_burst_short_words (cfg_burst_short_words),
-    .lanes_low             (lanes_low),
     .rd_valid              (rd_valid),
     .row_valid             (row_valid),
     .row_data              (row_data),
@@ -291,7 +289,6 @@ module iltx
     .frame_data       (frame_data),
     .frame_ctrl       (frame_ctrl),
     .framer_idle      (framer_idle),
-    .lanes_low        (lanes_low),
     .lane_wr_valid    (lane_wr_valid),
     .lane_wr_data     (lane_wr_data),
     .lane_wr_ctrl     (lane_wr_ctrl),

@@ -6,7 +6,6 @@ module iltx_framer
   input  logic         rst_n,
 
   input  logic [3:0]   cfg_burst_short_words,
-  input  logic         lanes_low,
 
   input  logic         rd_valid,
   input  logic         row_valid,
@@ -95,19 +94,6 @@ module iltx_framer
     end
   endfunction
 
-  function automatic logic [23:0][23:0] wrap_matrix();
-    logic [23:0] state;
-    for (int in_bit = 0; in_bit < 24; in_bit++) begin
-      state = 24'h1 << in_bit;
-      for (int steps = 0; steps < 448; steps++) begin
-        state = crc_forward(state);
-      end
-      for (int out_bit = 0; out_bit < 24; out_bit++) begin
-        wrap_matrix[out_bit][in_bit] = state[out_bit];
-      end
-    end
-  endfunction
-
   function automatic logic [7:0][23:0] span_start_terms();
     logic [23:0] state;
     state = CRC_ONES;
@@ -123,7 +109,6 @@ module iltx_framer
   localparam logic [23:0][23:0] ROW_ADVANCE = row_advance_matrix();
   localparam logic [7:0][23:0][23:0] ALIGN = align_matrices();
   localparam logic [7:0][23:0] SPAN_START = span_start_terms();
-  localparam logic [23:0][23:0] WRAP = wrap_matrix();
 
   function automatic logic [23:0] multiply(logic [23:0][23:0] matrix, logic [23:0] vector);
     for (int out_bit = 0; out_bit < 24; out_bit++) begin
@@ -183,8 +168,6 @@ module iltx_framer
   logic [3:0]        carry_count;
   logic [0:7][63:0]  carry_word;
   logic              span_ended;
-  logic              span_open;
-  logic              carry_wrapped;
   logic [3:0]        span_eop;
   logic [2:0]        burst_word_after;
   logic [2:0]        short_gap;
@@ -199,8 +182,7 @@ module iltx_framer
 
   assign carry_full = carry_count[3];
   assign take = s4_free & head_valid & !carry_full;
-  assign close_only = s4_free & !head_valid & !carry_full
-                    & ((carry_count != 4'd0) | span_ended | (span_open & lanes_low));
+  assign close_only = s4_free & !head_valid & !carry_full & ((carry_count != 4'd0) | span_ended);
   assign compose = take | close_only | (s4_free & carry_full);
   assign framer_credit = take;
 
@@ -217,19 +199,6 @@ module iltx_framer
   assign fits = (data_end < 5'd8);
   assign head_eop = head_info.packet_end ? {1'b1, head_info.last_bytes} : 4'b0000;
 
-  // End the row in an idle control word while the lanes are low
-  //
-  // Only a row whose data would end exactly at position 7 is changed, its
-  // last word moving to the next row. Any other row either ends in a control
-  // word or carries words, and is then followed at once by another row.
-  logic wrap_take;
-  logic wrap_carry;
-  logic wrap;
-
-  assign wrap_take = take & lanes_low & (data_end == 5'd8);
-  assign wrap_carry = s4_free & carry_full & lanes_low;
-  assign wrap = wrap_take | wrap_carry;
-
   // Spans closed in this row
   //
   // The first span runs from the open span of earlier rows into the row's
@@ -242,28 +211,16 @@ module iltx_framer
   logic       first_is_burst_word;
   logic       second_valid;
   logic [2:0] second_pos;
-  logic [3:0] second_eop;
   logic       ends_ctrl;
 
-  // A control word past the row can only be the wrapped one at position 7,
-  // so the positions saturate and do not wait for lanes_low
   assign has_burst_word = take & new_burst;
-  assign first_valid = close_only | has_burst_word | (take & fits) | wrap;
+  assign first_valid = close_only | has_burst_word | (take & fits);
+  assign first_pos = (take & !new_burst) ? data_end[2:0] : carry_count[2:0];
+  assign first_eop = (take & !new_burst) ? head_eop : span_eop;
   assign first_is_burst_word = (burst_word_pos == carry_count[2:0]);
-  assign second_valid = has_burst_word & (fits | wrap_take);
-  assign second_pos = data_end[2:0] | {3{!fits}};
-  assign second_eop = fits ? head_eop : 4'b0000;
-  assign ends_ctrl = close_only | (take & (fits | data_start[3])) | wrap;
-
-  always_comb begin
-    if (take & !new_burst) begin
-      first_pos = data_end[2:0] | {3{!fits}};
-      first_eop = fits ? head_eop : 4'b0000;
-    end else begin
-      first_pos = carry_count[2:0] | {3{carry_full}};
-      first_eop = carry_full ? 4'b0000 : span_eop;
-    end
-  end
+  assign second_valid = has_burst_word & fits;
+  assign second_pos = data_end[2:0];
+  assign ends_ctrl = close_only | (take & (fits | data_start[3]));
 
   // Rotate the head row behind the carry and control words
   logic [511:0] rotate_by_one;
@@ -294,30 +251,23 @@ module iltx_framer
   logic [7:0]       is_data;
   logic [7:0]       first_mark;
   logic [7:0]       second_mark;
-  logic [7:0]       first_word;
-  logic [7:0]       second_word;
   logic [7:0]       first_mask;
   logic [7:0]       second_mask;
 
   always_comb begin
     for (int position = 0; position < 8; position++) begin
-      is_carry[position] = (position < carry_count) & !(wrap_carry & (position == 7));
-      is_data[position] = take & (position >= data_start) & (position < data_end) & !(wrap_take & (position == 7));
+      is_carry[position] = carry_full | (position < carry_count);
+      is_data[position] = take & (position >= data_start) & (position < data_end);
       first_mark[position] = first_valid & (3'(position) == first_pos);
       second_mark[position] = second_valid & (3'(position) == second_pos);
-
-      // A wrapped row's idle control word matches IDLE_WORD above its CRC
-      // field, which stage 5 fills, so the word choice ignores the wrap
-      first_word[position] = (close_only | has_burst_word | (take & fits)) & (3'(position) == first_pos);
-      second_word[position] = has_burst_word & fits & (3'(position) == second_pos);
 
       if (has_burst_word & (3'(position) == burst_word_pos)) begin
         ctrl_word[position] = control_word(1'b1, head_info.packet_start, first_is_burst_word ? span_eop : 4'b0000,
                                            head_info.channel, first_is_burst_word ? 24'h0 : burst_word_alone_crc);
-      end else if (first_word[position]) begin
+      end else if (first_mark[position]) begin
         ctrl_word[position] = control_word(1'b0, 1'b0, first_eop, 5'd0, 24'h0);
-      end else if (second_word[position]) begin
-        ctrl_word[position] = control_word(1'b0, 1'b0, second_eop, 5'd0, 24'h0);
+      end else if (second_mark[position]) begin
+        ctrl_word[position] = control_word(1'b0, 1'b0, head_eop, 5'd0, 24'h0);
       end else begin
         ctrl_word[position] = IDLE_WORD;
       end
@@ -343,8 +293,6 @@ module iltx_framer
   // masked sums, so the tree ends at a register. A carried word keeps the
   // term it got in the row before, at the same position. Control words enter
   // with their CRC field at 0, the only form that a closed span ever holds.
-  // A word moved from position 7 to position 0 takes its old term through
-  // 448 zero steps.
   logic [0:7][23:0] data_term;
   logic [0:7][23:0] ctrl_term;
   logic [0:7][23:0] carry_term;
@@ -357,9 +305,6 @@ module iltx_framer
         ctrl_term[position][out_bit] = ^(ctrl_word[position][63:24] & WORD_TERM[position][out_bit][63:24]);
       end
       other_term[position] = is_carry[position] ? carry_term[position] : ctrl_term[position];
-    end
-    if (carry_wrapped & is_carry[0]) begin
-      other_term[0] = multiply(WRAP, carry_term[7]);
     end
   end
 
@@ -423,11 +368,7 @@ module iltx_framer
     burst_word_after_next = burst_word_after;
     short_gap_next = short_gap;
     if (take) begin
-      if (wrap_take) begin
-        carry_count_next = 4'd1;
-      end else begin
-        carry_count_next = (data_end > 5'd8) ? 4'(data_end - 5'd8) : 4'd0;
-      end
+      carry_count_next = (data_end > 5'd8) ? 4'(data_end - 5'd8) : 4'd0;
       burst_word_after_next = new_burst ? 3'd7 - burst_word_pos : 3'd7;
       if (new_burst) begin
         if (cfg_burst_short_words > 4'd8) begin
@@ -439,7 +380,7 @@ module iltx_framer
         end
       end
     end else if (compose) begin
-      carry_count_next = {3'b000, wrap_carry};
+      carry_count_next = 4'd0;
       burst_word_after_next = 3'd7;
     end
     gap_room_next = (short_gap_next > burst_word_after_next) ? short_gap_next - burst_word_after_next : 3'd0;
@@ -450,7 +391,6 @@ module iltx_framer
     if (!rst_n) begin
       carry_count <= 4'd0;
       span_ended <= 1'b0;
-      span_open <= 1'b0;
       span_eop <= 4'b0000;
       burst_word_after <= 3'd7;
       short_gap <= 3'd3;
@@ -469,26 +409,13 @@ module iltx_framer
         span_ended <= 1'b0;
         span_eop <= 4'b0000;
       end
-      if (compose) begin
-        span_open <= !ends_ctrl;
-      end
     end
   end
 
-  // Keep the words for the next row. A wrapped word goes to position 0 and
-  // keeps its position 7 term, which the next row moves on.
   always_ff @(posedge clk) begin
     if (take & (data_end > 5'd8)) begin
       carry_word <= rotated;
       carry_term <= data_term;
-      carry_wrapped <= 1'b0;
-    end else if (wrap_take) begin
-      carry_word[0] <= rotated[63:0];
-      carry_term[7] <= data_term[7];
-      carry_wrapped <= 1'b1;
-    end else if (wrap_carry) begin
-      carry_word[0] <= carry_word[7];
-      carry_wrapped <= 1'b1;
     end
   end
 
@@ -621,14 +548,14 @@ module iltx_framer
   end
 
   assign framer_idle = !rd_valid & !read_in_flight & !row_valid & !burst_open & buffer_empty
-                     & (carry_count == 4'd0) & !span_open & !span_ended & !s4_valid & !frame_valid;
+                     & (carry_count == 4'd0) & !span_ended & !s4_valid & !frame_valid;
 
   // Count packets and bursts
   logic [1:0] eop_count;
   logic [2:0] packets_due;
   logic [1:0] packets_pending;
 
-  assign eop_count = {1'b0, compose & first_valid & first_eop[3]} + {1'b0, compose & second_valid & second_eop[3]};
+  assign eop_count = {1'b0, compose & first_valid & first_eop[3]} + {1'b0, compose & second_valid & head_eop[3]};
   assign packets_due = {1'b0, packets_pending} + {1'b0, eop_count};
 
   // Two packets can end in one row, so the second pulse goes out a cycle later

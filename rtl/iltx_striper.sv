@@ -14,7 +14,6 @@ module iltx_striper
   input  logic [511:0]           frame_data,
   input  logic [7:0]             frame_ctrl,
   input  logic                   framer_idle,
-  output logic                   lanes_low,
 
   output logic [LANES-1:0]       lane_wr_valid,
   output logic [LANES-1:0][63:0] lane_wr_data,
@@ -202,26 +201,5 @@ module iltx_striper
   assign lane_run = running;
   assign lane_drain = draining;
   assign lanes_stopped = !running;
-
-  // Flag low lane queues to the framer. A lane at the line rate takes a word
-  // two or three cycles apart, and a row that the framer builds after seeing
-  // the flag reaches the port seven edges after the count that raised it, so
-  // a lane must still hold three words then, and one more covers a cycle
-  // without room in the stripe.
-  logic [LANES-1:0] lane_low;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_low[lane] = lane_queue_count[lane] < 3'(LANE_QUEUE_DEPTH);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lanes_low <= 1'b0;
-    end else begin
-      lanes_low <= |lane_low;
-    end
-  end
 
 endmodule
