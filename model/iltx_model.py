@@ -190,11 +190,7 @@ def register_write(registers, address, value, lanes_stopped=True):
 
 
 # Transmit reference: bursts, striping, metaframes, lanes
-#
-# With lanes_low, a data word that ends its buffer row and would fall at the
-# last position of a stream row is moved to the next row behind an idle
-# control word that closes the span.
-def frame_packets(packets, burst_max, burst_min, burst_short, rng, lanes_low=False):
+def frame_packets(packets, burst_max, burst_min, burst_short, rng):
     queues = {}
     for packet_id, channel, length in packets:
         queues.setdefault(channel, []).append((packet_id, length))
@@ -231,10 +227,6 @@ def frame_packets(packets, burst_max, burst_min, burst_short, rng, lanes_low=Fal
                     close(control_word(False, False, None, 0))
                     since_burst += 1
                 word = words.pop(0)
-                row_last = index % 8 == 7 or index == count - 1
-                if lanes_low and row_last and len(stream) % 8 == 7:
-                    close(control_word(False, False, None, 0))
-                    since_burst += 1
                 span.append(word)
                 stream.append((word, False))
                 since_burst += 1
@@ -331,39 +323,9 @@ def selftest():
     check("DIAG_STATUS before the lanes stop", write_refused(registers, DIAG_STATUS, 0, lanes_stopped=False), True)
     check("DIAG_STATUS once the lanes stop", write_refused(registers, DIAG_STATUS, 0), False)
 
-    # Lanes low: the last word of a buffer row never ends a stream row
-    class NoIdles:
-        def random(self):
-            return 1.0
-
-    packets = [(index, index % 5, 64 * (2 + index % 6) - index % 3) for index in range(1, 30)]
-    lengths = {}
-    for packet_id, channel, length in packets:
-        lengths.setdefault(channel, []).append((length + 7) // 8)
-    for lanes_low in (False, True):
-        stream = frame_packets(packets, 256, 64, 32, NoIdles(), lanes_low=lanes_low)
-        taken = {channel: 0 for channel in lengths}
-        channel = None
-        row_ends = 0
-        for position, (word, control) in enumerate(stream):
-            if control and (word >> 62) & 1:
-                channel = (word >> 32) & 0xFF
-            elif not control:
-                index = taken[channel]
-                taken[channel] += 1
-                if taken[channel] == lengths[channel][0]:
-                    lengths[channel].pop(0)
-                    taken[channel] = 0
-                    last = True
-                else:
-                    last = index % 8 == 7
-                row_ends += last and position % 8 == 7
-        for packet_id, channel, length in packets:
-            lengths.setdefault(channel, []).append((length + 7) // 8)
-        check("buffer row ends at a row end, low %d" % lanes_low, row_ends > 0, not lanes_low)
-
     # Stop at a whole stripe, every lane ending with a payload word
-    stream = frame_packets(packets[:7], 256, 64, 32, random.Random(5))
+    packets = [(index, index % 5, 64 * (2 + index % 6) - index % 3) for index in range(1, 8)]
+    stream = frame_packets(packets, 256, 64, 32, random.Random(5))
     check("stripe completed", len(complete_stripe(stream)) % LANES, 0)
     lanes = lane_streams(stream, 64, stopped=True)
     words = len(complete_stripe(stream)) // LANES
