@@ -196,10 +196,10 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        queues run low, and after a row that ends in a data word the striper
        may not add idle words, so lanes present bubbles while packets wait.
      - high
-     - When the lane queues run low, the framer ends each row with an idle
-       control word, after which the striper may add rows of idle words.
-       Once the stream has started, every lane presents a word whenever its
-       ready is 1, for any packet length, ``BURST_SHORT`` and ``LANES``.
+     - None needed. The framer sends a full row of eight words for every
+       row read, so the stream supplies eight words a cycle against at most
+       5.8 that 16 lanes take at the line rate, and the lane queues do not
+       run low while rows are read.
      - ``linerate``, bubbles counted with 65-byte packets at ``BURST_SHORT``
        64 and 8-byte packets at ``BURST_SHORT`` 32; ``make bench16`` runs
        the same count at 16 lanes

@@ -323,6 +323,7 @@ Points of effect. ``BURST_MAX`` and ``BURST_MIN`` are sampled by the scheduler
 in the cycle before each burst's grant, the values that its eligibility used, and ``BURST_SHORT`` by the framer at each burst control
 word. ``AFULL_ROWS`` acts from the cycle after the write. ``METAFRAME_LENGTH``
 and ``DIAG_STATUS`` can change only while the lane stage is stopped.
+
 You may clear ``CONTROL.ENABLE`` at any time, in traffic too. The scheduler
 starts no new burst from the cycle after the write. The burst already started
 is sent in full and closed by its control word, the striper completes the

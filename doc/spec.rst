@@ -262,23 +262,6 @@ otherwise run dry, so no idle word it adds ever falls inside a CRC24 span.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
 
-While the striper reports the lanes low (see "Striping and metaframe"), the
-framer makes sure that it never stops after a row that ends in a data word:
-
-* a row whose data would end exactly at position 7, with no word left over
-  for the next row, gets an idle control word at position 7 instead. It closes
-  the span with EOP_Format ``0000``, and the burst continues in the next
-  row, which begins with that data word;
-* an open span with no word left over and no row to follow is closed by a
-  row of idle control words, the first closing the span with EOP_Format
-  ``0000``.
-
-A row that leaves words over for the next row is always followed at once by
-that row, which ends in a control word if no more data comes. Only these two
-cases are changed, because with every lane ready the lanes are always low and
-an idle control word at the end of every row would take one word in eight of
-the peak rate.
-
 
 Striping and metaframe
 ----------------------
@@ -340,24 +323,6 @@ starts. Each word is first formed with bit 66 at 0; when its disparity and the
 running disparity are both positive or both negative, bits 63:0 are inverted
 and bit 66 set, which negates the word's disparity. The running disparity then
 adds the disparity of the word sent, and never leaves the range -65 to +65.
-
-
-Low lanes. The striper raises its lanes-low flag, a register, when any lane
-holds fewer than four words (``LANE_QUEUE_DEPTH``), counting every word from
-its write into the lane queue until the port takes it. The threshold follows
-from the path between the count and the port. A row that the framer builds
-after the flag rises can be taken at the port seven edges after the count that
-raised it: the flag register, the framer's two stages, the lane queue write,
-the scramble stage, the output stage and the take. At the line rate a lane
-takes a word two or three cycles apart and never two apart twice in a row
-(27.6 cycles for ten words). A lane whose count has just fallen to three
-words took one at that edge, so its three words last through takes at the
-second, fourth and seventh edges, and the next take comes at the ninth at the
-earliest. The two edges to spare cover a cycle in which the striper waits for
-room in the stripe. Every lane therefore presents a word whenever its
-``lane_ready`` is 1 once the stream has started, with all channels
-backlogged, for any packet length, either ``BURST_SHORT`` and any ``LANES``
-from 12 to 16.
 
 Stopping and starting. The lane stage starts when ``CONTROL.ENABLE`` is set
 while it is stopped, as after reset. The striper then begins at lane 0 and
@@ -492,3 +457,15 @@ The datapath moves one 64-byte row a cycle, eight words, or 544 Gb/s at
 1.0625 GHz, against 309 Gb/s of line at 12 lanes (412 Gb/s at 16). With every lane ready and
 all 32 channels backlogged, the payload rate is at least 500 Gb/s: a burst of
 ``BURST_MAX`` = 256 bytes costs 33 words for 32 of data.
+
+The lanes do not run dry while rows are read. For every row read from the
+buffer, the framer sends a full row of eight words, completed with idle
+control words where it has no data. At one row read a cycle the stream therefore supplies
+eight words a cycle, against 4.35 that 12 lanes take at the line rate (5.8 at
+16 lanes), so the lane queues stay full and the striper waits for room. The
+testbench's line-rate run (``linerate``) checks this with every channel
+backlogged and every lane read at the line rate. It counts the cycles in which
+a lane that has started is ready and presents no word, over 3,000 cycles of
+65-byte packets at ``BURST_SHORT`` 64 and 2,000 cycles of 8-byte packets at
+``BURST_SHORT`` 32, and fails on any. ``make bench16`` runs the same count at
+16 lanes.

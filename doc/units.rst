@@ -33,8 +33,8 @@ Edge numbers are those of the latency table in the specification.
      - input buffer, realignment into eight-word rows, control words, CRC24
    * - ``iltx_striper``
      - ``u_striper``
-     - word order across lanes, constant idle rows on demand, lanes-low flag,
-       start and stop of the lane stage
+     - word order across lanes, constant idle rows on demand, start and stop
+       of the lane stage
    * - ``iltx_lane``
      - ``g_lane[i].u_lane``
      - lane queue, metaframe words, CRC32, scrambler, 64b/67b, output stage
@@ -148,15 +148,12 @@ Word 0 goes out first. A row moves at an edge with ``frame_valid`` and
 ``frame_valid``, so the framer registers at edge 5 and the striper writes the
 lane queues at edge 6.
 
-``lanes_low`` is a striper register, 1 when any lane's ``queue_count`` is
-below ``LANE_QUEUE_DEPTH``. The framer reads it in the cycle in which it
-builds a row and uses it only to choose between row layouts (specification,
-"Word stream and control words"), so it adds no depth to the CRC24 loop of
-stage 5. ``framer_idle`` is 1 when the framer holds no row in its input
-buffer, stages 4 and 5 or its carry, has no open span or burst, and no read
-is on its way: ``rd_valid`` from the scheduler is 0 in this cycle and was 0
-in the cycle before, and ``row_valid`` is 0. It is built from registers
-alone.
+``framer_idle`` is 1 when the framer holds no row in its input buffer,
+stages 4 and 5 or its carry, has no burst open and no ended span left to
+close, and no read is on its way: ``rd_valid`` from the scheduler is 0 in
+this cycle and was 0 in the cycle before, and ``row_valid`` is 0. A span can
+stay open only inside a burst, so no separate open-span state is needed. The
+output is built from registers alone.
 
 
 Striper to lanes
