@@ -183,9 +183,9 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        phase other than 0 leaves older words in some lanes, and after the
        restart the first burst control word fails CRC24.
      - medium
-     - The interface document now requires the lanes to be drained before
-       ``ENABLE`` is cleared. Proposed: stop at a stripe boundary after a
-       control word.
+     - The started burst is sent and closed, the striper completes the
+       stripe with idle control words and each lane stops once its queue is
+       empty. The next start begins at lane 0 with new metaframes.
      - ``regs``, ``ENABLE`` cleared six times in full traffic at several
        stripe phases, with the stop, the refused lane settings and the
        restart checked
@@ -202,10 +202,10 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        queues run low, and after a row that ends in a data word the striper
        may not add idle words, so lanes present bubbles while packets wait.
      - high
-     - When the lane queues run low, the framer ends each row with an idle
-       control word, after which the striper may add rows of idle words.
-       Once the stream has started, every lane presents a word whenever its
-       ready is 1, for any packet length, ``BURST_SHORT`` and ``LANES``.
+     - None needed. The framer sends a full row of eight words for every
+       row read, so the stream supplies eight words a cycle against at most
+       5.8 that 16 lanes take at the line rate, and the lane queues do not
+       run low while rows are read.
      - ``linerate``, bubbles counted with 65-byte packets at ``BURST_SHORT``
        64 and 8-byte packets at ``BURST_SHORT`` 32; ``make bench16`` runs
        the same count at 16 lanes

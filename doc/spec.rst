@@ -65,11 +65,9 @@ Each synchronizer gives two resets. The port reset clears the port registers
 of its domain (``seg_ready`` and every ``lane_valid`` on ``core_clk``,
 ``reg_ack`` on ``reg_clk``), and the domain reset clears the rest. The port
 reset asserts one edge before the domain reset and releases one edge after it,
-so no port register changes while the logic behind it is in reset. No reset
-gate stands between a port register and its port. The only gate after one is
-the AND of each lane's output register with ``CONTROL.ENABLE``, itself a
-``core_clk`` register. The rx domain has no port registers, and its calendar
-register takes the domain reset.
+so no port register changes while the logic behind it is in reset. No gate
+stands between a port register and its port. The rx domain has no port
+registers, and its calendar register takes the domain reset.
 
 The table counts rising edges of the domain's own clock. Edge 1 is the first
 edge after the reset port falls. Edge R is the first edge after the port
@@ -276,8 +274,8 @@ accept any placement.
 Striping and metaframe
 ----------------------
 
-Word k of the stream, counted from the first word after ``CONTROL.ENABLE``
-rises, goes to lane ``k mod LANES``. Each lane sends a metaframe of
+Word k of the stream, counted from the first word after the lane stage
+starts, goes to lane ``k mod LANES``. Each lane sends a metaframe of
 ``METAFRAME_LENGTH`` words (L) over and over:
 
 .. list-table::
@@ -305,7 +303,7 @@ rises, goes to lane ``k mod LANES``. Each lane sends a metaframe of
      - yes
 
 All four metaframe words are control words (framing bits ``10``). Each lane
-starts with position 0 when ``CONTROL.ENABLE`` rises. Because every lane
+starts with position 0 when the lane stage starts. Because every lane
 places the same number of payload words in each metaframe, lanes that have run
 apart under their own ready are realigned by their synchronization words.
 
@@ -319,8 +317,8 @@ Scrambler. Each lane has a 58-bit state S and the polynomial
 ``x^58 + x^39 + 1``. For each bit of a word, bit 63 first, the key bit is
 ``S[57] xor S[38]``; the scrambled bit is the payload bit xor the key bit, and
 S shifts left by one with the key bit in S[0]. The state advances 64 steps on
-every word, scrambled or not. After reset and at each rise of
-``CONTROL.ENABLE``, lane i starts from ``0x2AAAAAAAAAAAAAA xor i``. A receiver
+every word, scrambled or not. Each time the lane stage starts, lane i starts
+from ``0x2AAAAAAAAAAAAAA xor i``. A receiver
 takes S from the scrambler state word, advances it 64 steps over that word and
 descrambles from the next word on.
 
@@ -328,11 +326,35 @@ descrambles from the next word on.
 is ``{invert, framing, payload}``: bits 65:64 are ``01`` for a data word and
 ``10`` for any control word, and bits 63:0 are the scrambled payload, inverted
 when bit 66 is 1. The disparity of 67 bits is the number of ones minus the
-number of zeros. The running disparity starts at 0 with each metaframe stream
-start. Each word is first formed with bit 66 at 0; when its disparity and the
+number of zeros. The running disparity starts at 0 each time the lane stage
+starts. Each word is first formed with bit 66 at 0; when its disparity and the
 running disparity are both positive or both negative, bits 63:0 are inverted
 and bit 66 set, which negates the word's disparity. The running disparity then
 adds the disparity of the word sent, and never leaves the range -65 to +65.
+
+Stopping and starting. The lane stage starts when ``CONTROL.ENABLE`` is set
+while it is stopped, as after reset. The striper then begins at lane 0 and
+every lane begins a new metaframe, with the scrambler, the running disparity
+and the CRC32 at their start values. When ``ENABLE`` is cleared, the
+scheduler starts no new burst from the cycle after the write, and the stage
+drains:
+
+#. The burst already started is sent in full and closed by its control
+   word, and the framer completes the row with idle control words.
+#. Once the framer holds no row and no read is on its way to it, the striper
+   writes rows of idle control words until the number of words since the
+   start is a multiple of ``LANES``, so the stripe is whole.
+#. Each lane sends its queued words, with metaframe words only ahead of a
+   queued word, and then presents ``lane_valid`` 0.
+#. When the stripe is whole and every lane has sent its last word, the stage
+   has stopped and each lane returns to metaframe position 0.
+
+The next start therefore finds the word order across lanes intact. A packet
+whose later bursts were not yet granted continues with its next burst after
+``ENABLE`` is set again. If ``ENABLE`` is set again before the stage has
+stopped, the stage carries on without a restart, and the stream stays one
+stream. A stop waits for every lane's ``lane_ready``, so a lane that the PCS
+never reads keeps the stage from stopping.
 
 
 Floorplan
@@ -451,3 +473,15 @@ The datapath moves one 64-byte row a cycle, eight words, or 544 Gb/s at
 1.0625 GHz, against 309 Gb/s of line at 12 lanes (412 Gb/s at 16). With every lane ready and
 all 32 channels backlogged, the payload rate is at least 500 Gb/s: a burst of
 ``BURST_MAX`` = 256 bytes costs 33 words for 32 of data.
+
+The lanes do not run dry while rows are read. For every row read from the
+buffer, the framer sends a full row of eight words, completed with idle
+control words where it has no data. At one row read a cycle the stream therefore supplies
+eight words a cycle, against 4.35 that 12 lanes take at the line rate (5.8 at
+16 lanes), so the lane queues stay full and the striper waits for room. The
+testbench's line-rate run (``linerate``) checks this with every channel
+backlogged and every lane read at the line rate. It counts the cycles in which
+a lane that has started is ready and presents no word, over 3,000 cycles of
+65-byte packets at ``BURST_SHORT`` 64 and 2,000 cycles of 8-byte packets at
+``BURST_SHORT`` 32, and fails on any. ``make bench16`` runs the same count at
+16 lanes.

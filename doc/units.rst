@@ -33,7 +33,8 @@ Edge numbers are those of the latency table in the specification.
      - input buffer, realignment into eight-word rows, control words, CRC24
    * - ``iltx_striper``
      - ``u_striper``
-     - word order across lanes, constant idle rows on demand
+     - word order across lanes, constant idle rows on demand, start and stop
+       of the lane stage
    * - ``iltx_lane``
      - ``g_lane[i].u_lane``
      - lane queue, metaframe words, CRC32, scrambler, 64b/67b, output stage
@@ -74,8 +75,7 @@ with it:
    * - ``seg_ready``
      - ``u_seg_in``
      - ``port_rst_n``, from ``u_core_reset_sync``
-   * - ``out_valid``, which drives ``lane_valid[i]`` through an AND with
-       ``CONTROL.ENABLE``
+   * - ``lane_valid[i]`` (``out_valid``)
      - ``g_lane[i].u_lane``
      - ``port_rst_n``, from ``u_core_reset_sync``
    * - ``reg_ack``
@@ -160,6 +160,13 @@ Word 0 goes out first. A row moves at an edge with ``frame_valid`` and
 ``frame_valid``, so the framer registers at edge 6 and the striper writes the
 lane queues at edge 7.
 
+``framer_idle`` is 1 when the framer holds no row in its input buffer,
+stages 4 and 5 or its carry, has no burst open and no ended span left to
+close, and no read is on its way: ``rd_valid`` from the scheduler is 0 in
+this cycle and was 0 in the cycle before, and ``row_valid`` is 0. A span can
+stay open only inside a burst, so no separate open-span state is needed. The
+output is built from registers alone.
+
 
 Striper to lanes
 ----------------
@@ -174,15 +181,31 @@ constant idle control words, in stripe order, only when it has no framer row,
 the last row it wrote ended in a control word, one of the next eight lanes in
 stripe order has ``need`` set, and all eight have room.
 
+The striper also runs the lane stage. ``lane_run`` is 1 from the start of the
+stage until it has stopped, and ``lane_drain`` is 1 from the cycle after
+``CONTROL.ENABLE`` falls. While draining, the striper writes framer rows until
+``framer_idle`` is 1, then idle rows, regardless of ``need``, until its stripe
+phase is 0. A lane raises ``drained`` when it holds no word at all. The stage
+stops (``lane_run`` falls) in a cycle with ``lane_drain``, ``framer_idle``,
+stripe phase 0 and every ``drained`` at 1. ``lanes_stopped``, the inverse of
+``lane_run``, lets ``u_regs`` take ``METAFRAME_LENGTH`` and ``DIAG_STATUS``
+writes. ``CONTROL.ENABLE`` back at 1 ends the drain, and starts the stage
+again if it had stopped.
+
 
 Lane
 ----
 
 ``iltx_lane`` reads its queue at edge 8 into the metaframe, scramble and
 popcount stage and registers the encoded word at edge 9 into the output stage,
-which drives ``lane_data`` and ``lane_valid``. ``lane_ready`` reaches only the
-output stage. Earlier stages advance on registered state, and the output
-stage has room for the word that is in flight when ``lane_ready`` falls.
+which drives ``lane_data`` and ``lane_valid`` straight from its registers.
+``lane_ready`` reaches only the output stage. Earlier stages advance on
+registered state, and the output stage has room for the word that is in
+flight when ``lane_ready`` falls. While ``lane_drain`` is 1 the lane loads a
+word, metaframe or not, only when its queue holds one, so it falls silent
+after its last queued word. While ``lane_run`` is 0 the lane holds its
+metaframe position, scrambler, CRC32 and disparity at their start values,
+with its clock gated after the first edge.
 
 
 Register port

@@ -154,10 +154,10 @@ def burst_rule_breaks(cuts, length, burst_max, burst_min):
     return breaks
 
 
-# Register refusal rules
-def write_refused(registers, address, value):
+# Register refusal rules; the lane stage stops some cycles after ENABLE falls
+def write_refused(registers, address, value, lanes_stopped=True):
     if address in (METAFRAME_LENGTH, DIAG_STATUS):
-        return registers[CONTROL] & 1 == 1
+        return registers[CONTROL] & 1 == 1 or not lanes_stopped
     if address not in (BURST_MAX, BURST_SHORT, BURST_MIN, AFULL_ROWS):
         return False
     after = dict(registers)
@@ -176,13 +176,13 @@ def write_refused(registers, address, value):
     return after[AFULL_ROWS] > 17 - (burst_max + burst_min) // 64
 
 
-def register_write(registers, address, value):
+def register_write(registers, address, value, lanes_stopped=True):
     if address == STATUS:
         registers[STATUS] &= ~value
         return False
     if address not in registers:
         return False
-    if write_refused(registers, address, value):
+    if write_refused(registers, address, value, lanes_stopped):
         registers[STATUS] |= 2
         return True
     registers[address] = value & 1 if address == CONTROL else value
@@ -237,10 +237,20 @@ def frame_packets(packets, burst_max, burst_min, burst_short, rng):
     return stream
 
 
-def lane_streams(stream, metaframe_length, diag_status=3):
+# Stopped: ENABLE cleared after the stream, so the stripe is completed with
+# idle control words and each lane ends with its last payload word
+def complete_stripe(stream):
+    return stream + [(IDLE_WORD, True)] * (-len(stream) % LANES)
+
+
+def lane_streams(stream, metaframe_length, diag_status=3, stopped=False):
     payload_slots = metaframe_length - 4
-    per_lane = -(-len(stream) // (LANES * payload_slots)) * payload_slots
-    stream = stream + [(IDLE_WORD, True)] * (per_lane * LANES - len(stream))
+    if stopped:
+        stream = complete_stripe(stream)
+        per_lane = len(stream) // LANES
+    else:
+        per_lane = -(-len(stream) // (LANES * payload_slots)) * payload_slots
+        stream = stream + [(IDLE_WORD, True)] * (per_lane * LANES - len(stream))
     lanes = []
     for lane in range(LANES):
         payload = stream[lane::LANES]
@@ -250,7 +260,9 @@ def lane_streams(stream, metaframe_length, diag_status=3):
         for start in range(0, per_lane, payload_slots):
             frame = [(SYNC_WORD, True, False), (None, True, False), (SKIP_WORD, True, True)]
             frame += [(word, control, True) for word, control in payload[start:start + payload_slots]]
-            frame.append((None, True, True))
+            # A stopped lane sends nothing after its last payload word
+            if not (stopped and start + payload_slots >= per_lane):
+                frame.append((None, True, True))
             crc_words = []
             for position, (word, control, scrambled) in enumerate(frame):
                 if position == 1:
@@ -307,6 +319,17 @@ def selftest():
     for encoded in lanes[0]:
         payload, control, disparity = decode(encoded, disparity)
     check("lane 0 disparity stays bounded", -65 <= disparity <= 65, True)
+    registers[CONTROL] = 0
+    check("DIAG_STATUS before the lanes stop", write_refused(registers, DIAG_STATUS, 0, lanes_stopped=False), True)
+    check("DIAG_STATUS once the lanes stop", write_refused(registers, DIAG_STATUS, 0), False)
+
+    # Stop at a whole stripe, every lane ending with a payload word
+    packets = [(index, index % 5, 64 * (2 + index % 6) - index % 3) for index in range(1, 8)]
+    stream = frame_packets(packets, 256, 64, 32, random.Random(5))
+    check("stripe completed", len(complete_stripe(stream)) % LANES, 0)
+    lanes = lane_streams(stream, 64, stopped=True)
+    words = len(complete_stripe(stream)) // LANES
+    check("lane length after a stop", len(lanes[0]), 4 * -(-words // 60) + words - 1)
     print("selftest %s" % ("PASS" if failures == 0 else "FAIL"))
     return failures == 0
 

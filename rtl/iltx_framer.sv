@@ -7,6 +7,7 @@ module iltx_framer
 
   input  logic [3:0]   cfg_burst_short_words,
 
+  input  logic         rd_valid,
   input  logic         row_valid,
   input  logic [511:0] row_data,
   input  logic [4:0]   row_channel,
@@ -22,6 +23,7 @@ module iltx_framer
   input  logic         frame_ready,
   output logic [511:0] frame_data,
   output logic [7:0]   frame_ctrl,
+  output logic         framer_idle,
 
   output logic         stat_packet_sent,
   output logic         stat_burst_sent
@@ -527,6 +529,26 @@ module iltx_framer
       frame_data <= closed_word;
     end
   end
+
+  // Report when no row is on its way or held here, and no burst is open. A
+  // read issued two cycles ago is in the tag pipeline of the scheduler.
+  logic read_in_flight;
+  logic burst_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_in_flight <= 1'b0;
+      burst_open <= 1'b0;
+    end else begin
+      read_in_flight <= rd_valid;
+      if (row_valid) begin
+        burst_open <= !row_burst_end;
+      end
+    end
+  end
+
+  assign framer_idle = !rd_valid & !read_in_flight & !row_valid & !burst_open & buffer_empty
+                     & (carry_count == 4'd0) & !span_ended & !s4_valid & !frame_valid;
 
   // Count packets and bursts
   logic [1:0] eop_count;

@@ -2191,7 +2191,7 @@ module iltx_tb;
   endtask
 
   task automatic run_regs();
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     reg_read_expect(ADDR_ID, ID_VALUE, "ID");
     reg_read_expect(ADDR_CONTROL, 0, "CONTROL reset value");
     reg_read_expect(ADDR_STATUS, 0, "STATUS reset value");
