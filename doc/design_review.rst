@@ -99,8 +99,12 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        core counts a segment that is never stored. ``lane_valid`` and
        ``reg_ack`` behave alike.
      - high
-     - ``seg_ready``, ``lane_valid`` and ``reg_ack`` are gated after their
-       registers by the asynchronously asserted reset.
+     - Replaced by the fix of row 21. The gate after the registers made
+       the ports fall between edges, which the neighbours can sample
+       differently. The ports now fall at an edge, at the latest the third
+       after the reset, and both sides agree on every transfer before it. A
+       segment taken in those edges is lost with the rest of the queues, as
+       every queued segment is in a core reset.
      - ``reset_core``, ``reset_rx``, ``reset_reg`` with resets asserted
        mid-cycle; the four-state reset simulation
    * - 9
@@ -174,8 +178,9 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        core reset ends is answered with 0 and not forwarded, so a write of
        ``CONTROL`` then is lost.
      - medium
-     - Open. The interface document states the window as built. Proposed:
-       hold such a request until the core-ready level rises.
+     - A request raised while the register side does not see the core
+       ready is held, with ``reg_ack`` 0, and forwarded once the core-ready
+       level rises. It then completes normally and takes effect.
      - ``reset_core``, with requests raised during a core reset and 20 ns
        and 60 ns after it, each read back
    * - 17
