@@ -17,3 +17,36 @@ bench:
 .PHONY: ci-early
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Gate-level checks on the flow's netlists
+.PHONY: reset-xcheck scan-shift gate-checks-bad reset-xcheck-bad scan-shift-bad
+reset-xcheck:
+	ILTX_RESULTS=$(FLOW_RESULTS) scripts/reset_xcheck.sh
+
+scan-shift:
+	ILTX_RESULTS=$(FLOW_RESULTS) scripts/scan_shift.sh
+
+# Each check on a broken copy of its netlist, where it must fail
+BAD = build/bad
+gate-checks-bad: reset-xcheck-bad scan-shift-bad
+	@echo "gate-checks-bad: both checks failed on their broken netlists, as they must"
+
+# Feed the reg_ack flip-flop from its own QN, so that it has no reset
+reset-xcheck-bad:
+	mkdir -p $(BAD)
+	sed -E '/u_reg_port\.reg_ack\$$_SDFFE_PN0P_ /{N;N;N;s/\.D\([^)]*\)(.*)\.QN\(([^)]*)\)/.D(\2)\1.QN(\2)/}' \
+	  $(FLOW_RESULTS)/1_2_yosys.v > $(BAD)/reset_no_ack_reset.v
+	! cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(BAD)/reset_no_ack_reset.v
+	RESET_XCHECK_WORK=$(BAD)/xcheck scripts/reset_xcheck.sh $(BAD)/reset_no_ack_reset.v > $(BAD)/reset_xcheck.log 2>&1; \
+	  status=$$?; cat $(BAD)/reset_xcheck.log; [ $$status -ne 0 ]
+	grep -q 'UNKNOWN reg_ack' $(BAD)/reset_xcheck.log
+
+# Cut the first flip-flop of chain 7 from scan_in[7]
+scan-shift-bad:
+	mkdir -p $(BAD)
+	ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=$(BAD)/3_place.v openroad -no_splash -threads 4 -exit flow/scripts/write_netlist.tcl
+	sed 's/\.SI(scan_in\[7\])/.SI(1'"'"'b0)/' $(BAD)/3_place.v > $(BAD)/scan_cut_chain7.v
+	! cmp -s $(BAD)/3_place.v $(BAD)/scan_cut_chain7.v
+	SCAN_SHIFT_WORK=$(BAD)/scan_shift scripts/scan_shift.sh $(BAD)/scan_cut_chain7.v > $(BAD)/scan_shift.log 2>&1; \
+	  status=$$?; cat $(BAD)/scan_shift.log; [ $$status -ne 0 ]
+	grep -q 'chain  7 core_clk length none: FAIL' $(BAD)/scan_shift.log

@@ -69,7 +69,7 @@ module iltx_reset_x_tb;
     for (int bit_index = 0; bit_index < width; bit_index++) begin
       if ($isunknown(value[bit_index])) begin
         if (unknown < 20) begin
-          $display("reset-x: UNKNOWN %s[%0d] = %b at %0t", name, bit_index, value[bit_index], $time);
+          $display("reset-x: UNKNOWN %s[%0d] = %b at %0t", name, bit_index, value[bit_index], $realtime);
         end
         unknown = unknown + 1;
       end

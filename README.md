@@ -55,8 +55,45 @@ Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ir-drop` | the static drop at placement with the macro powers |
 | `python3 model/iltx_model.py vectors` | the reference model's test vectors in `tests/cases` |
+| `make reset-xcheck` | the four-state reset check of the synthesized netlist |
+| `make scan-shift` | the shift simulation of every scan chain in the placed netlist |
+| `make gate-checks-bad` | both gate-level checks on broken netlists, where they must fail |
 
 `build/` is best made a link to a folder on a large disk before the first run.
+
+## Gate-level checks
+
+Two checks of the flow's netlists stand beside sign-off. They read the flow's
+results under `build/flow/results/asap7/iltx/base` by default. Set
+`ILTX_RESULTS` to read another folder, or give a netlist as the first
+argument of the script. Both take their cell models from the typical Liberty
+of the three Vt flavours (`scripts/cell_models.sh`). The kit's Verilog models
+hold only RVT, and renamed copies that share one set of primitives lose
+`` `endif `` lines, which stops Icarus.
+
+`scripts/reset_xcheck.sh` simulates `1_2_yosys.v` in Icarus with all inputs
+idle and the resets held for 40 ns. From 20 ns after the release it samples
+the control outputs at 212 core clock cycles (`seg_ready`, `seg_afull`,
+`lane_valid`, `reg_ack`, `scan_out`). One unknown bit fails the check. The
+data buses (`lane_data`, `rxp_out_data`, `reg_rdata`) may stay unknown, and
+their unknown bits are only counted.
+
+`scripts/scan_shift.sh` writes the netlist from `3_place.odb` with
+`flow/scripts/write_netlist.tcl`, walks each chain from `scan_out` back to
+`scan_in` through the scan flip-flops (QN only, so each inverts) and the
+buffers and inverters between them, and checks each stage's clock and
+`scan_en`. It then builds the netlist in Verilator and shifts a random
+pattern through the chains of each clock in turn, with `test_mode` and
+`scan_en` at 1 and the other clocks stopped. A chain passes when the delay
+and polarity at which `scan_out` repeats `scan_in` equal the walk's length
+and inversion count, and its output holds still while other clocks shift.
+Set `SCAN_SHIFT_THREADS` for the build (4 by default).
+
+`make gate-checks-bad` gives each script a netlist broken by `sed` in
+`build/bad` and passes only when both fail for the planted fault. In the
+first, the `reg_ack` flip-flop takes its own QN as D and so loses its reset.
+In the second, the first flip-flop of chain 7 takes a constant in place of
+`scan_in[7]`.
 
 ## Documents
 
