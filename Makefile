@@ -57,11 +57,12 @@ reset-xcheck-bad:
 	  status=$$?; cat $(BAD)/reset_xcheck.log; [ $$status -ne 0 ]
 	grep -q 'UNKNOWN reg_ack' $(BAD)/reset_xcheck.log
 
-# Cut the first flip-flop of chain 7 from scan_in[7]
+# Cut chain 7 from scan_in[7]: the pin that takes the port, a flip-flop's SI
+# or a buffer's input, is tied to 0
 scan-shift-bad:
 	mkdir -p $(BAD)
 	ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=$(BAD)/3_place.v openroad -no_splash -threads 4 -exit flow/scripts/write_netlist.tcl
-	sed 's/\.SI(scan_in\[7\])/.SI(1'"'"'b0)/' $(BAD)/3_place.v > $(BAD)/scan_cut_chain7.v
+	sed -E 's/(\.[A-Z]+)\(scan_in\[7\]\)/\1(1'"'"'b0)/' $(BAD)/3_place.v > $(BAD)/scan_cut_chain7.v
 	! cmp -s $(BAD)/3_place.v $(BAD)/scan_cut_chain7.v
 	SCAN_SHIFT_WORK=$(BAD)/scan_shift scripts/scan_shift.sh $(BAD)/scan_cut_chain7.v > $(BAD)/scan_shift.log 2>&1; \
 	  status=$$?; cat $(BAD)/scan_shift.log; [ $$status -ne 0 ]

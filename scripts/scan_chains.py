@@ -7,6 +7,7 @@ import sys
 
 CHAINS = 24
 CLOCK_OF_CHAIN = ["core_clk"] * 20 + ["rx_clk"] * 3 + ["reg_clk"]
+CLOCKS = ("core_clk", "rx_clk", "reg_clk")
 
 
 def read_directions(models_path):
@@ -90,18 +91,23 @@ def main():
             net = aliases[net]
         return net
 
-    def clock_port(net):
+    def source_port(net, ports):
+        """Follow a net back through buffers, inverters and clock gates to a port."""
+        inverted = False
         for _ in range(64):
             net = resolve(net)
-            if net in ("core_clk", "rx_clk", "reg_clk"):
-                return net
+            if net in ports:
+                return f"{'inverted ' if inverted else ''}{net}"
             if net not in driver:
                 return f"undriven net {net}"
             name, _ = driver[net]
             cell, pins = instances[name]
             if "CLK" in pins and cell.startswith("ICG"):
                 net = pins["CLK"]
-            elif "A" in pins and re.match(r"(BUF|HB|CKINV|INV)", cell):
+            elif "A" in pins and re.match(r"(BUF|HB)", cell):
+                net = pins["A"]
+            elif "A" in pins and cell.startswith("INV"):
+                inverted = not inverted
                 net = pins["A"]
             else:
                 return f"{cell} {name}"
@@ -150,15 +156,15 @@ def main():
         on_chain.update(flops)
 
         # Check every stage's enable and clock
-        clocks = {clock_port(instances[name][1].get("CLK", "")) for name in flops}
-        enables = {resolve(instances[name][1].get("SE", "")) for name in flops}
+        clocks = {source_port(instances[name][1].get("CLK", ""), CLOCKS) for name in flops}
+        enables = {source_port(instances[name][1].get("SE", ""), ("scan_en",)) for name in flops}
         problems = []
         if broken:
             problems.append(f"broken at {broken}")
         if clocks and clocks != {CLOCK_OF_CHAIN[chain]}:
             problems.append(f"clocked from {', '.join(sorted(clocks))}")
-        if len(enables) > 1 or (enables and enables != {"scan_en"}):
-            problems.append("SE not on scan_en")
+        if enables and enables != {"scan_en"}:
+            problems.append(f"SE from {', '.join(sorted(enables))}")
         if length == 0:
             problems.append("no scan flip-flop")
         failures += bool(problems)

@@ -58,17 +58,27 @@ longest="$(awk '$2 > max { max = $2 } END { print max + 0 }' "$work/chains.txt")
 cycles=$((longest + 256))
 echo "scan-shift: longest chain $longest by the walk, shifting $cycles cycles a clock"
 
-# Build the simulation, most of the run time
-start=$SECONDS
-echo "scan-shift: building with Verilator, $threads jobs"
-rm -rf "$work/obj"
-timeout 3600 verilator --binary --timing -j "$threads" \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-  --top-module iltx_scan_shift_tb --Mdir "$work/obj" -o shift \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-  "$work/cells.v" tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv \
-  "$netlist" tb/iltx_scan_shift_tb.sv > "$work/build.log" 2>&1 || fail "Verilator build stopped (see $work/build.log)"
-echo "scan-shift: built in $((SECONDS - start)) s"
+# Build the simulation, most of the run time, unless the same inputs were
+# built before. The DFG optimizer is left out because it more than doubled
+# the conversion time on the placed netlist.
+flags=(--binary --timing -j "$threads" -fno-dfg
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN
+  --top-module iltx_scan_shift_tb --Mdir "$work/obj" -o shift
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1")
+sources=("$work/cells.v" tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv
+  "$netlist" tb/iltx_scan_shift_tb.sv)
+key="$( (echo "${flags[*]}"; cat "${sources[@]}") | sha256sum | cut -c1-16)"
+if [ -x "$work/obj/shift" ] && [ "$(cat "$work/obj/inputs.key" 2>/dev/null)" = "$key" ]; then
+  echo "scan-shift: reusing the build of the same inputs ($key)"
+else
+  start=$SECONDS
+  echo "scan-shift: building with Verilator, $threads jobs"
+  rm -rf "$work/obj"
+  timeout 3600 verilator "${flags[@]}" "${sources[@]}" > "$work/build.log" 2>&1 \
+    || fail "Verilator build stopped (see $work/build.log)"
+  echo "$key" > "$work/obj/inputs.key"
+  echo "scan-shift: built in $((SECONDS - start)) s"
+fi
 
 # Shift every chain
 start=$SECONDS

@@ -128,6 +128,9 @@ module iltx_scan_shift_tb;
     end
     $display("scan-shift: test_mode 1, scan_en 1, resets released, %0d cycles a clock", cycles);
 
+    // Let the end inverters settle; scan_out read at time 0 is not yet driven
+    #10;
+
     // Shift each clock's chains alone; the other chains must hold still
     for (int clock = 0; clock < 3; clock++) begin
       $display("scan-shift: shifting the %s chains", clock_names[clock]);

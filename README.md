@@ -88,13 +88,15 @@ pattern through the chains of each clock in turn, with `test_mode` and
 `scan_en` at 1 and the other clocks stopped. A chain passes when the delay
 and polarity at which `scan_out` repeats `scan_in` equal the walk's length
 and inversion count, and its output holds still while other clocks shift.
-Set `SCAN_SHIFT_THREADS` for the build (4 by default).
+Set `SCAN_SHIFT_THREADS` for the build (4 by default). The build is most of
+the run, and a second run on the same netlist reuses it.
 
 `make gate-checks-bad` gives each script a netlist broken by `sed` in
 `build/bad` and passes only when both fail for the planted fault. In the
 first, the `reg_ack` flip-flop takes its own QN as D and so loses its reset.
-In the second, the first flip-flop of chain 7 takes a constant in place of
-`scan_in[7]`.
+In the second, the pin that takes `scan_in[7]` (the first flip-flop's SI,
+or the buffer that placement put ahead of it) is tied to 0, which cuts chain 7
+from its input.
 
 ## Documents
 
