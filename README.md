@@ -91,6 +91,10 @@ and inversion count, and its output holds still while other clocks shift.
 Set `SCAN_SHIFT_THREADS` for the build (4 by default). The build is most of
 the run, and a second run on the same netlist reuses it.
 
+On the netlists of b327068 (`1_2_yosys.v` and `3_place.odb`), the reset check
+passed in 2.5 to 3 minutes, most of it the Icarus compile, and the shift check
+passed in 8.2 minutes with 4 jobs, all but a second of it the Verilator build.
+
 `make gate-checks-bad` gives each script a netlist broken by `sed` in
 `build/bad` and passes only when both fail for the planted fault. In the
 first, the `reg_ack` flip-flop takes its own QN as D and so loses its reset.
