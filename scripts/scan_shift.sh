@@ -31,9 +31,9 @@ else
 fi
 echo "scan-shift: netlist $netlist, $(grep -c '_ASAP7_75t_' "$netlist") cell instances"
 
-# Rename the nets that share an instance's name, in a copy. The stitch names
-# each end inverter and its output net scan_out_inv_N, which write_verilog
-# keeps and Verilator refuses.
+# Rename the nets that share an instance's name, in a copy. Databases
+# stitched before the end inverter's net got its own name (scan_out_inv_N_y)
+# have both named scan_out_inv_N, which Verilator refuses.
 python3 - "$netlist" "$work/netlist.v" <<'PYTHON'
 import re
 import sys

@@ -142,7 +142,7 @@ dict for {port range} $chains_of {
       $buffer setLocation [expr {round([lindex $last 1] * $dbu)}] [expr {round([lindex $last 2] * $dbu)}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "scan_out_inv_$chain"]
+      set previous [odb::dbNet_create $block "scan_out_inv_${chain}_y"]
       [$buffer findITerm Y] connect $previous
       set inverted 1
     }
