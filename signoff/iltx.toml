@@ -77,3 +77,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and stitching run on the placed database; scan_out is tied low in the RTL until then"
+
+# Coverage
+[[coverage.exclude]]
+module = "iltx_framer"
+text = ["cfg_burst_short_words > 4'd8", "cfg_burst_short_words == 4'd0"]
+reason = "BURST_SHORT refuses every value outside 32 to 64 bytes (4 to 8 words) and keeps its old one, so the framer never sees 0 or more than 8 words; the arms stay as a guard of the gap counter's width"

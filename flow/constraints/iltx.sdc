@@ -112,11 +112,11 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 if {$iltx_mode eq "flow"} {
   # The flow leaves scan_en and test_mode free, so that the shift paths get
   # hold repair. Each sign-off mode holds both by case analysis, where none of
-  # their own paths is timed. Here their paths into rx_clk and reg_clk
-  # registers are bounded like a crossing, and no hold check applies, so
-  # that hold repair adds no delay to the enable trees.
-  set_max_delay 941 -ignore_clock_latency -from $test_inputs \
-    -to [all_registers -clock [get_clocks {rx_clk reg_clk}]]
+  # their own paths is timed. Both change only at the 100 MHz shift clock,
+  # so here their paths into every register get most of a shift period, not
+  # one core period, and no hold check, so that the repair neither sizes the
+  # enable trees for 941 ps nor adds hold delay to them.
+  set_max_delay 9000 -ignore_clock_latency -from $test_inputs
   set_false_path -hold -from $test_inputs
 }
 
