@@ -61,7 +61,10 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        reads run dry inside a burst it closes the span with its own idle
        word. The striper pads only after a row that ends in a control word.
      - ``gaps`` and ``review``, with the receiver's CRC24 check of every
-       control word
+       control word; ``bursts`` with bursts of 3 to 15 rows among short ones
+       and every lane ready, where the receiver also checks that an idle word
+       that closes a span inside a burst shares its row with words of that
+       span
    * - 5
      - The striper fills lanes 0 to 7 one cycle before lanes 8 to 15. A new
        metaframe length between those indices closes the metaframe at

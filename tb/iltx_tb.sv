@@ -505,6 +505,7 @@ module iltx_tb;
     end
     rx_metaframe = cfg_metaframe;
     stripe_lane = 0;
+    row_word = 0;
   endfunction
 
   function automatic void lanes_restart();
@@ -602,6 +603,9 @@ module iltx_tb;
   int unsigned burst_bytes = 0;
   bit last_was_data = 1'b0;
   bit burst_seen = 1'b0;
+  bit row_check = 1'b0;
+  int unsigned row_word = 0;
+  bit row_start_close = 1'b0;
   int unsigned words_since_burst = 0;
   int unsigned gap_needed = 0;
   longint gaps_checked = 0;
@@ -632,6 +636,8 @@ module iltx_tb;
 
   function automatic void stream_restart();
     stripe_lane = 0;
+    row_word = 0;
+    row_start_close = 1'b0;
     span_crc = '1;
     burst_open = 1'b0;
     last_was_data = 1'b0;
@@ -704,6 +710,10 @@ module iltx_tb;
     logic [63:0] expected;
     span_crc = crc24_word(span_crc, entry.data);
     words_since_burst++;
+    if (row_start_close && burst_open)
+      fail($sformatf("data word %h continues a burst after an idle control word that began a row with no word left over (lane %0d)",
+                     entry.data, entry.lane));
+    row_start_close = 1'b0;
     last_was_data = 1'b1;
     if (!burst_open) begin
       fail($sformatf("data word %h outside a burst (lane %0d)", entry.data, entry.lane));
@@ -776,6 +786,14 @@ module iltx_tb;
         packets_received++;
       end
     end
+
+    // Inside a burst the framer closes a span only in a row that still holds
+    // words of it, so a closing idle word never opens a row that the burst
+    // continues after
+    if (row_check && !word[62] && eop_format == 0 && last_was_data && burst_open && row_word % 8 == 0)
+      row_start_close = 1'b1;
+    else if (word[62] || eop_format != 0)
+      row_start_close = 1'b0;
     last_was_data = 1'b0;
 
     // Idle control word
@@ -852,6 +870,7 @@ module iltx_tb;
         control_word(entry);
       else
         data_word(entry);
+      row_word++;
     end
   endfunction
 
@@ -1494,6 +1513,83 @@ module iltx_tb;
     stream_restart();
   endfunction
 
+  // Feed one word to the stream receiver in place of the destriper
+  function automatic void stream_word(inout logic [23:0] span, input bit control, input logic [63:0] word);
+    lane_word_t entry;
+    entry.present = 0;
+    entry.meta_present = -1;
+    entry.lane = 0;
+    entry.control = control;
+    if (control) begin
+      entry.data = closed_word(span, word);
+      control_word(entry);
+    end else begin
+      entry.data = word;
+      span = crc24_word(span, word);
+      data_word(entry);
+    end
+    row_word++;
+  endfunction
+
+  // A burst of 24 data words that runs dry after two rows, closed there by an
+  // idle row or, as the framer may, by an idle word after a left-over word
+  function automatic void row_close_stream(bit left_over);
+    logic [23:0] span;
+    int packet;
+    int unsigned index;
+    span = '1;
+    packet = new_packet(3, 192);
+    packet_accept[packet] = 0;
+    expect_queue[3].push_back(packet);
+    index = 0;
+    stream_word(span, 1'b1, control_fields(1'b1, 1'b1, 4'b0000, 3));
+    while (index < (left_over ? 8 : 15)) begin
+      stream_word(span, 1'b0, content_word(packet, index));
+      index++;
+    end
+    do
+      stream_word(span, 1'b1, control_fields(1'b0, 1'b0, 4'b0000, 0));
+    while (row_word % 8 != 0);
+    while (index < 24) begin
+      stream_word(span, 1'b0, content_word(packet, index));
+      index++;
+    end
+    stream_word(span, 1'b1, control_fields(1'b0, 1'b0, 4'b1000, 0));
+  endfunction
+
+  // Show the receiver an idle row that closes a span inside a burst, then a row with a left-over word
+  function automatic void row_close_self_check();
+    int captured [2];
+    string message [2];
+    calendar = '1;
+    row_check = 1'b1;
+    for (int left_over = 0; left_over < 2; left_over++) begin
+      stream_restart();
+      capture_failures = 1'b1;
+      captured_count = 0;
+      captured_message = "";
+      row_close_stream(left_over[0]);
+      capture_failures = 1'b0;
+      captured[left_over] = captured_count;
+      message[left_over] = captured_message;
+    end
+    if (captured[0] != 1 || !has_text(message[0], "no word left over"))
+      fail($sformatf("bench: the receiver missed an idle row inside a burst (%0d failures, last: %s)", captured[0],
+                     message[0]));
+    else
+      $display("%s: bench self-check, an idle row inside a burst fails: %s", test_name, message[0]);
+    if (captured[1] != 0)
+      fail($sformatf("bench: a span closed after a left-over word fails the receiver: %s", message[1]));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      expect_queue[channel].delete();
+    packets_received = 0;
+    bursts_received = 0;
+    payload_bytes = 0;
+    stream_words = 0;
+    calendar = '0;
+    stream_restart();
+  endfunction
+
   // Runs
   real figure_gbps;
 
@@ -1509,6 +1605,7 @@ module iltx_tb;
       stall_until[lane] = -1;
     end
     check_vectors();
+    row_close_self_check();
 
     // Release the resets one domain at a time
     #20.3;
@@ -2287,9 +2384,30 @@ module iltx_tb;
     ready_mode = READY_ALL;
   endtask
 
+  // Bursts of three rows and more among short ones, with every lane ready, so
+  // that the read stream runs dry inside long bursts after rows left over
+  task automatic bursts_run_dry();
+    int unsigned maxima [3] = '{192, 576, 960};
+    longint bursts_before;
+    for (int setting = 0; setting < 3; setting++) begin
+      reg_write_checked(ADDR_BURST_MIN, 64);
+      reg_write_checked(ADDR_BURST_MAX, maxima[setting]);
+      tx_size_mode = 1;
+      for (int channel = 0; channel < CHANNELS; channel++)
+        tx_fill[channel] = 1'b1;
+      bursts_before = bursts_received;
+      wait_core(1500);
+      stop_fill();
+      drain(4000);
+      $display("bursts: mixed packets under BURST_MAX %0d with every lane ready, %0d bursts", maxima[setting],
+               bursts_received - bursts_before);
+    end
+    reg_write_checked(ADDR_BURST_MAX, 256);
+  endtask
+
   task automatic run_bursts();
     int line;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     rule4_self_check();
     start_link(2048, 3, '1);
     tx_obey_afull = 1'b0;
@@ -2325,6 +2443,8 @@ module iltx_tb;
     $display("bursts: %0d of %0d packets cut as the model cuts them", cuts_checked - cuts_differ, line);
     if (cuts_checked != line)
       fail($sformatf("only %0d of %0d packets of the burst table were seen", cuts_checked, line));
+
+    bursts_run_dry();
 
     // Short packets against BURST_SHORT 64
     reg_write_checked(ADDR_BURST_SHORT, 64);
