@@ -361,12 +361,18 @@ Floorplan
 ---------
 
 The core is a rectangle 1.6 wide to 1 tall, sized for 50% utilization of
-cells and macros. At the first synthesis the cells took 19,688 um² and the
-18 macros 25,600 um², so the core needs (19,688 + 25,600) / 0.5 = 90,576 um²,
-or 380.16 x 237.60 um on the 0.432 um and 2.16 um grids (``runs/r01_first_synthesis.rst``).
-The die adds 2.16 um on each side for the pins, 384.48 x 241.92 um. That
-synthesis was at 16 lanes; at the built 12 lanes the cells shrink by about
-2,500 um², which leaves the starting utilization a little under 50%.
+cells and macros at RTL freeze. The frozen RTL synthesizes to 19,189 um² of
+cells (Liberty area, 148,912 instances with the macros, commit d983aa1), and
+the 18 macros take 25,600 um² by their LEF outlines (sixteen of 33.25 x 46.80
+um and two of 8.36 x 42.00 um). The core therefore needs
+(19,189 + 25,600) / 0.5 = 89,578 um², which at 1.6 to 1 on the 0.432 um and
+2.16 um grids gives 378.86 x 237.60 um, and a die of 383.18 x 241.92 um with
+2.16 um on each side for the pins.
+
+The core was laid out at the first synthesis, which had 16 lanes, as
+380.16 x 237.60 um (``runs/r01_first_synthesis.rst``), and is kept at that
+size: it is 1.3 um wider than the frozen RTL needs, for a starting
+utilization of 49.6%. The die is 384.48 x 241.92 um.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +491,13 @@ a lane that has started is ready and presents no word, over 3,000 cycles of
 65-byte packets at ``BURST_SHORT`` 64 and 2,000 cycles of 8-byte packets at
 ``BURST_SHORT`` 32, and fails on any. ``make bench16`` runs the same count at
 16 lanes.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d983aa1: the write register that takes the grant
+out of the write path, the synchronized port resets, the held register
+request and the ENABLE drain are its last functional changes. Later RTL
+changes need a reason from a report, a review finding or a failing test, and
+each is listed with that reason in ``runs/`` or ``doc/design_review.rst``.
