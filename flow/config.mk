@@ -65,5 +65,24 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/place_connect.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 
+# Clock tree
+# The macros' clock pins leave the tree builder and hang on the register
+# tree after it. Repair waits for the constraints to be read again against
+# the built tree, and hold is repaired to 10 ps to leave room for the
+# routed parasitics.
+export PRE_CTS_TCL = flow/scripts/cts_macro_clocks.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_timing.tcl
+
+# Finish
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_layers.tcl
+export POST_FINAL_REPORT_TCL = flow/scripts/final_timing.tcl
+
 # Reports
 export SKIP_REPORT_METRICS = 1

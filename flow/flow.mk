@@ -6,22 +6,27 @@ FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iltx/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/iltx/base
 
-# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
-# DFFHQx4 has no scan twin.
+# The platform overwrites DONT_USE_CELLS and adds decap to FILL_CELLS, so
+# both are given on the command line. DFFHQx4 has no scan twin. Fill is
+# filler cells only, because decap would count as logic in the utilization
+# figures and the static drop limit gains nothing from its charge.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_THREADS) \
-       DONT_USE_CELLS="$(FLOW_DONT_USE)"
+       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       FILL_CELLS="$(FLOW_FILL)"
 
 # An OpenROAD script of our own with the flow's settings and libraries
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
 
 OPENROAD_RUN = openroad -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place ci-flow flow-checks ir-drop placed-image flow-clean
+.PHONY: synth floorplan place cts grt route finish ci-flow flow-checks clock-report
+.PHONY: ir-drop placed-image routed-image flow-clean
 
 synth:
 	$(ORFS) synth
@@ -31,6 +36,21 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts
+
+# Global route alone, to judge congestion before detailed routing
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+# Fill, the final database and report, and the GDS
+finish:
+	$(ORFS) finish
 
 # Through global placement, then what CI holds the design to
 ci-flow:
@@ -46,6 +66,12 @@ flow-checks: place
 	ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=$(FLOW_RESULTS)/3_place.v $(OPENROAD_RUN) flow/scripts/write_netlist.tcl
 	scripts/check_vt.py $(FLOW_RESULTS)/3_place.v
 	scripts/check_no_256x128.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/3_place.v
+
+# Insertion delay, macro lead and port-register skew of one stage
+CLOCK_STAGE ?= 6_final
+clock-report:
+	CLOCK_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) \
+	  RUN_SCRIPT=scripts/clock_report.tcl
 
 # Static drop on the placed design with the macro powers
 ir-drop: place

@@ -1,0 +1,24 @@
+# Macro taps and timing repair after the tree
+
+set script_dir [file dirname [info script]]
+source [file join $script_dir timing_summary.tcl]
+
+# Read the constraints again, now against the built tree, so that the port
+# budgets count from the registers' mean arrival. SDC_FILE is gone by this
+# stage, so the flow passes the file as ILTX_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(ILTX_SDC)
+
+# Hang the macros on the register tree
+source [file join $script_dir macro_clock_taps.tcl]
+timing_summary "after the tree"
+
+# Repair setup and hold with both corners loaded
+repair_timing_helper
+
+# Legalize the taps and the repair's cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+timing_summary "after repair"

@@ -1,0 +1,247 @@
+# Macro clock taps
+
+# Each macro gets a tap buffer beside its clock pin, fed from the register
+# tree at the point that puts the macro's clock ahead of the registers' mean
+# arrival by its 50 ps hold requirement at the slow corner. Hold at the macro
+# inputs is then met by the clock and not by buffers. The fast corner's lead
+# is smaller, in proportion to the tree. One tap for the four pins of a
+# channel was tried first: the 25 fF pins 50 um apart made it 130 ps slow.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_hold 50.0
+set lead_corner [lindex [sta::scenes] 0]
+set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::find_timing
+
+# Arrival of a rising clock at a pin, midway between early and late, in ps,
+# once the timing is updated
+proc rise_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+  return [sta::time_sta_ui $middle]
+}
+
+proc iterm_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tree nets below the macros' old clock net, through buffers only, so that
+# no gated branch feeds a tap
+set root_names [lsort -unique [dict values $::macro_clock_nets]]
+if {[llength $root_names] != 1} {
+  utl::error FLW 941 "Macros were clocked from several nets: $root_names"
+}
+set root [$block findNet [lindex $root_names 0]]
+set clock_name ""
+foreach bterm [$root getBTerms] {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_name $source] eq [$bterm getName]} {
+        set clock_name [get_name $clock]
+      }
+    }
+  }
+}
+if {$clock_name eq ""} {
+  utl::error FLW 944 "The macros' clock net [$root getName] carries no clock from a port"
+}
+set tree {}
+set frontier [list $root]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tree [list $net $iterm]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+puts "Macro taps: $clock_name tree has [llength $tree] buffered nets"
+
+# Registers' mean arrival at each corner
+set means {}
+foreach corner [sta::scenes] {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+    set arrival [rise_arrival $pin $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 942 "No $clock_name register has a propagated arrival at $corner"
+  }
+  dict set means $corner [expr {$sum / $count}]
+  puts [format "Macro taps: %d %s registers, mean arrival %.1f ps at %s" $count $clock_name [dict get $means $corner] $corner]
+}
+set target [expr {[dict get $means $lead_corner] - $macro_hold}]
+
+# Pins of each tree net with their positions
+set candidates {}
+foreach entry $tree {
+  set net [lindex $entry 0]
+  lappend candidates [list $net [lmap iterm [$net getITerms] { list $iterm {*}[iterm_xy $iterm] }]]
+}
+
+# One tap beside each macro's clock pin, 3 um out into the channel, with
+# the tree nets that pass within 100 um, timed at their nearest pin
+set taps {}
+set index 0
+foreach name [dict keys $::macro_clock_nets] {
+  set macro [$block findInst $name]
+  set clock_pin [$macro findITerm clk]
+  lassign [iterm_xy $clock_pin] x y
+  set box [$macro getBBox]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + 3 * $dbu}]
+  }
+
+  set tap [odb::dbInst_create $block $tap_master "macro_clock_tap_$index"]
+  $tap setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "macro_clock_$index"]
+  $net setSigType CLOCK
+  [$tap findITerm Y] connect $net
+  $clock_pin connect $net
+
+  set reach [expr {100 * $dbu}]
+  set nearby {}
+  while {[llength $nearby] < 3 && $reach < 800 * $dbu} {
+    set nearby {}
+    foreach candidate $candidates {
+      lassign $candidate cnet pins
+      set closest [lindex [lsort -integer -index 0 [lmap pin $pins {
+        list [expr {abs([lindex $pin 1] - $x) + abs([lindex $pin 2] - $y)}] [lindex $pin 0]
+      }]] 0]
+      if {[lindex $closest 0] <= $reach} {
+        lappend nearby [list $cnet {*}$closest]
+      }
+    }
+    set reach [expr {$reach * 2}]
+  }
+  set timed {}
+  foreach entry $nearby {
+    lassign $entry cnet distance iterm
+    set arrival [rise_arrival [iterm_pin $iterm] $lead_corner]
+    if {$arrival ne ""} {
+      lappend timed [list $cnet $arrival [expr {$distance / double($dbu)}]]
+    }
+  }
+  if {[llength $timed] == 0} {
+    utl::error FLW 943 "No $clock_name tree net passes near $name"
+  }
+  dict set taps $name [dict create tap $tap pin [iterm_pin $clock_pin] timed $timed delay 45.0 feeds {} tried {}]
+  incr index
+}
+
+# Feed each tap from the untried net whose arrival comes nearest the target,
+# with the wire to the tap (about 0.005 ps/um2 at the slow corner) and the
+# tap's own delay; measure, and after five rounds keep each tap's best feed
+set wire_delay 0.005
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  dict for {name entry} $taps {
+    if {[llength [dict get $entry tried]] > 0 && [lindex [lsort -real -index 0 [dict get $entry tried]] 0 0] <= 5.0} {
+      continue
+    }
+    set untried [lmap candidate [dict get $entry timed] {
+      if {[lindex $candidate 0] in [dict get $entry feeds]} {
+        continue
+      }
+      set candidate
+    }]
+    if {[llength $untried] == 0} {
+      continue
+    }
+    set best [lindex [lsort -real -index 0 [lmap candidate $untried {
+      lassign $candidate cnet arrival distance
+      set predicted [expr {$arrival + $wire_delay * $distance * $distance + [dict get $entry delay]}]
+      list [expr {abs($predicted - $target)}] {*}$candidate
+    }]] 0]
+    set input [[dict get $entry tap] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $best 1]
+    dict set taps $name feed [lrange $best 1 end]
+    dict set taps $name feeds [concat [dict get $entry feeds] [list [lindex $best 1]]]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  sta::find_timing
+  dict for {name entry} $taps {
+    set arrival [rise_arrival [dict get $entry pin] $lead_corner]
+    set input [iterm_pin [[dict get $entry tap] findITerm A]]
+    dict set taps $name delay [expr {$arrival - [rise_arrival $input $lead_corner]}]
+    set result [list [expr {abs($arrival - $target)}] {*}[dict get $entry feed]]
+    dict set taps $name tried [concat [dict get $entry tried] [list $result]]
+  }
+}
+
+# Go back to each tap's best feed
+set changed 0
+dict for {name entry} $taps {
+  set best [lrange [lindex [lsort -real -index 0 [dict get $entry tried]] 0] 1 end]
+  dict set taps $name feed $best
+  set input [[dict get $entry tap] findITerm A]
+  if {[$input getNet] ne [lindex $best 0]} {
+    $input disconnect
+    $input connect [lindex $best 0]
+    incr changed
+  }
+}
+if {$changed > 0} {
+  estimate_parasitics -placement
+  sta::find_timing
+}
+
+dict for {name entry} $taps {
+  lassign [dict get $entry feed] net arrival distance
+  set line [format "Macro taps: %s fed from %s (%.1f ps, %.1f um away);" \
+    [string map {\\ ""} $name] [$net getName] $arrival $distance]
+  foreach corner [sta::scenes] {
+    set lead [expr {[dict get $means $corner] - [rise_arrival [dict get $entry pin] $corner]}]
+    append line [format " lead %.1f ps at %s" $lead $corner]
+  }
+  puts $line
+}
