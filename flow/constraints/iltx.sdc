@@ -107,8 +107,15 @@ for {set chain 0} {$chain < 24} {incr chain} {
 
 # Scan enable and test mode
 set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -max 200 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+set test_outside $core_outside
+if {$iltx_mode eq "flow"} {
+  # Once the tree is built, a reference pin adds the registers' latency to
+  # the launch, and -ignore_clock_latency below does not take it off. In
+  # the flow these inputs count from the ideal clock instead.
+  set test_outside [list -clock core_clk]
+}
+set_input_delay {*}$test_outside -max 200 $test_inputs
+set_input_delay {*}$test_outside -min 0 $test_inputs
 if {$iltx_mode eq "flow"} {
   # The flow leaves scan_en and test_mode free, so that the shift paths get
   # hold repair. Each sign-off mode holds both by case analysis, where none of
