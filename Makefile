@@ -67,3 +67,13 @@ scan-shift-bad:
 	SCAN_SHIFT_WORK=$(BAD)/scan_shift scripts/scan_shift.sh $(BAD)/scan_cut_chain7.v > $(BAD)/scan_shift.log 2>&1; \
 	  status=$$?; cat $(BAD)/scan_shift.log; [ $$status -ne 0 ]
 	grep -q 'chain  7 core_clk length none: FAIL' $(BAD)/scan_shift.log
+
+# Sign-off from a clean checkout: the flow to GDS, every check of the
+# sign-off command in both modes, then the project's own checks
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory finish || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	scripts/project_checks.sh || status=1; \
+	exit $$status
