@@ -90,3 +90,21 @@ this table.
      - 5.44% of tiles (placer estimate)
      - \-
      - 52.7% utilization, 22,035 um² cells; drop 1.51% VDD, 2.62% VSS
+   * - R10 write register (design review row 15)
+     - c729ccb
+     - detailed placement
+     - -4.3
+     - -0.025
+     - \- (ideal clocks)
+     - \-
+     - \-
+     - 53% utilization, 163,987 instances
+   * - R11 frozen RTL
+     - d983aa1
+     - detailed placement
+     - -3.0
+     - -0.003
+     - \- (ideal clocks)
+     - 5.13% of tiles (placer estimate)
+     - \-
+     - 52.2% utilization, 21,513 um² cells, SLVT 14.1%

@@ -9,34 +9,43 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Placed layout](runs/placed.png)
+![Placed layout of the frozen RTL](runs/placed.png)
 
-The block is not signed off. The flow stops at detailed placement; clock
-trees, routing and the sign-off run are the next work. The table gives each
-target of the specification against the latest measured figure, with the
-run and commit that gave it. Every open item is in `signoff/pending`.
+The block is not signed off. The RTL is frozen (specification, "RTL
+freeze"). The frozen RTL meets the placement goal and has its clock trees
+built with setup and hold repaired in the flow; global routing is the stage
+reached, and detailed routing, the GDS and the full sign-off run are the
+next work. The table gives each target of the specification against the
+latest measured figure, with the run and commit that gave it. Every open
+item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | WNS -139.5 ps, TNS -252.4 ns after detailed placement, ideal clocks (goal -47 ps); worst path from the grant through the write choice into the bank macros | R08 |
-| rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R03, early sign-off |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | WNS -3.0 ps, TNS -3.0 ps after detailed placement, ideal clocks (goal -47 ps); after the clock trees and repair, 0.0 ps setup and +10.0 ps hold at SS in the flow's own reading | R11, R12; d983aa1, b30c4b6 |
+| rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
-| Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R03, early sign-off |
-| Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each stitched at placement | R03, R07 |
-| Vt mix | SLVT at most 32% of instances | 21.2% at synthesis | R01 |
-| Outline | 1.6 to 1, 50% starting utilization | 380.16 x 237.60 um core; 48.8% at synthesis, 52.7% after global placement | R01, R06, R07 |
-| Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | 2,707 pins on their edges, lanes in order | R07, `make ci-flow` |
-| Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | `make ci-flow` |
-| Static IR drop | 3% per rail | 1.51% VDD, 2.62% VSS at placement, estimate (every net toggling every other cycle, typical-only macro views) | R08, `make ir-drop` |
-| Peak rate | at least 500 Gb/s | 511 Gb/s | bench `workload`, 1e6e083 |
-| Idle-link latency | 13 cycles or fewer | 11 cycles (both sweeps) | bench `latency`, 1e6e083 |
-| Withdrawn 256x128 shape | in no netlist | none in the synthesized netlist | `make ci-flow`, 1e6e083 |
-| Size | about 50,000 instances, 18 macros | 147,931 instances, 18 macros | R06, 1e6e083 |
-| Sign-off | SIGNOFF PASS | not run; function checks pass (bench 12 of 12, mutants 30 of 30 and 19 of 20) | `.ci/run`, 8d12b45 |
+| Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
+| Port register skew | within 5% of the period of the mean arrival | core_clk 54.7 ps at SS (limit 47 ps), rx_clk 43.5 ps (limit 50 ps) | R12, `make clock-report` |
+| Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
+| Vt mix | SLVT at most 32% of instances | 14.1% after placement | R11 |
+| Outline | 1.6 to 1, 50% starting utilization | 380.16 x 237.60 um core; 49.6% at RTL freeze, 52.2% placed | specification "Floorplan", R11 |
+| Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
+| Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
+| Static IR drop | 3% per rail | 1.51% VDD, 2.62% VSS at placement, estimate (every net toggling every other cycle, typical-only macro views); not repeated on the frozen RTL | R08, `make ir-drop` |
+| Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
+| Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
+| Withdrawn 256x128 shape | in no netlist | none in the synthesized or placed netlist | R11 |
+| Reset outputs | no control output unknown after reset | none unknown in 212 samples | `make reset-xcheck` on the R11 netlist |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | `signoff run --only coverage`, 03eaa34 |
+| Size | about 50,000 instances, 18 macros | 148,912 instances at synthesis, 18 macros | R11, d983aa1 |
+| Sign-off | SIGNOFF PASS | not run on a routed design; function checks pass (bench 12 of 12, mutants 30 of 30 and 18 of 20, coverage) | `.ci/run`, b30c4b6 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
 At 12 lanes the line rate is 309 Gb/s.
+
+The project needs the `signoff` command installed on the design machine:
+it is the project's sign-off, and only its SIGNOFF PASS signs the block off.
 
 ## Using the repository
 
@@ -52,6 +61,9 @@ Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
 | `make bench16` | the line-rate bubble count of the testbench at 16 lanes, built with Verilator outside the sign-off runs |
 | `make model` | the Murphi models of the queue and scheduler protocol |
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
+| `make cts`, `make grt`, `make route`, `make finish` | clock trees with timing repair, global route alone, detailed route, fill, the final database and the GDS |
+| `make clock-report` | insertion delay, macro clock leads and port-register skew of a stage (`CLOCK_STAGE`) |
+| `make signoff` | the flow to GDS, `signoff run` with every check, then the project's own checks, each under its key |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make ir-drop` | the static drop at placement with the macro powers |
@@ -91,9 +103,10 @@ and inversion count, and its output holds still while other clocks shift.
 Set `SCAN_SHIFT_THREADS` for the build (4 by default). The build is most of
 the run, and a second run on the same netlist reuses it.
 
-On the netlists of b327068 (`1_2_yosys.v` and `3_place.odb`), the reset check
-passed in 2.5 to 3 minutes, most of it the Icarus compile, and the shift check
-passed in 8.2 minutes with 4 jobs, all but a second of it the Verilator build.
+On the frozen RTL's netlists (R11, `1_2_yosys.v` and `3_place.odb`), the
+reset check passed in about 2.5 minutes (108 s of Icarus compile, 33 s of
+simulation), and the shift check passed in about 9 minutes with 4 jobs, all
+but a second of it the Verilator build.
 
 `make gate-checks-bad` gives each script a netlist broken by `sed` in
 `build/bad` and passes only when both fail for the planted fault. In the
