@@ -108,3 +108,12 @@ this table.
      - 5.13% of tiles (placer estimate)
      - \-
      - 52.2% utilization, 21,513 um² cells, SLVT 14.1%
+   * - R12 clock trees, frozen RTL
+     - b30c4b6
+     - clock tree and repair
+     - 0.0 (flow reading)
+     - 0.0
+     - +10.0 ps at SS, +9.9 ps at FF
+     - \-
+     - \-
+     - 9,216 hold buffers; port-register offset 54.7 ps at SS
