@@ -416,8 +416,9 @@ Clocks. Each clock has its own tree. The macros' clock pins are taken off the
 tree builder's macro tree and hung on the register tree with their clock
 early by their 50 ps hold requirement, so that hold at about 4,300 macro
 inputs is met by clock placement and not by buffers. Any hold delay left is
-placed once on each shared net before it fans out. The clock trees have not
-been built yet; the flow stops at placement.
+placed once on each shared net before it fans out. The trees are built and
+repaired in the flow (``runs/r12_clock_tree.rst``); routing is the next
+stage.
 
 
 Latency

@@ -117,3 +117,12 @@ this table.
      - \-
      - \-
      - 9,216 hold buffers; port-register offset 54.7 ps at SS
+   * - R13 global route, frozen RTL
+     - b30c4b6
+     - global route (not finished)
+     - \-
+     - \-
+     - \-
+     - overflow in the first pass; 15 of 30 extra iterations run
+     - \-
+     - 174,028 instances
