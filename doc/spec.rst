@@ -415,10 +415,10 @@ bump pitch.
 Clocks. Each clock has its own tree. The macros' clock pins are taken off the
 tree builder's macro tree and hung on the register tree with their clock
 early by their 50 ps hold requirement, so that hold at about 4,300 macro
-inputs is met by clock placement and not by buffers. Any hold delay left is
-placed once on each shared net before it fans out. The trees are built and
-repaired in the flow (``runs/r12_clock_tree.rst``); routing is the next
-stage.
+inputs is met by clock placement and not by buffers. The timing repair after
+the trees adds hold buffers where that lead is not enough. The trees are
+built and repaired in the flow (``runs/r12_clock_tree.rst``), and routing is
+the next stage.
 
 
 Latency
