@@ -13,12 +13,22 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/iltx/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
+# A run bounded in time may cap the detailed router: DRT_ITERATIONS sets its
+# last iteration (the flow's default is 64, run until clean), and
+# DRT_ANTENNA_REPAIR=0 leaves out the antenna rounds after it, each of which
+# reroutes the whole block. Antennas left by the router are then reported by
+# the route stage and by sign-off, not repaired. Both are unset by default.
+DRT_ITERATIONS ?=
+DRT_ANTENNA_REPAIR ?= 1
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(FLOW_THREADS) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-       FILL_CELLS="$(FLOW_FILL)"
+       FILL_CELLS="$(FLOW_FILL)" \
+       $(if $(DRT_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS)) \
+       $(if $(filter 0,$(DRT_ANTENNA_REPAIR)),SKIP_ANTENNA_REPAIR_POST_DRT=1)
 
 # An OpenROAD script of our own with the flow's settings and libraries
 ORFS_RUN = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(1)
