@@ -9,9 +9,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/iltx/base
 # The platform overwrites DONT_USE_CELLS and adds decap to FILL_CELLS, so
 # both are given on the command line. DFFHQx4 has no scan twin. Fill is
 # filler cells only, because decap would count as logic in the utilization
-# figures and the static drop limit gains nothing from its charge.
+# figures and the static drop limit gains nothing from its charge. The
+# placer fills beside each cell with a filler of its own Vt, so each Vt in
+# ASAP7_USE_VT needs its fillers (without the SLVT ones fill stopped with
+# DPL-0050).
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # A run bounded in time may cap the detailed router: DRT_ITERATIONS sets its
 # last iteration (the flow's default is 64, run until clean), and
