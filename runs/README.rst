@@ -153,3 +153,12 @@ this table.
      - 0 with each trial grid
      - \-
      - VSS 3.13% (estimate; 2.66% with full stacks)
+   * - R17 first GDS and sign-off run, router bounded to two passes
+     - 9b8d2d3 (stages to global route from a2a86c0)
+     - GDS; sign-off run and its record run not ended when recorded
+     - -65.0 (extracted, sign-off)
+     - -8.9
+     - -12.8 ps at SS, -24.9 ps at FF (one input port)
+     - 0
+     - 8,197 router violations; 405 shorts; 13 deck rules on 195 of 975 windows
+     - 53.7% final; 166,680 instances

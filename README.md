@@ -9,38 +9,39 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Placed layout of the frozen RTL](runs/placed.png)
+![Routed layout of the frozen RTL, two bounded router passes (R17)](runs/routed.png)
 
 The block is not signed off. The RTL is frozen (specification, "RTL
-freeze"). From a clean checkout, `make signoff` now runs through synthesis,
-placement, the clock trees and global route with timing met in the flow's
-own reading and no overflow, and it reaches detailed routing (R15). Detailed
-routing of the 175,000 instances takes three to four hours and about 48 GB
-here, so the GDS and the full sign-off run are the next work. The table
-gives each target of the specification against the latest measured figure,
-with the run and commit that gave it. Every open item is in
-`signoff/pending`.
+freeze"). `make signoff` has run end to end once (R17): from the clean
+checkout of R15 through the GDS, the sign-off run and the project's own
+checks, with detailed routing bounded to two passes
+(`DRT_ITERATIONS=1 DRT_ANTENNA_REPAIR=0`), because one pass takes about an
+hour at 166,680 instances. The routed layout therefore still holds 8,197
+router violations, 405 shorts and DRC markers, and its extracted timing
+misses setup by 65 ps at SS and hold by up to 25 ps at FF. The table gives
+each target of the specification against the latest measured figure, with
+the run and commit that gave it. Every open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after global route and repair, +1.2 ps setup and +10.2 ps hold at SS (+10.0 ps at FF) in the flow's reading; no extracted figure yet | R15, a2a86c0 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers | R17 sign-off run, 9b8d2d3 |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
-| Port register skew | within 5% of the period of the mean arrival | after the port clock step, core_clk 28.1 ps early at most (limit 47 ps), rx_clk 47.9 ps late at most (limit 50 ps), at SS in the flow's estimate | R15, a2a86c0 |
+| Port register skew | within 5% of the period of the mean arrival | on the final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS | R17, `make clock-report` |
 | Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
-| Vt mix | SLVT at most 32% of instances | 14.1% after placement | R11 |
-| Outline | 1.6 to 1, 50% starting utilization | 380.16 x 237.60 um core; 49.6% at RTL freeze, 52.2% placed | specification "Floorplan", R11 |
+| Vt mix | SLVT at most 32% of instances | 13.8% in the final netlist | R17, `scripts/check_vt.py` |
+| Outline | 1.6 to 1, 50% starting utilization | 380.16 x 237.60 um core; 49.6% at RTL freeze, 53.7% final | specification "Floorplan", R17 |
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
-| Static IR drop | 3% per rail | 1.99% VDD, 3.13% VSS at placement of R15, estimate (every net toggling every other cycle, macro powers of the specification); 1.79% and 2.66% with the longer supply stacks of R13 on the same RTL | R16, `flow/scripts/ir_drop.tcl` |
+| Static IR drop | 3% per rail | 2.09% on VDD in the sign-off run with the workload power; VSS not yet reported; the placement estimate with every net toggling every other cycle read 3.13% on VSS | R17 sign-off run; R16 |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
 | Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
-| Withdrawn 256x128 shape | in no netlist | none in the synthesized or placed netlist | R11 |
-| Reset outputs | no control output unknown after reset | none unknown in 212 samples | `make reset-xcheck` on the R11 netlist |
+| Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R17 |
+| Reset outputs | no control output unknown after reset | none unknown on the synthesized netlist; on the final netlist 14 scan_out bits stay unknown, since their chains end on flip-flops without a reset | R11 and R17, `scripts/reset_xcheck.sh` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | `signoff run --only coverage`, 03eaa34 |
-| Size | about 50,000 instances, 18 macros | 148,912 instances at synthesis, 18 macros | R11, d983aa1 |
-| Sign-off | SIGNOFF PASS | not run on a routed design; detailed routing had reached its second pass (R15). Function checks pass (bench 12 of 12, mutants 30 of 30 and 18 of 20, coverage); gate-level simulation passes all 24 items on the synthesized and the 4_cts netlist; crossings pass on the 4_cts netlist | R15; `signoff run --only gatesim,crossings -D stage=4_cts` |
+| Size | about 50,000 instances, 18 macros | 148,912 instances at synthesis, 166,680 in the final netlist, 18 macros | R17 |
+| Sign-off | SIGNOFF PASS | not passed. On the R17 layout lock, size, design, bench, coverage, mutants (2 survivors judged equivalent), equiv, gatesim, crossings, structure, placement, grid, antenna, power, parasitics and corners pass; rtl, drc, lvs, slack and electrical fail, with their figures in `signoff/pending` | R17 sign-off run |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -77,8 +78,12 @@ Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
 
 `build/` is best made a link to a folder on a large disk before the first run.
 
-The whole flow to global route takes about 2.5 hours at `FLOW_THREADS=10`, and
-detailed routing three to four hours more (R15). The router holds each batch
+The whole flow to global route takes about 2.5 hours at `FLOW_THREADS=10`
+(R15). Detailed routing takes about an hour a pass at 14 threads (R17), and
+the flow's default runs passes until the layout is clean. A run bounded in
+time may cap them with `DRT_ITERATIONS` (the router's last pass, counted
+from 0) and skip the antenna rounds after them with `DRT_ANTENNA_REPAIR=0`;
+R17 used both, and its layout is not clean. The router holds each batch
 of up to 1,024 work regions at about 30 MB each, and its memory peaked at
 47.7 GB, so give a 48 GB machine a swap file of 64 GB and run nothing else
 beside it. ORFS decides what to rebuild from file dates, so after a fresh
@@ -102,7 +107,7 @@ of the three Vt flavours (`scripts/cell_models.sh`). The kit's Verilog models
 hold only RVT, and renamed copies that share one set of primitives lose
 `` `endif `` lines, which stops Icarus.
 
-`scripts/reset_xcheck.sh` simulates `1_2_yosys.v` in Icarus with all inputs
+`scripts/reset_xcheck.sh` simulates `1_2_yosys.v` (or the netlist given) in Icarus with all inputs
 idle and the resets held for 40 ns. From 20 ns after the release it samples
 the control outputs at 212 core clock cycles (`seg_ready`, `seg_afull`,
 `lane_valid`, `reg_ack`, `scan_out`). One unknown bit fails the check. The
