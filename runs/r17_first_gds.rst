@@ -77,8 +77,10 @@ Sign-off run
 ``make signoff`` after the GDS, and a second run with ``--record`` beside
 it. Neither had ended when this record was written: the function-mode
 timing, and the shift-mode timing up to its audit, had reported; the
-shift-mode audit at SS was still tracing, and ir (VSS), clocks, macros,
-routing and record had not reported. The checks that had reported:
+shift-mode audit at SS was still tracing, and clocks, macros, routing and
+record had not reported. The ir result comes from the record run, the rest
+from the first; where both had reported, they agreed. The checks that had
+reported:
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +122,11 @@ routing and record had not reported. The checks that had reported:
      - fail
      - 141, 74 and 91 pins over the 0.32 ns transition limit at SS, TT and
        FF; worst 0.401 ns
-   * - ir, VDD only
-     - reported in the run's folder
-     - 2.09% with the workload power, 0.254 W
+   * - ir
+     - fail (record run)
+     - VDD 2.09%, VSS 3.37% (limit 3%) with the workload power of 0.254 W;
+       the worst VSS point, 23.6 mV, is at the clock tap of row-store
+       macro 0 on the north edge (97.4, 238.1 um)
 
 The sign-off run's setup figure equals the flow's own reading after
 extraction (-65.0 ps); its hold figures are 1.4 to 1.9 ps better. The worst setup path runs from

@@ -34,7 +34,7 @@ the run and commit that gave it. Every open item is in `signoff/pending`.
 | Outline | 1.6 to 1, 50% starting utilization | 380.16 x 237.60 um core; 49.6% at RTL freeze, 53.7% final | specification "Floorplan", R17 |
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
-| Static IR drop | 3% per rail | 2.09% on VDD in the sign-off run with the workload power; VSS not yet reported; the placement estimate with every net toggling every other cycle read 3.13% on VSS | R17 sign-off run; R16 |
+| Static IR drop | 3% per rail | 2.09% on VDD and 3.37% on VSS in the sign-off run with the workload power (0.254 W); the worst VSS point is on the north edge by row-store macro 0, where the R16 estimate also put it | R17 sign-off record run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
 | Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
 | Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R17 |
