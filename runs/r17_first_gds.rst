@@ -77,8 +77,7 @@ Sign-off run
 ``make signoff`` after the GDS, and a second run with ``--record`` beside
 it. Neither had ended when this record was written: the function-mode
 timing, and the shift-mode timing up to its audit, had reported; the
-shift-mode audit at SS was still tracing, and clocks, macros, routing and
-record had not reported. The ir result comes from the record run, the rest
+shift-mode timing, clocks, routing and record had not reported. The ir result comes from the record run, the rest
 from the first; where both had reported, they agreed. The checks that had
 reported:
 
@@ -96,7 +95,8 @@ reported:
      - pass
      - gate-level simulation 24 of 24 items on the final netlist; crossings
        7 of 7 on the final database
-   * - structure, placement, grid, antenna, power, parasitics, corners
+   * - structure, placement, macros, grid, antenna, power, parasitics,
+       corners
      - pass
      - the kit has no antenna rules; power takes the macros' power from
        Liberty and the configuration only

@@ -41,7 +41,7 @@ the run and commit that gave it. Every open item is in `signoff/pending`.
 | Reset outputs | no control output unknown after reset | none unknown on the synthesized netlist; on the final netlist 14 scan_out bits stay unknown, since their chains end on flip-flops without a reset | R11 and R17, `scripts/reset_xcheck.sh` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | `signoff run --only coverage`, 03eaa34 |
 | Size | about 50,000 instances, 18 macros | 148,912 instances at synthesis, 166,680 in the final netlist, 18 macros | R17 |
-| Sign-off | SIGNOFF PASS | not passed. On the R17 layout lock, size, design, bench, coverage, mutants (2 survivors judged equivalent), equiv, gatesim, crossings, structure, placement, grid, antenna, power, parasitics and corners pass; rtl, drc, lvs, slack and electrical fail, with their figures in `signoff/pending` | R17 sign-off run |
+| Sign-off | SIGNOFF PASS | not passed. On the R17 layout lock, size, design, bench, coverage, mutants (2 survivors judged equivalent), equiv, gatesim, crossings, structure, placement, macros, grid, antenna, power, parasitics and corners pass; rtl, drc, lvs, ir (VSS), slack and electrical fail, with their figures in `signoff/pending` | R17 sign-off run |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
