@@ -75,10 +75,10 @@ Sign-off run
 
 ``signoff run signoff/iltx.toml --out build/signoff/full``, started by
 ``make signoff`` after the GDS, and a second run with ``--record`` beside
-it. Neither had ended when this record was written: the function-mode
-timing, and the shift-mode timing up to its audit, had reported; the
-shift-mode timing, clocks, routing and record had not reported. The ir result comes from the record run, the rest
-from the first; where both had reported, they agreed. The checks that had
+it. Neither had ended when this record was written: the shift-mode timing
+audit, clocks, routing and record had not reported. The ir result comes from
+the record run, the rest from the first; where both had reported, they
+agreed. The checks that had
 reported:
 
 .. list-table::
