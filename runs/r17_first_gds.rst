@@ -75,11 +75,10 @@ Sign-off run
 
 ``signoff run signoff/iltx.toml --out build/signoff/full``, started by
 ``make signoff`` after the GDS, and a second run with ``--record`` beside
-it. Neither had ended when this record was written: the shift-mode timing
-audit, clocks, routing and record had not reported. The ir result comes from
+it. Neither had ended when this record was written: routing, clocks, sdc,
+constrained, exceptions, levels, faults and record had not reported. The ir result comes from
 the record run, the rest from the first; where both had reported, they
-agreed. The checks that had
-reported:
+agreed. The checks that had reported:
 
 .. list-table::
    :header-rows: 1
