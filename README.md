@@ -12,9 +12,10 @@ on the rx clock.
 ![Routed layout of the frozen RTL, two bounded router passes (R17)](runs/routed.png)
 
 The block is not signed off. The RTL is frozen (specification, "RTL
-freeze"). `make signoff` has run end to end once (R17): from the clean
-checkout of R15 through the GDS, the sign-off run and the project's own
-checks, with detailed routing bounded to two passes
+freeze"). `make signoff` has reached the GDS once (R17): from the clean
+checkout of R15 through the GDS, the project's own checks and all but eight
+of the sign-off checks, whose run was stopped before its verdict, with
+detailed routing bounded to two passes
 (`DRT_ITERATIONS=1 DRT_ANTENNA_REPAIR=0`), because one pass takes about an
 hour at 166,680 instances. The routed layout therefore still holds 8,197
 router violations, 405 shorts and DRC markers, and its extracted timing
