@@ -303,6 +303,9 @@ foreach clock [all_clocks] {
     $input disconnect
     $input connect [lindex $best 0]
     set removed [port_remove_dangling $old]
+
+    # Estimate again after the database edits, or insert_buffer stops with EST-0104
+    estimate_parasitics -placement
     puts [format "Port clocks: %s (%d registers, %.1f ps late) fed from %s (%.1f ps, %.1f um away); %d buffers of its old branch removed" \
       $name [llength $iterms] $late [[lindex $best 0] getName] [lindex $best 1] [lindex $best 2] $removed]
     # The chain's first buffer sits at the feed, so that the tree net that
