@@ -24,6 +24,11 @@ FLOW_FILL = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILL
 DRT_ITERATIONS ?=
 DRT_ANTENNA_REPAIR ?= 1
 
+# The detailed router runs with jemalloc. With glibc's allocator it kept 42 GB
+# resident after its first pass at 12 threads and swapped on a 48 GB machine.
+ROUTE_MALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ENV = LD_PRELOAD=$(ROUTE_MALLOC)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(FLOW_WORK) \
@@ -58,8 +63,13 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
-	$(ORFS) route
+route: route-malloc
+	$(ROUTE_ENV) $(ORFS) route
+
+# Stop where the router's allocator is missing
+.PHONY: route-malloc
+route-malloc:
+	@test -r $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) is missing; install the Debian package libjemalloc2" >&2; exit 1; }
 
 # Timing and slew ECO on the routed and extracted database, then the router
 # on what it changed and on its own markers; writes 5_2_route.odb, and
@@ -77,9 +87,9 @@ STEP_TIME = env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (
 # the log here as the flow's own steps give them. Only the line that calls
 # make runs under make -n, and it leaves the log alone.
 .PHONY: route-eco
-route-eco:
+route-eco: route-malloc
 	mkdir -p $(FLOW_LOGS) && rm -f $(ROUTE_ECO_LOG).failed
-	ROUTE_ECO_INPUT=$(ROUTE_ECO_INPUT) DRT_RESUME_ITERATIONS=$(DRT_RESUME_ITERATIONS) \
+	$(ROUTE_ENV) ROUTE_ECO_INPUT=$(ROUTE_ECO_INPUT) DRT_RESUME_ITERATIONS=$(DRT_RESUME_ITERATIONS) \
 	  $(STEP_TIME) -o $(ROUTE_ECO_LOG).time $(call ORFS_RUN,flow/scripts/route_eco.tcl) \
 	  || touch $(ROUTE_ECO_LOG).failed
 	cat $(ROUTE_ECO_LOG).time >> $(ROUTE_ECO_LOG) && rm $(ROUTE_ECO_LOG).time
@@ -133,8 +143,8 @@ stage-cts:
 stage-grt:
 	$(ORFS) grt
 
-stage-route:
-	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+stage-route: route-malloc
+	$(ROUTE_ENV) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_routed.odb
 
 stage-eco:
@@ -173,6 +183,13 @@ CLOCK_STAGE ?= 6_final
 clock-report:
 	CLOCK_STAGE=$(CLOCK_STAGE) $(ORFS) run RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) \
 	  RUN_SCRIPT=scripts/clock_report.tcl
+
+# Router markers by type, layer, band and tile; ROUTE_MARKERS names the
+# router's report (its last one by default)
+ROUTE_MARKERS ?= $(FLOW_WORK)/reports/asap7/iltx/base/5_route_drc.rpt
+.PHONY: route-markers
+route-markers:
+	openroad -python -exit scripts/route_markers.py $(ROUTE_MARKERS) $(FLOW_RESULTS)/5_1_grt.odb
 
 # Static drop on the placed design with the macro powers
 ir-drop: place
