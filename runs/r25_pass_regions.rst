@@ -83,3 +83,59 @@ block 40% more wire and the setup closure. The change stays out of the
 flow, and the split is listed as a weakness. The next attempt is to place
 the 1,152 registers in columns over their pins before global placement and
 fix them, so that the global placer runs as in R23.
+
+Attempt: registers moved after global placement
+-----------------------------------------------
+
+The second attempt (``flow/scripts/pass_stages.tcl`` on the ``passthru2``
+branch, 7bc76ca, not in the flow yet) leaves global placement alone and then
+moves each stage A register, with the buffers between it and its entry
+pin, to the pin's x in rows just above the pins, and each stage B register
+with its exit inverter and buffers to rows just below the exit pins. The
+cells stay placed, not fixed, so the resizer and the detailed placer may
+still act on them. It was judged on R24's global placement (placement key
+``62fff0a795f6``) in one session with the detailed placer's settings, at
+one thread (6.5 min, 2.6 GB), against the same detailed placement without
+the move:
+
+.. code-block:: text
+
+   Pass-through stage A: 576 registers and 904 port cells over 295.98 to 378.78 um, 10 + 18 rows from y 2.16 to 9.72 um, moved 80.7 um on average
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, placement estimate, before repair
+     - Without the move
+     - With the move
+   * - Stage A south / between / north
+     - 242 / 8 / 326
+     - 576 / 0 / 0
+   * - Stage B south / between / north
+     - 219 / 11 / 346
+     - 0 / 0 / 576
+   * - Setup WNS, TNS, endpoints
+     - -84.6 ps, -2.1 ns, 61
+     - -87.6 ps, -2.2 ns, 64
+   * - Entry, A to B, exit worst slack
+     - +306.0, +610.2, +167.3 ps
+     - +481.6, +190.2, +215.6 ps
+   * - Wire (HPWL) after detailed placement
+     - 1,383,488 um
+     - 1,503,712 um
+   * - Wire to the stages' scan inputs
+     - 1,631 um
+     - 118,974 um
+   * - Largest move of a cell the script did not move
+     - 38.91 um
+     - 38.32 um
+
+The worst path is the same core path in both (``u_sched/burst_left_q[4]``
+to ``u_seg_in/wr_data[207]``), with the same cells. The die crossing now
+lies in the full-cycle path from A to B, as the specification wants it.
+The extra wire is almost all scan: the chains keep the order they were
+stitched in before global placement, so hops between moved registers
+cross the die; without those pins the wire rises 0.2%. Reordering the rx
+clock's chains by location after the move is the next step, then a whole
+placement and global route before the change joins the flow. The resizer's
+answer to the 576 wires of about 230 um from A to B has not been measured.
