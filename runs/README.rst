@@ -225,3 +225,21 @@ this table.
      - 0
      - 51,625 after the first pass, 5,903 after the second, 3,837 after the third
      - 52% placed; 4,681 hold buffers at the tree step
+   * - R24 late rx port leaves fed anew, router on jemalloc
+     - 093d3e4, f8db856
+     - detailed route (see its record)
+     - -7.0 at the end of global route (flow reading)
+     - -0.0
+     - +10.2 ps at SS, +10.0 ps at FF at global route (flow reading)
+     - 0
+     - 52,341 after the first pass
+     - 52% placed; 4,530 hold buffers at the tree step
+   * - R25 pass-through stages over their pins, placement trials
+     - a8100f8, 7bc76ca (branches)
+     - placement
+     - -75.9 with fences; -87.6 before repair with the move (-84.6 without)
+     - -89.7 with fences
+     - \-
+     - \-
+     - \-
+     - 53.6% placed with fences

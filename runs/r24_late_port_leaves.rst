@@ -1,0 +1,187 @@
+R24: late rx port leaves fed anew, and the router on jemalloc
+=============================================================
+
+R24 keeps R23's synthesis, floorplan and placement (stage keys
+``3c87b63f4da4``, ``74f7cf118cb9``, ``62fff0a795f6``) and starts at the
+tree, whose port clock step now feeds port registers that lie late of their
+clock's 5% window from earlier in the tree (70ec699, with the parasitics
+estimated again after the database edits, 093d3e4). It ran with
+``make flow-stages FLOW_THROUGH=grt FLOW_THREADS=8`` and then
+``make flow-stages FLOW_THROUGH=finish FLOW_THREADS=14``, the router with
+jemalloc (f8db856).
+
+The first try of the tree stage stopped after 1,319 s:
+
+.. code-block:: text
+
+   Port clocks: clkbuf_leaf_2_rx_clk (7 registers, 76.2 ps late) fed from rx_clk (37.2 ps, 42.7 um away); 0 buffers of its old branch removed
+   [ERROR EST-0104] inconsistent parasitics state
+
+The leaf buffer's input had been moved to another net in the database, and
+``insert_buffer`` refuses to work while the parasitic estimate holds nets
+changed behind it. The step now estimates again between the edit and the
+first buffer.
+
+Clock trees
+-----------
+
+.. code-block:: text
+
+   Port clocks after: rx_clk 1184 registers at slow: 34.3 ps early, 76.4 ps late of the mean 388.2
+   Port clocks: clkbuf_leaf_1_rx_clk (13 registers, 74.7 ps late) fed from rx_clk (38.6 ps, 39.5 um away); 3 buffers of its old branch removed
+   Port clocks: clkbuf_leaf_2_rx_clk takes 21 delay buffers, 15.3 ps from the mean
+   Port clocks: clkbuf_leaf_1_rx_clk takes 20 delay buffers, -0.9 ps from the mean
+   Port clocks after the late leaves: rx_clk 1184 registers at slow: 32.9 ps early, 47.7 ps late of the mean 390.4
+   Port clocks after the late leaves: rx_clk 1184 registers at fast: 37.8 ps early, 48.3 ps late of the mean 269.3
+
+Both late leaves are the rx calendar's at the west edge. No tree net within
+100 um of them that feeds buffers alone arrives early enough except the
+rx clock's port net, so each leaf now hangs on a chain of 20 or 21 SLVT
+BUFx2 from the port. ``make clock-report CLOCK_STAGE=4_cts`` passes on the
+tree database:
+
+.. code-block:: text
+
+   clock      corner registers      min     mean      max     skew   offset
+   core_clk   slow       2286    377.4    399.1    434.2     56.9     28.8
+   core_clk   fast       2286    250.4    266.8    291.3     40.9     20.9
+   rx_clk     slow       1184    357.7    390.7    438.3     80.6     47.5
+   rx_clk     fast       1184    233.4    269.4    317.7     84.2     48.1
+   ok:   18 macros lead the registers by 50 +/- 20 ps at slow
+   ok:   registers on port paths lie within 5% of their clock's period of its mean
+
+The rx window holds with 2.5 ps to spare at SS and 1.9 ps at FF, so
+routing can still break it. Insertion delay at SS: core_clk 406.2 ps mean
+(350.5 to 437.4), rx_clk 390.8 ps (357.7 to 438.3).
+
+Flow's estimate at SS
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R23
+     - R24
+   * - Hold after the tree, before repair
+     - -84.1 ps
+     - -64.7 ps
+   * - Hold buffers at the tree step
+     - 4,681
+     - 4,530
+   * - After the tree's repair, setup and hold at SS
+     - -0.6 ps, +18.2 ps
+     - -0.6 ps, -5.4 ps (5 endpoints, after legalization)
+   * - Global route
+     - no overflow, 1,946,162 um
+     - no overflow, 1,943,139 um
+   * - Setup at the start of global route's repair
+     - -82.4 ps (575 endpoints)
+     - -108.1 ps (845 endpoints)
+   * - Global route's repair
+     - 1,111 s, 342 hold buffers
+     - 1,382 s, 447 hold buffers
+   * - End of global route, setup
+     - -0.1 ps
+     - -7.0 ps (11 endpoints, worst ``u_sched/g_channel[7].u_gate.u_icg/ENA``)
+   * - End of global route, hold at SS and FF
+     - +14.6 ps, +9.6 ps
+     - +10.2 ps, +10.0 ps
+
+Global route's use of the layers is within 0.3 points of R23's on every
+layer (M2 46.12%, M3 36.00%, M4 32.74%, M5 15.03%, M6 27.44%, M7 2.19%).
+
+Router memory
+-------------
+
+R23's router, at 12 threads with glibc's allocator, kept 42 GB resident
+after its first pass and peaked at 47.7 GB with 10 to 15 GB in swap. A
+trial of the first pass on R23's global route at 7 threads with jemalloc
+(``detailed_route -droute_end_iter 0``) gave the same 51,625 violations in
+1 h 29 min (glibc at 12 threads: 1 h 6 min), kept 3.4 GB after the pass and
+peaked at 43.5 GB (glibc: 45.1 GB in that pass).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 51625.
+   [INFO DRT-0267] cpu time = 09:39:56, elapsed time = 01:28:57, memory = 3421.80 (MB), peak = 43548.07 (MB)
+
+The peak hardly follows the thread count, because the router keeps every
+worker of a batch, a quarter of the die, until the batch ends: in the trial
+the resident size rose to 28 to 44 GB within each batch and fell to 5 to
+12 GB between them. jemalloc returns that memory between batches and
+passes, where glibc's arenas kept it.
+
+First-pass markers
+------------------
+
+``make route-markers`` on the trial's report (35,480 markers are listed
+in it; the router counts 51,625) puts half of them in the south band:
+
+.. code-block:: text
+
+   band                  M1      M2      M3      M4      M5      M6      M7      V2      V3      V4      V5      V6     all
+   south                 69   11710    3774    1348     136     536      80      61     175      91      49      44   18073
+   macro                 42    2762    1117    2554    1175    1014      43       9     112     618     187      39    9672
+   north                112    5266    1334     500      66     181      26      40     127      57       7      19    7735
+   route_markers: 4402 markers name a supply net
+     x   140 to   160, y   160 to   180 um: 1581
+     x   140 to   160, y   100 to   120 um: 973
+     x   140 to   160, y   120 to   140 um: 865
+
+The five densest tiles (5,043 markers) lie in the 24.7 um channel between
+bank pairs 2 and 3 (x 130.9 to 155.6 um), the middle of the macro band.
+
+Detailed route
+--------------
+
+The route ran at the flow's defaults (no pass bound, antenna repair on) at
+14 threads with jemalloc, from 22:56. Pin access took 6 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R23 (12 threads, glibc)
+     - R24 (14 threads, jemalloc)
+   * - 1
+     - 51,625 in 66 min
+     - 52,341 in 52 min
+   * - 2
+     - 5,903 in 82 min, with swap
+     - 5,713 in 50 min
+   * - 3
+     - 3,837 in 41 min, with swap
+     - 3,852 in 30 min
+   * - 4
+     - killed
+     - 136 in 16 min
+   * - 5
+     - \-
+     - 14 in 5 min
+   * - 6 and after
+     - \-
+     - 13 in each, about 3 min a pass on one thread
+
+The router's peak was 47.6 GB, in the last batch of the first pass, with
+1.7 GB in swap at the most; between passes it held 3 to 4 GB. Glibc's run
+had held 42 GB between passes and swapped 10 to 15 GB.
+
+The 13 markers that stay are all in one spot in the channel between bank
+pairs 0 and 1 (x 38.8 to 42.8 um, y 122.6 to 126.1 um), and every one names
+a ``port_clock_late`` net:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:port_clock_late_939449 net:port_clock_late_1239452
+   	bbox = (39.5860, 125.6940) - (39.6230, 125.7120) on Layer M2
+   violation type: Metal Spacing
+   	srcs: net:port_clock_late_1139451 net:port_clock_late_1239452
+   	bbox = (39.7810, 125.7360) - (40.0610, 125.7600) on Layer M4
+
+The port clock step inserts each delay buffer at its leaf buffer's input,
+so the 39 delay buffers of the two late rx leaves and the two BUFx12 leaves
+sit within 4 x 3.5 um after legalization, and the router cannot reach
+their pins. The cause is in the tree step: the chains must be spread, in
+rows along the way from the feed to the leaf, before the next route.
