@@ -17,11 +17,11 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers. R23 at global route, in the flow's estimate: setup -0.1 ps, hold +14.6 ps at SS and +9.6 ps at FF | R17 sign-off run, 9b8d2d3; R23, 067f1ef |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers. R24 at global route, in the flow's estimate: setup -7.0 ps (11 endpoints), hold +10.2 ps at SS and +10.0 ps at FF | R17 sign-off run, 9b8d2d3; R24, 093d3e4 |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
-| Port register skew | within 5% of the period of the mean arrival | on R17's final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS; at R23's tree step core_clk's are within 28.8 ps, and the rx clock's calendar registers at the west edge are 76.4 ps late at SS and 58.1 ps at FF in the placement estimate | R17 and R23 (tree step), `make clock-report` |
+| Port register skew | within 5% of the period of the mean arrival | on R17's final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS; at R24's tree step core_clk's are within 28.8 ps at SS and rx_clk's within 47.5 ps at SS and 48.1 ps at FF (limit 50 ps) in the placement estimate, after the rx calendar's two late leaves were fed from the port through delay buffers | R17 and R24 (tree step), `make clock-report` |
 | Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
 | Vt mix | SLVT at most 32% of instances | 13.8% in the final netlist | R17, `scripts/check_vt.py` |
 | Outline | 1.6 to 1, 50% starting utilization; die at most 92,700 um² | 378.86 x 237.60 um core, 383.18 x 241.92 um die (92,700 um²) in the flow from R20; R17 and R18 used a 380.16 x 237.60 um core | specification "Floorplan" |
@@ -52,16 +52,19 @@ and the sign-off run on that layout ended SIGNOFF FAIL
 (`runs/r17_first_gds.rst`). Its timing audit, rerun with `patience = 3`,
 passes the clocks, sdc, constrained and exceptions checks.
 
-R23 is the current run, on the outline that the specification derives at
-RTL freeze, built on 067f1ef from an empty build folder. At global route it
-has no overflow, and the flow's estimate reads setup -0.1 ps at SS and hold
-+14.6 ps at SS and +9.6 ps at FF; at the tree step all 18 macros lead the
-registers by 41.5 to 55.7 ps at SS (`runs/r23_first_full_route.rst`). It is
-the first run routed at the flow's defaults, with no pass bound: its first
-pass left 51,625 violations (R15's first pass: 57,566) and its second 5,903
-(R17's: 8,197), and at 12 threads
-the router needed more than the machine's 48 GB. Its detailed route had not
-ended when this was written, and no sign-off run has judged it. R20
+R24 is the current run, on 093d3e4 with R23's synthesis and placement.
+At its tree step `make clock-report` passes: all 18 macros lead the
+registers by 50 +/- 20 ps and every port register lies within 5% of its
+clock's period of the mean, the rx calendar's two late leaves now fed from
+the port through delay buffers. At global route it has no overflow, and
+the flow's estimate reads setup -7.0 ps and hold +10.2 ps at SS and
++10.0 ps at FF. Its detailed route, at the flow's defaults and 14 threads
+with jemalloc, went from 52,341 violations after the first pass to 13
+after the sixth, in 2 h 45 min, with the router's peak at 47.6 GB. The 13
+that stay are all in the two rx delay chains, which the tree step stacked
+at their leaf buffers, so the chains must be spread before the next route
+(`runs/r24_late_port_leaves.rst`). No run has routed to zero yet, and no
+sign-off run has judged R23 or R24. R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
 the north band's west end, and global route read -308.8 ps of setup with
@@ -76,8 +79,12 @@ netlist), chain ends on flip-flops that reset clears, the timing audit's
 time-out, the cause of R18's loss at global route, and the proofs of both
 surviving control mutants (`runs/r21_mutant_100.rst`). Open, each in
 `signoff/pending` with its figure: a clean detailed route, DRC and LVS, the
-VSS drop and slack on an extracted layout, slew, the macro tap leads and
-the rx clock's late port registers at the west edge. The hand-off views
+VSS drop and slack on an extracted layout, slew, and the macro tap leads and
+port register window on a routed database. The pass-through's stage A and
+stage B registers are split between the south and north bands, where the
+specification's floorplan puts A in the south band and B in the north; two
+attempts to place them there are recorded in `runs/r25_pass_regions.rst`,
+and neither is in the flow yet. The hand-off views
 build from the final database with `make handoff`; they have been built
 and read back from R17's layout, which is not signed off
 (`runs/r22_handoff_views.rst`).
@@ -86,8 +93,9 @@ and read back from R17's layout, which is not signed off
 
 You need the tools installed on the design machine: `signoff` (the project's
 sign-off command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
-`make model` only, rumur (Debian package).
+Yosys with the slang reader, Verilator, Icarus Verilog, KLayout, the
+jemalloc library for the detailed router (Debian package libjemalloc2) and,
+for `make model` only, rumur (Debian package).
 
 | Command | What it does |
 |---|---|
@@ -97,6 +105,7 @@ Yosys with the slang reader, Verilator, Icarus Verilog, KLayout and, for
 | `make model` | the Murphi models of the queue and scheduler protocol |
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with timing repair, global route alone, detailed route, fill, the final database and the GDS |
+| `make route-markers` | the router's markers by type and layer, by band and by 20 um tile, from its report (`ROUTE_MARKERS`, its last by default) |
 | `make route-eco` | a timing and slew ECO on the routed database: extraction, repair against it, and the router on the changed nets (skipped when no net changed); reads `ROUTE_ECO_INPUT` (default `5_2_route.odb`) in the results folder and writes `5_2_route.odb` for `make finish` (its router step has not yet run on this design) |
 | `make clock-report` | insertion delay, macro clock leads and port-register skew of a stage (`CLOCK_STAGE`); fails on a macro lead outside 50 +/- 20 ps at SS or a port register more than 5% of its clock's period from the mean |
 | `make signoff` | the flow to GDS from the first stage whose inputs changed (`make flow-stages`), `signoff run` with every check, the project's own checks, each under its key, then the step record (`make stage-record`); `SIGNOFF_ARGS` passes arguments to the sign-off run, for example `-j 8 --record`, and `RUN` names the record |
