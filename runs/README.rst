@@ -227,12 +227,12 @@ this table.
      - 52% placed; 4,681 hold buffers at the tree step
    * - R24 late rx port leaves fed anew, router on jemalloc
      - 093d3e4, f8db856
-     - detailed route (see its record)
+     - detailed route, clean; route ECO running when recorded
      - -7.0 at the end of global route (flow reading)
      - -0.0
      - +10.2 ps at SS, +10.0 ps at FF at global route (flow reading)
      - 0
-     - 52,341 after the first pass
+     - 52,341 after the first pass, 0 after the eighth; no antenna
      - 52% placed; 4,530 hold buffers at the tree step
    * - R25 pass-through stages over their pins, placement trials
      - a8100f8, 7bc76ca (branches)

@@ -136,7 +136,20 @@ Detailed route
 --------------
 
 The route ran at the flow's defaults (no pass bound, antenna repair on) at
-14 threads with jemalloc, from 22:56. Pin access took 6 min.
+14 threads with jemalloc, from 22:56, and ended clean after eight passes:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 32:35:20, elapsed time = 02:47:31, memory = 4278.38 (MB), peak = 47628.54 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Total wire length = 1649777 um.
+   Total number of vias = 1781779.
+
+The route stage took 10,610 s in all, pin access 6 min.
 
 .. list-table::
    :header-rows: 1
@@ -159,17 +172,21 @@ The route ran at the flow's defaults (no pass bound, antenna repair on) at
    * - 5
      - \-
      - 14 in 5 min
-   * - 6 and after
+   * - 6 and 7 (guide tiles)
      - \-
-     - 13 in each, about 3 min a pass on one thread
+     - 13 and 13, 3 min each on one thread
+   * - 8 (stubborn tiles)
+     - \-
+     - 0 in 8.5 min
 
-The router's peak was 47.6 GB, in the last batch of the first pass, with
-1.7 GB in swap at the most; between passes it held 3 to 4 GB. Glibc's run
-had held 42 GB between passes and swapped 10 to 15 GB.
+No antenna was left, so no repair round ran. The router's peak was
+47.6 GB, in the last batch of the first pass, with 1.7 GB in swap at the
+most; between passes it held 3 to 4 GB. Glibc's run had held 42 GB between
+passes and swapped 10 to 15 GB.
 
-The 13 markers that stay are all in one spot in the channel between bank
-pairs 0 and 1 (x 38.8 to 42.8 um, y 122.6 to 126.1 um), and every one names
-a ``port_clock_late`` net:
+The 13 markers of passes 5 to 7 were all in one spot in the channel between
+bank pairs 0 and 1 (x 38.8 to 42.8 um, y 122.6 to 126.1 um), and every one
+named a ``port_clock_late`` net:
 
 .. code-block:: text
 
@@ -182,6 +199,7 @@ a ``port_clock_late`` net:
 
 The port clock step inserts each delay buffer at its leaf buffer's input,
 so the 39 delay buffers of the two late rx leaves and the two BUFx12 leaves
-sit within 4 x 3.5 um after legalization, and the router cannot reach
-their pins. The cause is in the tree step: the chains must be spread, in
-rows along the way from the feed to the leaf, before the next route.
+sit within 4 x 3.5 um after legalization. The stubborn-tiles pass cleared
+them, but they cost three passes. A change that spreads each chain along
+the way from its feed to its leaf is kept on the ``spread`` branch
+(2849b09), out of R24, so that R24's tree and route stand.

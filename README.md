@@ -59,12 +59,11 @@ clock's period of the mean, the rx calendar's two late leaves now fed from
 the port through delay buffers. At global route it has no overflow, and
 the flow's estimate reads setup -7.0 ps and hold +10.2 ps at SS and
 +10.0 ps at FF. Its detailed route, at the flow's defaults and 14 threads
-with jemalloc, went from 52,341 violations after the first pass to 13
-after the sixth, in 2 h 45 min, with the router's peak at 47.6 GB. The 13
-that stay are all in the two rx delay chains, which the tree step stacked
-at their leaf buffers, so the chains must be spread before the next route
-(`runs/r24_late_port_leaves.rst`). No run has routed to zero yet, and no
-sign-off run has judged R23 or R24. R20
+with jemalloc, ended with no violation and no antenna after eight passes
+in 2 h 48 min (52,341 after the first), the first run to route clean, with
+the router's peak at 47.6 GB. The route ECO and the final stage had not
+run to their end when this was written, and no sign-off run has judged
+R24 (`runs/r24_late_port_leaves.rst`). R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
 the north band's west end, and global route read -308.8 ps of setup with
@@ -78,7 +77,7 @@ Closed since R17: the rtl check's register pairing (on the synthesized
 netlist), chain ends on flip-flops that reset clears, the timing audit's
 time-out, the cause of R18's loss at global route, and the proofs of both
 surviving control mutants (`runs/r21_mutant_100.rst`). Open, each in
-`signoff/pending` with its figure: a clean detailed route, DRC and LVS, the
+`signoff/pending` with its figure: sign-off's routing check, DRC and LVS, the
 VSS drop and slack on an extracted layout, slew, and the macro tap leads and
 port register window on a routed database. The pass-through's stage A and
 stage B registers are split between the south and north bands, where the
