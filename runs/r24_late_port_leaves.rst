@@ -203,3 +203,21 @@ sit within 4 x 3.5 um after legalization. The stubborn-tiles pass cleared
 them, but they cost three passes. A change that spreads each chain along
 the way from its feed to its leaf is kept on the ``spread`` branch
 (2849b09), out of R24, so that R24's tree and route stand.
+
+Routed and extracted
+--------------------
+
+The route ECO stage (``flow/scripts/route_eco.tcl``) reads the routed
+database, extracts it with the kit's rules and annotates both corners
+before it repairs anything:
+
+.. code-block:: text
+
+   Timing routed, before the ECO, slow: setup WNS -51.3 ps, TNS -5.3 ns; hold WNS -8.4 ps, TNS -0.0 ns
+   Timing routed, before the ECO, fast: setup WNS 243.0 ps, TNS 0.0 ns; hold WNS -25.0 ps, TNS -0.2 ns
+   Timing routed, before the ECO: 343 setup and 41 hold endpoints violated
+
+Against the flow's estimate at global route (setup -7.0 ps, hold +10.2 ps
+at SS and +10.0 ps at FF), extraction costs 44 ps of setup at SS and 35 ps
+of hold at FF. R17, routed in two bounded passes, read -65.0 ps and
+-24.9 ps in its sign-off run.
