@@ -221,3 +221,19 @@ Against the flow's estimate at global route (setup -7.0 ps, hold +10.2 ps
 at SS and +10.0 ps at FF), extraction costs 44 ps of setup at SS and 35 ps
 of hold at FF. R17, routed in two bounded passes, read -65.0 ps and
 -24.9 ps in its sign-off run.
+
+The ECO's repair against those figures, with the changed nets' parasitics
+estimated, then reads setup and hold met with its margins:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 37 buffers in 30 nets.
+   [INFO RSZ-0094] Found 508 endpoints with setup violations.
+       final |       1 |     137 |       36 |      5 |    36 |    +0.0% |    5.003 |        0.0 |        0.0 |      0 | u_framer/carry_term\[162\]$_DFFE_PP_/D
+   [INFO RSZ-0046] Found 214 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   Took 208 seconds: repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+   route_eco: 1280 nets to reroute, 324 of them new
+
+The router was working on those 1,280 nets when this was recorded, so
+neither the ECO's routed figures nor the final stage exist yet.
