@@ -199,9 +199,11 @@ placed-image: place
 	ODB=$(FLOW_RESULTS)/3_place.odb DEF=$(FLOW_WORK)/placed.def $(OPENROAD_RUN) flow/scripts/write_netlist.tcl
 	DEF=$(FLOW_WORK)/placed.def IMAGE=$(FLOW_WORK)/placed.png klayout -zz -r flow/scripts/layout_image.py
 
-# The routed picture from the final database, without rebuilding it
+# The routed picture from the final database, without rebuilding it;
+# ROUTED_IMAGE_ODB names another routed database
+ROUTED_IMAGE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 routed-image:
-	ODB=$(FLOW_RESULTS)/6_final.odb DEF=$(FLOW_WORK)/final.def $(OPENROAD_RUN) flow/scripts/write_netlist.tcl
+	ODB=$(ROUTED_IMAGE_ODB) DEF=$(FLOW_WORK)/final.def $(OPENROAD_RUN) flow/scripts/write_netlist.tcl
 	DEF=$(FLOW_WORK)/final.def IMAGE=$(FLOW_WORK)/routed.png ROUTED=1 klayout -zz -r flow/scripts/layout_image.py
 
 flow-clean:

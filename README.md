@@ -9,7 +9,7 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Routed layout of the frozen RTL, two bounded router passes (R17)](runs/routed.png)
+![Routed layout of R24 at the end of detailed routing, before the route ECO (make routed-image ROUTED_IMAGE_ODB=build/flow/results/asap7/iltx/base/5_2_route_routed.odb)](runs/routed.png)
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Every open item is
