@@ -202,7 +202,8 @@ so the 39 delay buffers of the two late rx leaves and the two BUFx12 leaves
 sit within 4 x 3.5 um after legalization. The stubborn-tiles pass cleared
 them, but they cost three passes. A change that spreads each chain along
 the way from its feed to its leaf is kept on the ``spread`` branch
-(2849b09), out of R24, so that R24's tree and route stand.
+(2849b09), out of R24, so that R24's tree and route stand. It has not
+been run through a tree step yet.
 
 Routed and extracted
 --------------------
