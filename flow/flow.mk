@@ -86,15 +86,26 @@ STEP_TIME = env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (
 # The ORFS run target logs neither time nor threads, so both are added to
 # the log here as the flow's own steps give them. Only the line that calls
 # make runs under make -n, and it leaves the log alone.
+# Extraction rewrites the wires that it measures (OpenROAD's orderWires
+# re-encoding, which is not geometry-preserving), so it runs in a session
+# of its own that writes only the SPEF; the ECO session reads that SPEF and
+# writes its database before it extracts again for its report.
+ROUTE_ECO_EXTRACT_LOG = $(FLOW_LOGS)/route_eco_extract.log
+define ROUTE_ECO_STEP
+	rm -f $(2).failed
+	$(3) ROUTE_ECO_INPUT=$(ROUTE_ECO_INPUT) DRT_RESUME_ITERATIONS=$(DRT_RESUME_ITERATIONS) \
+	  $(STEP_TIME) -o $(2).time $(call ORFS_RUN,$(1)) \
+	  || touch $(2).failed
+	cat $(2).time >> $(2) && rm $(2).time
+	openroad -threads $(FLOW_THREADS) -exit $(FLOW_HOME)/scripts/noop.tcl >> $(2) 2>&1
+	test ! -e $(2).failed
+endef
+
 .PHONY: route-eco
 route-eco: route-malloc
-	mkdir -p $(FLOW_LOGS) && rm -f $(ROUTE_ECO_LOG).failed
-	$(ROUTE_ENV) ROUTE_ECO_INPUT=$(ROUTE_ECO_INPUT) DRT_RESUME_ITERATIONS=$(DRT_RESUME_ITERATIONS) \
-	  $(STEP_TIME) -o $(ROUTE_ECO_LOG).time $(call ORFS_RUN,flow/scripts/route_eco.tcl) \
-	  || touch $(ROUTE_ECO_LOG).failed
-	cat $(ROUTE_ECO_LOG).time >> $(ROUTE_ECO_LOG) && rm $(ROUTE_ECO_LOG).time
-	openroad -threads $(FLOW_THREADS) -exit $(FLOW_HOME)/scripts/noop.tcl >> $(ROUTE_ECO_LOG) 2>&1
-	test ! -e $(ROUTE_ECO_LOG).failed
+	mkdir -p $(FLOW_LOGS)
+	$(call ROUTE_ECO_STEP,flow/scripts/route_eco_extract.tcl,$(ROUTE_ECO_EXTRACT_LOG),)
+	$(call ROUTE_ECO_STEP,flow/scripts/route_eco.tcl,$(ROUTE_ECO_LOG),$(ROUTE_ENV))
 
 # Fill, the final database and report, and the GDS
 finish:

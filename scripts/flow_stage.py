@@ -94,7 +94,7 @@ OTHERS = {
             "reports/congestion.rpt", "reports/grt_antennas.log"],
     "route": ["logs/5_2_*", "reports/5_route_drc.rpt", "reports/drt_antennas.log"],
     "eco": ["results/5_2_route_eco_repaired.odb", "results/route_eco_*.spef",
-            "logs/route_eco.log", "reports/route_eco_*", "reports/congestion_route_eco.rpt"],
+            "logs/route_eco.log", "logs/route_eco_extract.log", "reports/route_eco_*", "reports/congestion_route_eco.rpt"],
     "finish": ["results/5_3_*", "results/5_route.*", "results/6_*", "logs/5_3_*", "logs/6_*",
                "reports/6_*", "reports/final_*", "objects/klayout*"],
 }
@@ -121,7 +121,7 @@ STEPS = {
     "cts": ["4_1_cts"],
     "grt": ["5_1_grt"],
     "route": ["5_2_route"],
-    "eco": ["route_eco"],
+    "eco": ["route_eco_extract", "route_eco"],
     "finish": ["5_3_fillcell", "6_1_fill", "6_report", "6_1_merge"],
 }
 
@@ -172,7 +172,7 @@ MAKE_VARIABLES = {
     "finish": ["FLOW_FILL"],
 }
 
-STAGE_FILES = {"eco": ["flow/scripts/route_eco.tcl"]}
+STAGE_FILES = {"eco": ["flow/scripts/route_eco_extract.tcl", "flow/scripts/route_eco.tcl"]}
 
 TOOLS = {
     "synth": [["yosys", "-V"], ["openroad", "-version"]],

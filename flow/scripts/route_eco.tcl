@@ -4,8 +4,11 @@
 # global router estimates. Once routed and extracted, setup, hold and slew
 # move (in the first full run: setup +1.2 to -65.0 ps at the slow corner,
 # hold +10.0 to -26.3 ps at the fast one). This stage reads the routed
-# database, extracts it with the kit's rules, annotates every corner, and
-# repairs slew, setup and hold against those figures. Only what the repair
+# database, annotates every corner with the SPEF that
+# flow/scripts/route_eco_extract.tcl extracted from it in a session of its
+# own (extraction rewrites the wires it measures, so it never runs on the
+# database that this stage writes before that is written), and repairs
+# slew, setup and hold against those figures. Only what the repair
 # changes is rerouted: new cells are legalized, every net whose pins were
 # added, removed or moved loses its wires, and the router, which keeps the
 # wires of the other nets, routes those nets and then works on its own
@@ -36,7 +39,9 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Extraction, annotated at each corner as the final report does
+# Extraction, annotated at each corner as the final report does. It
+# re-encodes the wires in memory (orderWires), so it runs here only after
+# the database has been written.
 proc extract_and_annotate {tag} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -45,6 +50,9 @@ proc extract_and_annotate {tag} {
   annotate $spef
 }
 proc annotate {spef} {
+  if { ![file exists $spef] } {
+    error "route_eco: $spef is missing; flow/scripts/route_eco_extract.tcl writes it"
+  }
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
@@ -75,7 +83,7 @@ proc signal_nets {block} {
   return $nets
 }
 
-extract_and_annotate before
+annotate $::env(RESULTS_DIR)/route_eco_before.spef
 timing_summary "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
   > $::env(REPORTS_DIR)/route_eco_drv_before.rpt
@@ -159,8 +167,10 @@ if { ![design_is_routed] } {
 }
 report_design_area
 
+# The database first: the extraction for the report below rewrites the
+# wires in memory
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 extract_and_annotate after
 timing_summary "routed, after the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 \
   > $::env(REPORTS_DIR)/route_eco_drv_after.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
