@@ -341,8 +341,10 @@ def stage_inputs():
         for command in TOOLS.get(stage, []):
             lines[stage].append(f"tool {command[0]} {tool_version(command)}")
 
+    # ECO_REROUTE_PINS and ECO_ROUTE_RUNS only save or bound restarts of
+    # the ECO's router, which give the same database (route_eco.tcl)
     for name in sorted(os.environ):
-        if name.startswith("ECO_"):
+        if name.startswith("ECO_") and name not in ("ECO_REROUTE_PINS", "ECO_ROUTE_RUNS"):
             lines["eco"].append(f"variable {name} = {os.environ[name]}")
 
     stamps = work_folder() / "stamps"

@@ -18,6 +18,8 @@
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) and ECO_SLEW_MARGIN and
 # ECO_CAP_MARGIN (%) set the repair's margins;
 # DRT_RESUME_ITERATIONS bounds the router (default 64, until clean);
+# ECO_ROUTE_RUNS bounds the router's restarts after DRT-1231 (default 6);
+# ECO_REROUTE_PINS lists pins whose nets lose their wires before routing;
 # ECO_STOP_BEFORE_ROUTE=1 writes the repaired database and stops there.
 utl::set_metrics_stage "route_eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -147,16 +149,73 @@ if { [env_or ECO_STOP_BEFORE_ROUTE 0] } {
   exit
 }
 
+# The router in its first pass keeps the wires of untouched nets and
+# rebuilds each net's pins inside every work region from those wires. Where
+# a wire meets a pin inside a region and all of the pin's access points lie
+# outside it, the router stops with DRT-1231 ("Pin ... does not have access
+# point") on a net that the repair never touched. That net then loses its
+# wires too, as new nets have none, and the router starts again; the
+# database is written only when the router ends, so a stopped run leaves it
+# as it was. ECO_REROUTE_PINS names such pins ahead of the first run (to
+# save a run that is known to stop); the result is the same either way.
+proc destroy_pin_net {block pin} {
+  set slash [string last "/" $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if { $inst eq "NULL" } {
+    error "route_eco: no instance for pin $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "route_eco: pin $pin is not on a net"
+  }
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  puts "route_eco: [$net getName] loses its wires, for pin $pin"
+}
+foreach pin [regexp -all -inline {\S+} [env_or ECO_REROUTE_PINS ""]] {
+  destroy_pin_net $block $pin
+  incr changed
+}
+
 # Route only when the repair changed a net. The router revisits the whole
 # die even for a few nets, which costs about a full pass at this size.
 if { $changed > 0 } {
   set_propagated_clock [all_clocks]
-  log_cmd detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter [env_or DRT_RESUME_ITERATIONS 64] \
-    -drc_report_iter_step 2 \
-    -verbose 1
+  set drt_log $::env(RESULTS_DIR)/route_eco_drt.log
+  set max_runs [env_or ECO_ROUTE_RUNS 6]
+  for {set run 1} {1} {incr run} {
+    file delete $drt_log
+    set failed [catch {
+      # tee runs one command given as a list
+      tee -file $drt_log [list log_cmd detailed_route \
+        -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter [env_or DRT_RESUME_ITERATIONS 64] \
+        -drc_report_iter_step 2 \
+        -verbose 1]
+    } message]
+    if { !$failed } {
+      break
+    }
+    set pins {}
+    set f [open $drt_log]
+    foreach line [split [read $f] "\n"] {
+      if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+        lappend pins $pin
+      }
+    }
+    close $f
+    if { [llength $pins] == 0 || $run >= $max_runs } {
+      error "route_eco: the router stopped in run $run: $message"
+    }
+    puts "route_eco: router run $run stopped on [llength $pins] pins without access point"
+    foreach pin [lsort -unique $pins] {
+      destroy_pin_net $block $pin
+    }
+  }
 } else {
   puts "route_eco: no net changed, the routed database stands"
 }
