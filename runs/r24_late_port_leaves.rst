@@ -236,5 +236,47 @@ estimated, then reads setup and hold met with its margins:
    Took 208 seconds: repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
    route_eco: 1280 nets to reroute, 324 of them new
 
-The router was working on those 1,280 nets when this was recorded, so
-neither the ECO's routed figures nor the final stage exist yet.
+That first ECO run was stopped by the end of its session in the router's
+first pass. Two faults of the stage were found before it ran again:
+
+* Extraction rewrites the wires it measures. ``extract_parasitics``
+  re-encodes each net's wires (OpenROAD's ``orderWires``), and the
+  re-encoding does not keep the router's geometry, so the ECO's router
+  worked on wires that extraction had rewritten, and the stage wrote its
+  database after a second extraction. The routed database is now
+  extracted by ``flow/scripts/route_eco_extract.tcl`` in a session of its
+  own, which writes only the SPEF (1 min 48 s, 1.2 GB), and the ECO session
+  writes ``5_2_route.odb`` before it extracts again for its report
+  (7d9c5b7). The repair read the same figures as above from that SPEF.
+* The router stopped with DRT-1231 ("Pin ... does not have access point")
+  on pins of nets that the repair had not touched: 25 minutes into its
+  first pass on the scan-enable pin of
+  ``g_lane[0].u_lane/scrambled_ones[2][2]`` (net38601), and, in the second
+  run, 7 minutes into its third pass on the D pin of
+  ``u_sched/g_channel[9].ends[14]`` (``u_sched/_03176_``). Neither flip-flop
+  had moved, and its preferred access point was the same before and after
+  the repair (an OpenROAD probe of both databases and of ``pin_access``);
+  at the first pin the net's via sits on that access point. The stage now
+  keeps the router's log, takes the wires off the named pins' nets and
+  routes again, up to ``ECO_ROUTE_RUNS`` times (f0a9606).
+  ``ECO_REROUTE_PINS`` names known pins ahead of the first run.
+
+The second ECO run, with the first pin named ahead, left these markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router run, pass
+     - Violations after it
+     - Wall time
+   * - 1, pass 0
+     - 6,488 (2,500 shorts, 1,859 end-of-line keep-outs, 283 cut
+       spacing on V3 to V6)
+     - 41 min 45 s
+   * - 1, pass 1
+     - 857
+     - 39 min 47 s
+   * - 1, pass 2
+     - stopped after 7 min by DRT-1231
+     -
+

@@ -1,7 +1,9 @@
-# Static IR drop at placement
+# Static IR drop at placement, or of a later stage's database named by
+# IR_STAGE (for example 6_final)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set ir_stage [expr {[env_var_exists_and_non_empty IR_STAGE] ? $::env(IR_STAGE) : "3_place"}]
+load_design $ir_stage.odb $ir_stage.sdc
 
 # The platform gives M8 and M9 no resistance; these are the extraction
 # rules' figures, in the units of setRC.tcl

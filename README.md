@@ -114,7 +114,7 @@ for `make model` only, rumur (Debian package).
 | `make stage-record` | each flow step's wall time, threads and peak memory from its log, in `runs/stages/` under `RUN` in lower case, or in `build/flow/stages.csv` without `RUN` |
 | `make ci-flow` | the flow through global placement with its checks |
 | `make ci-early` | `signoff run --early` on the placed database, at `FLOW_THREADS` |
-| `make ir-drop` | the static drop at placement with the macro powers |
+| `make ir-drop` | the static drop at placement with the macro powers, or of a later stage named by `IR_STAGE` (for example `6_final`) |
 | `make routed-image` | the routed picture from the final database, `build/flow/routed.png` |
 | `make handoff` | the hand-off views from the final database into `build/handoff`, without running the flow: GDS, LEF abstract, SS and FF timing models, netlists with and without physical cells, SPEF at SS, TT and FF, the standalone SDC of each mode and the pin order; `make handoff-check` reads them back |
 | `make pin-order` | the pin order of the final database in `doc/pin_order.csv`, failing on lanes out of order or a pass-through bit off its track (`make pin-order-bad` shows both failing) |
