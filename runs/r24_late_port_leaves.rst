@@ -280,3 +280,76 @@ The second ECO run, with the first pin named ahead, left these markers:
      - stopped after 7 min by DRT-1231
      -
 
+
+The routed database without the ECO
+------------------------------------
+
+So that the deck checks and the drop could be judged on a clean route
+while the ECO's router ran, R24's routed database
+(``5_2_route_routed.odb``) was taken through the final stage as it was, in a
+second checkout of the same commit with its own build folder: fill, the
+final report and the GDS, at 4 threads (``do-5_3_fillcell`` to ``do-gds``
+of the flow). It is not a hand-off candidate, since its timing is the
+routed timing before any repair. Its final report reads the same timing
+as the ECO stage's extraction:
+
+.. code-block:: text
+
+   Timing routed and extracted, slow: setup WNS -51.3 ps, TNS -5.3 ns; hold WNS -8.4 ps, TNS -0.0 ns
+   Timing routed and extracted, fast: setup WNS 243.0 ps, TNS 0.0 ns; hold WNS -25.0 ps, TNS -0.2 ns
+
+The stock drop analysis of the final report reads 33.15% of VDD (worst
+0.209 V) with its own feed points and 0.703 W of default activity; it is
+not the specification's case and is not used. ``make ir-drop
+IR_STAGE=6_final`` (the feed points of the specification, the macros'
+power at full read rate, every net at activity 0.5, 0.252 W, placement
+parasitics) on the same database reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place
+   * - VDD
+     - 11.8 mV, 1.88%
+     -
+   * - VSS
+     - 20.8 mV, 3.29% (limit 3%)
+     - (96.9, 238.1) um, the north edge's top row by row-store macro 0,
+       among the segment input registers (``u_seg_in/in_data``), their
+       input buffers and hold buffers
+
+R20's grid read 2.20% of VSS in the same estimate at placement; the final
+database adds the tree, the hold buffers of the north band's input ports
+and the fill. The worst spot is where R17's sign-off run put it
+(97.4, 238.1 um, 3.37%).
+
+``make clock-report CLOCK_STAGE=6_final`` on that database, with its
+extracted parasitics (``6_final.spef``), fails three items where the tree
+step passed them all:
+
+.. code-block:: text
+
+   clock      corner    sinks      min     mean      max
+   core_clk   slow      19184    311.4    376.9    418.4
+   rx_clk     slow       1188    321.7    363.6    428.6
+   rx_clk     fast       1188    223.2    257.1    319.7
+
+   FAIL: u_buffer/g_bank\[6\].u_low/u_macro leads by 28.718454651086915 ps at slow, wanted 50.0 +/- 20.0
+
+   clock      corner registers      min     mean      max     skew   offset
+   core_clk   slow       2286    342.4    364.7    403.3     61.0     34.5
+   rx_clk     slow       1184    321.7    363.6    428.6    106.9     65.0
+   rx_clk     fast       1184    223.2    257.0    319.7     96.5     62.6
+   FAIL: rx_clk port registers at slow reach 65.0 ps from the mean, window 50.0 ps
+   FAIL: rx_clk port registers at fast reach 62.6 ps from the mean, window 50.0 ps
+
+The other 17 macros lead by 38.0 to 65.5 ps at SS. The rx clock's latest
+port registers arrive 65.0 ps after its mean, where the tree step put every
+one within 47.5 ps: they are behind the delay chains of the two late leaves,
+whose buffers stand within 4 x 3.5 um and whose nets the router took three
+passes to clear, so their routed delay exceeds the placement estimate that
+the port clock step balanced against. The ECO's repair does not size or
+buffer clock nets, so its routed database should read about the same; that
+has not been measured.
