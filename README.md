@@ -17,17 +17,17 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers. R24 at global route, in the flow's estimate: setup -7.0 ps (11 endpoints), hold +10.2 ps at SS and +10.0 ps at FF | R17 sign-off run, 9b8d2d3; R24, 093d3e4 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers. R24 at global route, in the flow's estimate: setup -7.0 ps (11 endpoints), hold +10.2 ps at SS and +10.0 ps at FF; R24 routed and extracted, before the route ECO: setup -51.3 ps at SS (343 endpoints), hold -8.4 ps at SS and -25.0 ps at FF | R17 sign-off run, 9b8d2d3; R24, 093d3e4 |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
-| Port register skew | within 5% of the period of the mean arrival | on R17's final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS; at R24's tree step core_clk's are within 28.8 ps at SS and rx_clk's within 47.5 ps at SS and 48.1 ps at FF (limit 50 ps) in the placement estimate, after the rx calendar's two late leaves were fed from the port through delay buffers | R17 and R24 (tree step), `make clock-report` |
+| Port register skew | within 5% of the period of the mean arrival | on R17's final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS; at R24's tree step core_clk's are within 28.8 ps at SS and rx_clk's within 47.5 ps at SS and 48.1 ps at FF (limit 50 ps) in the placement estimate, after the rx calendar's two late leaves were fed from the port through delay buffers; on R24's routed database without the ECO, with extracted parasitics, rx_clk's port registers reach 65.0 ps at SS and 62.6 ps at FF (limit 50 ps), core_clk's 34.5 ps | R17 and R24 (tree step and routed), `make clock-report` |
 | Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
 | Vt mix | SLVT at most 32% of instances | 13.8% in the final netlist | R17, `scripts/check_vt.py` |
 | Outline | 1.6 to 1, 50% starting utilization; die at most 92,700 um² | 378.86 x 237.60 um core, 383.18 x 241.92 um die (92,700 um²) in the flow from R20; R17 and R18 used a 380.16 x 237.60 um core | specification "Floorplan" |
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
-| Static IR drop | 3% per rail | 2.09% on VDD and 3.37% on VSS in the sign-off run with the workload power (0.254 W), worst on the north edge by row-store macro 0. R20's grid (denser M8 in the north band, two rows of stack cuts over every macro) reads 2.20% of VSS in the placement estimate, where R17's reads 3.13% | R17 sign-off run; R18 trial, `flow/scripts/ir_drop.tcl` |
+| Static IR drop | 3% per rail | 2.09% on VDD and 3.37% on VSS in the sign-off run with the workload power (0.254 W), worst on the north edge by row-store macro 0. R20's grid (denser M8 in the north band, two rows of stack cuts over every macro) reads 2.20% of VSS in the placement estimate, where R17's reads 3.13%; on R24's routed database without the ECO the same estimate reads 1.88% on VDD and 3.29% on VSS, worst at the north edge by row-store macro 0 | R17 sign-off run; R18 trial and R24, `flow/scripts/ir_drop.tcl` |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
 | Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
 | Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R17 |
@@ -61,9 +61,16 @@ the flow's estimate reads setup -7.0 ps and hold +10.2 ps at SS and
 +10.0 ps at FF. Its detailed route, at the flow's defaults and 14 threads
 with jemalloc, ended with no violation and no antenna after eight passes
 in 2 h 48 min (52,341 after the first), the first run to route clean, with
-the router's peak at 47.6 GB. The route ECO and the final stage had not
-run to their end when this was written, and no sign-off run has judged
-R24 (`runs/r24_late_port_leaves.rst`). R20
+the router's peak at 47.6 GB. Routed and extracted, it reads setup
+-51.3 ps at SS and hold -25.0 ps at FF before the route ECO, whose repair
+meets both with its margins in its own estimate; the ECO's router had not
+ended on this design when this was written (its first run stopped on
+DRT-1231, which the stage now handles), and no sign-off run has judged R24.
+Taken through the final stage without the ECO, the clean route reads a VSS
+drop of 3.29% (limit 3%) at the north edge in the flow's estimate, and the
+clock report on it fails the rx port registers behind the late leaves'
+delay chains (65.0 ps from the mean at SS, window 50) and one macro lead
+(28.7 ps, window 30 to 70) (`runs/r24_late_port_leaves.rst`). R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
 the north band's west end, and global route read -308.8 ps of setup with
