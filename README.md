@@ -112,7 +112,7 @@ for `make model` only, rumur (Debian package).
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with timing repair, global route alone, detailed route, fill, the final database and the GDS |
 | `make route-markers` | the router's markers by type and layer, by band and by 20 um tile, from its report (`ROUTE_MARKERS`, its last by default) |
-| `make route-eco` | a timing and slew ECO on the routed database: extraction, repair against it, and the router on the changed nets (skipped when no net changed); reads `ROUTE_ECO_INPUT` (default `5_2_route.odb`) in the results folder and writes `5_2_route.odb` for `make finish` (its router step has not yet run on this design) |
+| `make route-eco` | a timing and slew ECO on the routed database: extraction in a session of its own (extraction rewrites the wires it measures), repair against it, and the router on the changed nets (skipped when no net changed), started again with a net unrouted when the router stops on a pin without access point (DRT-1231, `ECO_ROUTE_RUNS`); reads `ROUTE_ECO_INPUT` (default `5_2_route.odb`) in the results folder and writes `5_2_route.odb` for `make finish` |
 | `make clock-report` | insertion delay, macro clock leads and port-register skew of a stage (`CLOCK_STAGE`); fails on a macro lead outside 50 +/- 20 ps at SS or a port register more than 5% of its clock's period from the mean |
 | `make signoff` | the flow to GDS from the first stage whose inputs changed (`make flow-stages`), `signoff run` with every check, the project's own checks, each under its key, then the step record (`make stage-record`); `SIGNOFF_ARGS` passes arguments to the sign-off run, for example `-j 8 --record`, and `RUN` names the record |
 | `make flow-stages` | the flow's stages in order, each kept when its inputs are unchanged in content and run again otherwise; `FLOW_THROUGH` names the last stage (default `finish`) |
