@@ -279,6 +279,28 @@ The second ECO run, with the first pin named ahead, left these markers:
    * - 1, pass 2
      - stopped after 7 min by DRT-1231
      -
+   * - 2, passes 0 to 4
+     - 7,223, 1,591, 1,431, 748, 735
+     - about 2 h
+   * - 2, passes 5 to 64
+     - 735 in every pass (232 M1 and 268 M2 metal spacing, 65 M2 shorts,
+       63 M2 end-of-line keep-outs and fewer on M3 to M6)
+     - about 2 min each
+
+The second run's stage took 3 h 50 min at 14 threads, peak 48.8 GB. The
+router stalled at 735 markers from its fifth pass on and ran to its bound
+of 64 passes, so the ECO's database is not clean. Its extracted timing,
+read by the stage and again by the final report (finish stage, 1,556 s):
+
+.. code-block:: text
+
+   Timing routed and extracted, slow: setup WNS -25.0 ps, TNS -0.5 ns; hold WNS 1.9 ps, TNS 0.0 ns
+   Timing routed and extracted, fast: setup WNS 279.3 ps, TNS 0.0 ns; hold WNS -5.2 ps, TNS -0.0 ns
+   Timing routed and extracted: 82 setup and 1 hold endpoints violated
+
+The repair's own estimate had read +5.0 ps; the rerouted nets cost 30 ps
+of setup at SS against it. The 232 M1 spacing markers are on the cells'
+own pins, where no route runs, and have not yet been placed.
 
 
 The routed database without the ECO
@@ -353,3 +375,12 @@ passes to clear, so their routed delay exceeds the placement estimate that
 the port clock step balanced against. The ECO's repair does not size or
 buffer clock nets, so its routed database should read about the same; that
 has not been measured.
+
+Deck checks on that database (``signoff run --only drc,lvs -j 6``, under
+nice beside the ECO's router, 4,600 s, peak 12.2 GB): drc ran 258 rules on
+the GDS and found no marker in any judged rule (79,519 markers in the rules
+that stock blocks break too), and lvs found 0 shorts, 0 of 166,211 nets
+open, every one of the 2,709 ports labelled on its pin and every n-well
+tapped. Both checks end failed only on their pending rows, which say that
+they fail; the rows stay until the final database of the sign-off run
+passes, since this database is not the ECO's.
