@@ -63,9 +63,12 @@ with jemalloc, ended with no violation and no antenna after eight passes
 in 2 h 48 min (52,341 after the first), the first run to route clean, with
 the router's peak at 47.6 GB. Routed and extracted, it reads setup
 -51.3 ps at SS and hold -25.0 ps at FF before the route ECO, whose repair
-meets both with its margins in its own estimate; the ECO's router had not
-ended on this design when this was written (its first run stopped on
-DRT-1231, which the stage now handles), and no sign-off run has judged R24.
+meets both with its margins in its own estimate. The ECO's router (its
+first run stopped on DRT-1231, which the stage now handles) stalled at 735
+markers, and the final database reads setup -25.0 ps at SS (82 endpoints)
+and hold -5.2 ps at FF; no whole sign-off run has judged R24. Sign-off's
+drc and lvs pass on R24's clean route taken through the final stage
+without the ECO.
 Taken through the final stage without the ECO, the clean route reads a VSS
 drop of 3.29% (limit 3%) at the north edge in the flow's estimate, and the
 clock report on it fails the rx port registers behind the late leaves'
