@@ -76,8 +76,9 @@ route-malloc:
 # 'make finish' then fills and reports it. ROUTE_ECO_INPUT names the
 # database that it reads in the results folder (5_2_route.odb when empty).
 # Margins and bounds are set by ECO_SETUP_MARGIN, ECO_HOLD_MARGIN,
-# ECO_SLEW_MARGIN, ECO_CAP_MARGIN and DRT_RESUME_ITERATIONS (see
-# flow/scripts/route_eco.tcl).
+# ECO_SLEW_MARGIN, ECO_CAP_MARGIN and DRT_RESUME_ITERATIONS, taken from the
+# environment, and ECO_LOCK_UNCHANGED=0 lets legalization move every cell
+# (see flow/scripts/route_eco.tcl).
 DRT_RESUME_ITERATIONS ?=
 ROUTE_ECO_INPUT ?=
 ROUTE_ECO_LOG = $(FLOW_LOGS)/route_eco.log

@@ -243,3 +243,12 @@ this table.
      - \-
      - \-
      - 53.6% placed with fences
+   * - R26 R24 rebuilt, late rx chains spread from feed to leaf
+     - this commit
+     - detailed route (stopped by the session's end after its first pass)
+     - -2.7 at the end of global route (flow reading)
+     - -0.0
+     - +14.3 ps at SS, +9.6 ps at FF at global route (flow reading)
+     - 0
+     - 52,726 after the first pass
+     - 4,526 hold buffers at the tree step

@@ -201,9 +201,8 @@ The port clock step inserts each delay buffer at its leaf buffer's input,
 so the 39 delay buffers of the two late rx leaves and the two BUFx12 leaves
 sit within 4 x 3.5 um after legalization. The stubborn-tiles pass cleared
 them, but they cost three passes. A change that spreads each chain along
-the way from its feed to its leaf is kept on the ``spread`` branch
-(2849b09), out of R24, so that R24's tree and route stand. It has not
-been run through a tree step yet.
+the way from its feed to its leaf was written beside R24 and did not land
+with it; it was written again for R26 (``runs/r26_spread_chains.rst``).
 
 Routed and extracted
 --------------------

@@ -494,6 +494,14 @@ def run(through):
         missing = [name for name in RESULTS[stage] if not work_path(name).is_file()]
         if missing:
             raise StageError(f"{stage} ended without {', '.join(missing)}; no stamp written")
+        # The keys are taken when the run starts. A stage whose inputs were
+        # edited while the run went on would be stamped with the older key,
+        # so the keys are taken again at its end and it is not stamped then.
+        ended_keys, _ = stage_keys()
+        if ended_keys[stage] != keys[stage]:
+            raise StageError(f"{stage}'s inputs changed while the run went on (key "
+                             f"{keys[stage][:12]} at its start, {ended_keys[stage][:12]} now); "
+                             f"no stamp written")
         write_stamp(stage, keys, inputs)
         say(f"{stage} passed in {seconds:.0f} s, stamp written")
 

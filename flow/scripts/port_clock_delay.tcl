@@ -209,6 +209,49 @@ proc port_mean_arrival {iterms corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Spread a fed leaf's delay chain evenly along the way from its feed to the
+# leaf. Inserted at the leaf, the chains of R24's two late rx leaves (39
+# buffers) stood within 4 x 3.5 um after legalization, the router took three
+# passes to clear the 13 markers among their nets, and the routed chains
+# came out later than the estimate that they were balanced against (the rx
+# port registers 65.0 ps from the mean where the tree step had 47.5 ps).
+# The chain is walked back from the leaf's input, so the buffers' names,
+# to which insert_buffer adds a number, are not needed.
+proc port_spread_chain {block leaf} {
+  set input [$leaf findITerm A]
+  set chain {}
+  set net [$input getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match port_clock_late* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  set count [llength $chain]
+  if {$count < 2} {
+    return [list $count 0.0]
+  }
+  # The first buffer stays at the feed; the rest share the way to the leaf
+  lassign [[lindex $chain 0] getLocation] fx fy
+  lassign [$leaf getLocation] lx ly
+  set reach [expr {(abs($lx - $fx) + abs($ly - $fy)) / double([$block getDbUnitsPerMicron])}]
+  for {set i 1} {$i < $count} {incr i} {
+    set x [expr {int($fx + ($lx - $fx) * double($i) / $count)}]
+    set y [expr {int($fy + ($ly - $fy) * double($i) / $count)}]
+    set inst [lindex $chain $i]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return [list $count $reach]
+}
+
 set late_buffers 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -349,6 +392,7 @@ foreach clock [all_clocks] {
       dict set fed $name count [expr {[dict get $entry count] + $count}]
       dict set fed $name last $error
       dict set fed $name added $count
+      port_spread_chain $block [$block findInst $name]
       incr added
     }
     if {$added == 0} {
@@ -367,6 +411,8 @@ foreach clock [all_clocks] {
   }
   set mean [register_mean $clock_name $port_corner]
   dict for {name entry} $fed {
+    lassign [port_spread_chain $block [$block findInst $name]] count reach
+    puts [format "Port clocks: %s chain of %d buffers spread over %.1f um from its feed" $name $count $reach]
     puts [format "Port clocks: %s takes %d delay buffers, %.1f ps from the mean" $name [dict get $entry count] \
       [expr {[port_mean_arrival [dict get $entry iterms] $port_corner] - $mean}]]
   }

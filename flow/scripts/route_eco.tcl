@@ -94,6 +94,10 @@ set before [dict create]
 foreach net [signal_nets $block] {
   dict set before [$net getName] [net_signature $net]
 }
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 puts "route_eco: [dict size $before] signal nets recorded"
 
 # The resizer estimates the nets it changes from the global router, which
@@ -116,7 +120,28 @@ log_cmd repair_timing -setup -hold \
   -setup_margin [env_or ECO_SETUP_MARGIN 5] \
   -hold_margin [env_or ECO_HOLD_MARGIN 10] \
   -repair_tns 100 -verbose
+# Only new and resized cells move in legalization. With every cell free,
+# R24's ECO moved neighbours of its 51 new buffers and 137 resized cells
+# too, 1,280 nets lost their wires, and the reroute cost 30 ps of setup
+# against the repair's estimate. Cells that the repair left as they were
+# are LOCKED around detailed_placement and PLACED again after it
+# (ECO_LOCK_UNCHANGED=0 leaves every cell free).
+set locked {}
+if { [env_or ECO_LOCK_UNCHANGED 1] } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+    if { ![dict exists $masters_before $name] } { continue }
+    if { [dict get $masters_before $name] ne [[$inst getMaster] getName] } { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "route_eco: [llength $locked] unchanged cells locked for legalization"
 log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 

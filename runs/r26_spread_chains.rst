@@ -1,0 +1,117 @@
+R26: late rx leaves' delay chains spread from feed to leaf
+==========================================================
+
+R26 is R24 built again from an empty build folder on a new machine, with
+one change at the tree step: the delay chains that the port clock step puts
+in front of late rx leaves are spread evenly along the way from their feed
+to their leaf (``port_spread_chain`` in ``flow/scripts/port_clock_delay.tcl``).
+In R24 the 39 buffers of the two chains had been inserted at their leaves'
+inputs and stood within 4 x 3.5 um after legalization; the router needed
+three passes for the 13 markers among their nets, and on the routed
+database the rx port registers behind them lay 65.0 ps from the rx mean at
+SS, where the tree step had balanced them to 47.5 ps
+(``runs/r24_late_port_leaves.rst``).
+
+It ran with ``make flow-stages FLOW_THROUGH=grt FLOW_THREADS=8`` and then
+``make flow-stages FLOW_THROUGH=route FLOW_THREADS=14``.
+
+Stage keys and times
+--------------------
+
+Synthesis, floorplan and placement came out with R24's keys
+(``3c87b63f4da4``, ``74f7cf118cb9``, ``62fff0a795f6``), so the rebuild gave
+the same inputs to the tree step. This machine ran them faster than R24's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, 8 threads
+     - R24 (R23's synthesis to placement)
+     - R26
+   * - synth
+     - 839 s
+     - 294 s
+   * - place
+     - 2,220 s
+     - 757 s
+   * - cts
+     - 2,416 s
+     - 1,012 s
+   * - grt
+     - 3,550 s
+     - 1,456 s
+
+A fault of the stage runner showed in this run: the keys were taken when
+``make flow-stages`` started, and the spreading was written while
+placement ran, so the tree stage ran the new script and was stamped with
+the old key. The results were stamped again with ``make flow-adopt
+FLOW_ADOPT=grt`` (the script had its final content before the tree step
+sourced it), and ``scripts/flow_stage.py`` now takes the keys again at each
+stage's end and writes no stamp when they changed while it ran.
+
+Tree step
+---------
+
+.. code-block:: text
+
+   Port clocks: clkbuf_leaf_2_rx_clk (7 registers, 76.2 ps late) fed from rx_clk (37.2 ps, 42.7 um away); 0 buffers of its old branch removed
+   Port clocks: clkbuf_leaf_1_rx_clk (13 registers, 74.7 ps late) fed from rx_clk (38.6 ps, 39.5 um away); 3 buffers of its old branch removed
+   Port clocks: clkbuf_leaf_2_rx_clk chain of 20 buffers spread over 42.6 um from its feed
+   Port clocks: clkbuf_leaf_2_rx_clk takes 20 delay buffers, 1.9 ps from the mean
+   Port clocks: clkbuf_leaf_1_rx_clk chain of 20 buffers spread over 39.4 um from its feed
+   Port clocks: clkbuf_leaf_1_rx_clk takes 20 delay buffers, -0.0 ps from the mean
+   Port clocks after the late leaves: rx_clk 1184 registers at slow: 32.9 ps early, 47.8 ps late of the mean 390.4
+   Port clocks after the late leaves: rx_clk 1184 registers at fast: 38.4 ps early, 48.3 ps late of the mean 269.3
+
+The same leaves were found late as in R24 and take 40 buffers in place of
+39; the rx port registers lie within 47.8 ps of the mean at SS and 48.3 ps
+at FF (R24: 47.7 and 48.3), inside the 50 ps window in the flow's
+estimate. ``make clock-report CLOCK_STAGE=4_cts`` was not run on this
+database, and whether the spreading holds the window after routing is
+not yet known.
+
+Flow's estimate at SS
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R24
+     - R26
+   * - Hold buffers at the tree step
+     - 4,530
+     - 4,526
+   * - After the tree's repair, setup and hold at SS
+     - -0.6 ps, -5.4 ps
+     - -0.6 ps, +12.4 ps (FF +9.8 ps)
+   * - Global route
+     - no overflow, 1,943,139 um
+     - no overflow, 1,942,423 um
+   * - Global route's repair
+     - 1,382 s, 447 hold buffers
+     - 668 s, 432 hold buffers
+   * - End of global route, setup
+     - -7.0 ps (11 endpoints)
+     - -2.7 ps (4 endpoints)
+   * - End of global route, hold at SS and FF
+     - +10.2 ps, +10.0 ps
+     - +14.3 ps, +9.6 ps
+
+Layer use at global route is within 0.2 points of R24's (M2 46.12%, M3
+36.06%, M4 32.74%, M5 14.87%, M6 27.43%, M7 2.15%).
+
+Detailed route
+--------------
+
+The router started at 15:27 at 14 threads with jemalloc, at the flow's
+defaults. Its first pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52726.
+   [INFO DRT-0267] cpu time = 04:20:39, elapsed time = 00:20:17, memory = 4537.59 (MB), peak = 47815.48 (MB)
+
+(R24: 52,341 in 52 min, peak 47.6 GB.) The route had not ended when this
+record was written, and the session's end stops it; the tree and
+global-route databases are stamped and the route resumes from them.

@@ -73,7 +73,13 @@ Taken through the final stage without the ECO, the clean route reads a VSS
 drop of 3.29% (limit 3%) at the north edge in the flow's estimate, and the
 clock report on it fails the rx port registers behind the late leaves'
 delay chains (65.0 ps from the mean at SS, window 50) and one macro lead
-(28.7 ps, window 30 to 70) (`runs/r24_late_port_leaves.rst`). R20
+(28.7 ps, window 30 to 70) (`runs/r24_late_port_leaves.rst`). R26
+(`runs/r26_spread_chains.rst`) builds R24 again from an empty build folder
+with those delay chains spread from their feeds to their leaves, and the
+route ECO now locks the cells that its repair leaves unchanged while it
+legalizes (not yet run); R26 reads setup -2.7 ps and hold +14.3 ps at SS
+and +9.6 ps at FF at global route with no overflow, and its router's
+first pass left 52,726 violations; its route had not ended when recorded. R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
 the north band's west end, and global route read -308.8 ps of setup with
