@@ -244,7 +244,7 @@ this table.
      - \-
      - 53.6% placed with fences
    * - R26 R24 rebuilt, late rx chains spread from feed to leaf
-     - this commit
+     - cec4aa9
      - detailed route (stopped by the session's end after its first pass)
      - -2.7 at the end of global route (flow reading)
      - -0.0
