@@ -190,6 +190,13 @@ flow-checks: place
 	scripts/check_vt.py $(FLOW_RESULTS)/3_place.v
 	scripts/check_no_256x128.py $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/3_place.v
 
+# The global router's parasitic estimate against extraction on the routed
+# database, net by net and at the worst endpoints (flow/scripts/rc_correlation.tcl);
+# reads the SPEF that the route ECO's extraction writes
+.PHONY: rc-correlation
+rc-correlation:
+	$(call ORFS_RUN,flow/scripts/rc_correlation.tcl)
+
 # Insertion delay, macro lead and port-register skew of one stage
 CLOCK_STAGE ?= 6_final
 clock-report:

@@ -61,11 +61,12 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # Feed points: the chip's 16 um pads on the M9 straps, each rail's pads on a
-# 50 um grid, VSS offset by half a pitch; one point on each strap under a pad,
-# as flow/scripts/ir_drop.tcl writes them
+# 50 um grid, VSS offset by half a pitch; one point on each strap under a pad
+# whose centre lies on the core, as flow/scripts/ir_drop.tcl writes them
+# (VDD 160 points under 40 pads, VSS 140 under 35)
 [power]
 sources.VDD = [["M9", 8.560, 14.660], ["M9", 12.560, 14.660], ["M9", 16.560, 14.660], ["M9", 20.560, 14.660], ["M9", 8.560, 64.660], ["M9", 12.560, 64.660], ["M9", 16.560, 64.660], ["M9", 20.560, 64.660], ["M9", 8.560, 114.660], ["M9", 12.560, 114.660], ["M9", 16.560, 114.660], ["M9", 20.560, 114.660], ["M9", 8.560, 164.660], ["M9", 12.560, 164.660], ["M9", 16.560, 164.660], ["M9", 20.560, 164.660], ["M9", 8.560, 214.660], ["M9", 12.560, 214.660], ["M9", 16.560, 214.660], ["M9", 20.560, 214.660], ["M9", 60.560, 14.660], ["M9", 64.560, 14.660], ["M9", 68.560, 14.660], ["M9", 72.560, 14.660], ["M9", 60.560, 64.660], ["M9", 64.560, 64.660], ["M9", 68.560, 64.660], ["M9", 72.560, 64.660], ["M9", 60.560, 114.660], ["M9", 64.560, 114.660], ["M9", 68.560, 114.660], ["M9", 72.560, 114.660], ["M9", 60.560, 164.660], ["M9", 64.560, 164.660], ["M9", 68.560, 164.660], ["M9", 72.560, 164.660], ["M9", 60.560, 214.660], ["M9", 64.560, 214.660], ["M9", 68.560, 214.660], ["M9", 72.560, 214.660], ["M9", 108.560, 14.660], ["M9", 112.560, 14.660], ["M9", 116.560, 14.660], ["M9", 120.560, 14.660], ["M9", 108.560, 64.660], ["M9", 112.560, 64.660], ["M9", 116.560, 64.660], ["M9", 120.560, 64.660], ["M9", 108.560, 114.660], ["M9", 112.560, 114.660], ["M9", 116.560, 114.660], ["M9", 120.560, 114.660], ["M9", 108.560, 164.660], ["M9", 112.560, 164.660], ["M9", 116.560, 164.660], ["M9", 120.560, 164.660], ["M9", 108.560, 214.660], ["M9", 112.560, 214.660], ["M9", 116.560, 214.660], ["M9", 120.560, 214.660], ["M9", 160.560, 14.660], ["M9", 164.560, 14.660], ["M9", 168.560, 14.660], ["M9", 172.560, 14.660], ["M9", 160.560, 64.660], ["M9", 164.560, 64.660], ["M9", 168.560, 64.660], ["M9", 172.560, 64.660], ["M9", 160.560, 114.660], ["M9", 164.560, 114.660], ["M9", 168.560, 114.660], ["M9", 172.560, 114.660], ["M9", 160.560, 164.660], ["M9", 164.560, 164.660], ["M9", 168.560, 164.660], ["M9", 172.560, 164.660], ["M9", 160.560, 214.660], ["M9", 164.560, 214.660], ["M9", 168.560, 214.660], ["M9", 172.560, 214.660], ["M9", 208.560, 14.660], ["M9", 212.560, 14.660], ["M9", 216.560, 14.660], ["M9", 220.560, 14.660], ["M9", 208.560, 64.660], ["M9", 212.560, 64.660], ["M9", 216.560, 64.660], ["M9", 220.560, 64.660], ["M9", 208.560, 114.660], ["M9", 212.560, 114.660], ["M9", 216.560, 114.660], ["M9", 220.560, 114.660], ["M9", 208.560, 164.660], ["M9", 212.560, 164.660], ["M9", 216.560, 164.660], ["M9", 220.560, 164.660], ["M9", 208.560, 214.660], ["M9", 212.560, 214.660], ["M9", 216.560, 214.660], ["M9", 220.560, 214.660], ["M9", 260.560, 14.660], ["M9", 264.560, 14.660], ["M9", 268.560, 14.660], ["M9", 272.560, 14.660], ["M9", 260.560, 64.660], ["M9", 264.560, 64.660], ["M9", 268.560, 64.660], ["M9", 272.560, 64.660], ["M9", 260.560, 114.660], ["M9", 264.560, 114.660], ["M9", 268.560, 114.660], ["M9", 272.560, 114.660], ["M9", 260.560, 164.660], ["M9", 264.560, 164.660], ["M9", 268.560, 164.660], ["M9", 272.560, 164.660], ["M9", 260.560, 214.660], ["M9", 264.560, 214.660], ["M9", 268.560, 214.660], ["M9", 272.560, 214.660], ["M9", 308.560, 14.660], ["M9", 312.560, 14.660], ["M9", 316.560, 14.660], ["M9", 320.560, 14.660], ["M9", 308.560, 64.660], ["M9", 312.560, 64.660], ["M9", 316.560, 64.660], ["M9", 320.560, 64.660], ["M9", 308.560, 114.660], ["M9", 312.560, 114.660], ["M9", 316.560, 114.660], ["M9", 320.560, 114.660], ["M9", 308.560, 164.660], ["M9", 312.560, 164.660], ["M9", 316.560, 164.660], ["M9", 320.560, 164.660], ["M9", 308.560, 214.660], ["M9", 312.560, 214.660], ["M9", 316.560, 214.660], ["M9", 320.560, 214.660], ["M9", 360.560, 14.660], ["M9", 364.560, 14.660], ["M9", 368.560, 14.660], ["M9", 372.560, 14.660], ["M9", 360.560, 64.660], ["M9", 364.560, 64.660], ["M9", 368.560, 64.660], ["M9", 372.560, 64.660], ["M9", 360.560, 114.660], ["M9", 364.560, 114.660], ["M9", 368.560, 114.660], ["M9", 372.560, 114.660], ["M9", 360.560, 164.660], ["M9", 364.560, 164.660], ["M9", 368.560, 164.660], ["M9", 372.560, 164.660], ["M9", 360.560, 214.660], ["M9", 364.560, 214.660], ["M9", 368.560, 214.660], ["M9", 372.560, 214.660]]
-sources.VSS = [["M9", 34.560, 39.660], ["M9", 38.560, 39.660], ["M9", 42.560, 39.660], ["M9", 46.560, 39.660], ["M9", 34.560, 89.660], ["M9", 38.560, 89.660], ["M9", 42.560, 89.660], ["M9", 46.560, 89.660], ["M9", 34.560, 139.660], ["M9", 38.560, 139.660], ["M9", 42.560, 139.660], ["M9", 46.560, 139.660], ["M9", 34.560, 189.660], ["M9", 38.560, 189.660], ["M9", 42.560, 189.660], ["M9", 46.560, 189.660], ["M9", 82.560, 39.660], ["M9", 86.560, 39.660], ["M9", 90.560, 39.660], ["M9", 94.560, 39.660], ["M9", 82.560, 89.660], ["M9", 86.560, 89.660], ["M9", 90.560, 89.660], ["M9", 94.560, 89.660], ["M9", 82.560, 139.660], ["M9", 86.560, 139.660], ["M9", 90.560, 139.660], ["M9", 94.560, 139.660], ["M9", 82.560, 189.660], ["M9", 86.560, 189.660], ["M9", 90.560, 189.660], ["M9", 94.560, 189.660], ["M9", 134.560, 39.660], ["M9", 138.560, 39.660], ["M9", 142.560, 39.660], ["M9", 146.560, 39.660], ["M9", 134.560, 89.660], ["M9", 138.560, 89.660], ["M9", 142.560, 89.660], ["M9", 146.560, 89.660], ["M9", 134.560, 139.660], ["M9", 138.560, 139.660], ["M9", 142.560, 139.660], ["M9", 146.560, 139.660], ["M9", 134.560, 189.660], ["M9", 138.560, 189.660], ["M9", 142.560, 189.660], ["M9", 146.560, 189.660], ["M9", 182.560, 39.660], ["M9", 186.560, 39.660], ["M9", 190.560, 39.660], ["M9", 194.560, 39.660], ["M9", 182.560, 89.660], ["M9", 186.560, 89.660], ["M9", 190.560, 89.660], ["M9", 194.560, 89.660], ["M9", 182.560, 139.660], ["M9", 186.560, 139.660], ["M9", 190.560, 139.660], ["M9", 194.560, 139.660], ["M9", 182.560, 189.660], ["M9", 186.560, 189.660], ["M9", 190.560, 189.660], ["M9", 194.560, 189.660], ["M9", 234.560, 39.660], ["M9", 238.560, 39.660], ["M9", 242.560, 39.660], ["M9", 246.560, 39.660], ["M9", 234.560, 89.660], ["M9", 238.560, 89.660], ["M9", 242.560, 89.660], ["M9", 246.560, 89.660], ["M9", 234.560, 139.660], ["M9", 238.560, 139.660], ["M9", 242.560, 139.660], ["M9", 246.560, 139.660], ["M9", 234.560, 189.660], ["M9", 238.560, 189.660], ["M9", 242.560, 189.660], ["M9", 246.560, 189.660], ["M9", 282.560, 39.660], ["M9", 286.560, 39.660], ["M9", 290.560, 39.660], ["M9", 294.560, 39.660], ["M9", 282.560, 89.660], ["M9", 286.560, 89.660], ["M9", 290.560, 89.660], ["M9", 294.560, 89.660], ["M9", 282.560, 139.660], ["M9", 286.560, 139.660], ["M9", 290.560, 139.660], ["M9", 294.560, 139.660], ["M9", 282.560, 189.660], ["M9", 286.560, 189.660], ["M9", 290.560, 189.660], ["M9", 294.560, 189.660], ["M9", 334.560, 39.660], ["M9", 338.560, 39.660], ["M9", 342.560, 39.660], ["M9", 346.560, 39.660], ["M9", 334.560, 89.660], ["M9", 338.560, 89.660], ["M9", 342.560, 89.660], ["M9", 346.560, 89.660], ["M9", 334.560, 139.660], ["M9", 338.560, 139.660], ["M9", 342.560, 139.660], ["M9", 346.560, 139.660], ["M9", 334.560, 189.660], ["M9", 338.560, 189.660], ["M9", 342.560, 189.660], ["M9", 346.560, 189.660]]
+sources.VSS = [["M9", 34.560, 39.660], ["M9", 38.560, 39.660], ["M9", 42.560, 39.660], ["M9", 46.560, 39.660], ["M9", 34.560, 89.660], ["M9", 38.560, 89.660], ["M9", 42.560, 89.660], ["M9", 46.560, 89.660], ["M9", 34.560, 139.660], ["M9", 38.560, 139.660], ["M9", 42.560, 139.660], ["M9", 46.560, 139.660], ["M9", 34.560, 189.660], ["M9", 38.560, 189.660], ["M9", 42.560, 189.660], ["M9", 46.560, 189.660], ["M9", 34.560, 239.660], ["M9", 38.560, 239.660], ["M9", 42.560, 239.660], ["M9", 46.560, 239.660], ["M9", 82.560, 39.660], ["M9", 86.560, 39.660], ["M9", 90.560, 39.660], ["M9", 94.560, 39.660], ["M9", 82.560, 89.660], ["M9", 86.560, 89.660], ["M9", 90.560, 89.660], ["M9", 94.560, 89.660], ["M9", 82.560, 139.660], ["M9", 86.560, 139.660], ["M9", 90.560, 139.660], ["M9", 94.560, 139.660], ["M9", 82.560, 189.660], ["M9", 86.560, 189.660], ["M9", 90.560, 189.660], ["M9", 94.560, 189.660], ["M9", 82.560, 239.660], ["M9", 86.560, 239.660], ["M9", 90.560, 239.660], ["M9", 94.560, 239.660], ["M9", 134.560, 39.660], ["M9", 138.560, 39.660], ["M9", 142.560, 39.660], ["M9", 146.560, 39.660], ["M9", 134.560, 89.660], ["M9", 138.560, 89.660], ["M9", 142.560, 89.660], ["M9", 146.560, 89.660], ["M9", 134.560, 139.660], ["M9", 138.560, 139.660], ["M9", 142.560, 139.660], ["M9", 146.560, 139.660], ["M9", 134.560, 189.660], ["M9", 138.560, 189.660], ["M9", 142.560, 189.660], ["M9", 146.560, 189.660], ["M9", 134.560, 239.660], ["M9", 138.560, 239.660], ["M9", 142.560, 239.660], ["M9", 146.560, 239.660], ["M9", 182.560, 39.660], ["M9", 186.560, 39.660], ["M9", 190.560, 39.660], ["M9", 194.560, 39.660], ["M9", 182.560, 89.660], ["M9", 186.560, 89.660], ["M9", 190.560, 89.660], ["M9", 194.560, 89.660], ["M9", 182.560, 139.660], ["M9", 186.560, 139.660], ["M9", 190.560, 139.660], ["M9", 194.560, 139.660], ["M9", 182.560, 189.660], ["M9", 186.560, 189.660], ["M9", 190.560, 189.660], ["M9", 194.560, 189.660], ["M9", 182.560, 239.660], ["M9", 186.560, 239.660], ["M9", 190.560, 239.660], ["M9", 194.560, 239.660], ["M9", 234.560, 39.660], ["M9", 238.560, 39.660], ["M9", 242.560, 39.660], ["M9", 246.560, 39.660], ["M9", 234.560, 89.660], ["M9", 238.560, 89.660], ["M9", 242.560, 89.660], ["M9", 246.560, 89.660], ["M9", 234.560, 139.660], ["M9", 238.560, 139.660], ["M9", 242.560, 139.660], ["M9", 246.560, 139.660], ["M9", 234.560, 189.660], ["M9", 238.560, 189.660], ["M9", 242.560, 189.660], ["M9", 246.560, 189.660], ["M9", 234.560, 239.660], ["M9", 238.560, 239.660], ["M9", 242.560, 239.660], ["M9", 246.560, 239.660], ["M9", 282.560, 39.660], ["M9", 286.560, 39.660], ["M9", 290.560, 39.660], ["M9", 294.560, 39.660], ["M9", 282.560, 89.660], ["M9", 286.560, 89.660], ["M9", 290.560, 89.660], ["M9", 294.560, 89.660], ["M9", 282.560, 139.660], ["M9", 286.560, 139.660], ["M9", 290.560, 139.660], ["M9", 294.560, 139.660], ["M9", 282.560, 189.660], ["M9", 286.560, 189.660], ["M9", 290.560, 189.660], ["M9", 294.560, 189.660], ["M9", 282.560, 239.660], ["M9", 286.560, 239.660], ["M9", 290.560, 239.660], ["M9", 294.560, 239.660], ["M9", 334.560, 39.660], ["M9", 338.560, 39.660], ["M9", 342.560, 39.660], ["M9", 346.560, 39.660], ["M9", 334.560, 89.660], ["M9", 338.560, 89.660], ["M9", 342.560, 89.660], ["M9", 346.560, 89.660], ["M9", 334.560, 139.660], ["M9", 338.560, 139.660], ["M9", 342.560, 139.660], ["M9", 346.560, 139.660], ["M9", 334.560, 189.660], ["M9", 338.560, 189.660], ["M9", 342.560, 189.660], ["M9", 346.560, 189.660], ["M9", 334.560, 239.660], ["M9", 338.560, 239.660], ["M9", 342.560, 239.660], ["M9", 346.560, 239.660]]
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -62,7 +62,12 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
     set x [expr {$x0 + ($column + $offset) * $pitch + $pitch / 4.0}]
     for {set row 0} {$y0 + ($row + $offset) * $pitch < $y1} {incr row} {
       set y [expr {$y0 + ($row + $offset) * $pitch + $pitch / 4.0}]
-      if {$y > $y1 - 1.0} {
+      # A pad feeds the straps under its centre wherever that centre lies
+      # on the core, which the M9 straps span from edge to edge. VSS's top
+      # row stands 0.1 um inside the core's north edge (239.66 um from the die's
+      # south-west corner); up to R26 a rule that kept centres 1 um inside
+      # left it out, so that VSS was fed 50 um short of that edge.
+      if {$y > $y1} {
         continue
       }
       foreach strap $straps {
