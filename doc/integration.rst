@@ -328,13 +328,20 @@ that it covers, at its centre. ``signoff/iltx.toml`` lists the feed points
      - x = 14.66 + 50i for i = 0 to 7, y = 14.66 + 50j for j = 0 to 4
      - 160
    * - VSS
-     - 28, in 7 columns and 4 rows
-     - x = 39.66 + 50i for i = 0 to 6, y = 39.66 + 50j for j = 0 to 3
-     - 112
+     - 35, in 7 columns and 5 rows
+     - x = 39.66 + 50i for i = 0 to 6, y = 39.66 + 50j for j = 0 to 4
+     - 140
 
-The pattern starts at the core's south-west corner, so the narrower core of
-the new outline keeps these pads. VSS has fewer pads because its next column
-and row fall on or beyond the core's east and north edges.
+The pattern starts at the core's south-west corner. A pad counts where its
+centre lies on the core, which the M9 straps span from edge to edge. VSS's
+eighth column would stand beyond the die, so VSS has seven columns. Its top
+row, at y = 239.66 um, stands 0.1 um inside the core's north edge and
+reaches 5.7 um beyond the die's: the chip's grid must give those seven pads
+too, and connect each to the block's straps under its centre. Without that
+row the north edge lies 50 um from the nearest VSS pad, and the drop there
+rose from 2.24% to 3.41% in the estimate on R26's tree database
+(``make ir-drop IR_STAGE=4_cts``, ``runs/r26_spread_chains.rst``). Up to
+R26 the block assumed no pad there.
 
 The block's static drop limit is 3% of the supply on each rail (specification,
 "Floorplan"), computed with the block fed at these points and the feed points

@@ -420,7 +420,11 @@ no other horizontal layer. That costs drop: the placement estimate rose from
 full read rate, and 2 mW for each row-store macro), so the straps are widest
 and densest over the band. The static drop limit is 3% of the supply on each
 rail, computed with the block fed from pads on its M9 straps at the chip's
-bump pitch.
+bump pitch: 16 um pads, each rail's on a 50 um grid from the core's
+south-west corner, VSS offset by half a pitch in both directions, and every
+pad whose centre lies on the core, VSS's top row 0.1 um inside its north
+edge among them (40 pads for VDD, 35 for VSS; the positions are in the
+integration notes, "Power").
 
 Clocks. Each clock has its own tree. The macros' clock pins are taken off the
 tree builder's macro tree and hung on the register tree with their clock

@@ -115,3 +115,36 @@ defaults. Its first pass:
 (R24: 52,341 in 52 min, peak 47.6 GB.) The route had not ended when this
 record was written, and the session's end stops it; the tree and
 global-route databases are stamped and the route resumes from them.
+
+Second build on a new machine
+-----------------------------
+
+The build folder did not survive into the next session, whose machine was
+new, so R26 was built again from committed files with ``make flow-stages
+FLOW_THROUGH=grt FLOW_THREADS=8``. Every stage came out with the keys
+above. This machine ran the stages at about the speed of R24's (synth
+412 s, floorplan 83 s, place 1,265 s, cts 2,555 s), not of the first R26
+build's.
+
+VSS feed at the north edge
+--------------------------
+
+``make ir-drop IR_STAGE=4_cts`` on the tree database (every net at activity
+0.5, the macros at their full-rate power, 0.251 W; placement parasitics)
+read VDD 1.91% (12.1 mV) and VSS 3.41% (21.5 mV) at (96.9, 238.1) um, the
+top row of the channel between the two row-store macros, where R17's
+sign-off run and R24's routed database put the worst point too. The VSS
+pads' top row there is 50 um south of the north edge, where VDD has one
+25 um south of it.
+
+That row was missing from the feed points. Each rail's pads stand on a
+50 um grid from the core's south-west corner, VSS offset by half a pitch,
+so VSS's fifth row has its centres at y = 239.66 um, 0.1 um inside the
+core's north edge, on the M9 straps, which run to 239.77 um. The script
+kept only centres more than 1 um inside the edge and so left the row out,
+and the integration notes said that it fell on or beyond the edge. With the
+row counted (140 VSS feed points in place of 112, ``flow/scripts/ir_drop.tcl``
+and ``signoff/iltx.toml``), the same estimate on the same database reads
+VSS 2.24% (14.1 mV), worst at the same spot. The chip's grid must give those
+seven pads and join them to the block's straps; the specification
+("Floorplan", power) and the integration notes ("Power") now say so.
