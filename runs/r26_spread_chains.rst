@@ -104,17 +104,124 @@ Layer use at global route is within 0.2 points of R24's (M2 46.12%, M3
 Detailed route
 --------------
 
-The router started at 15:27 at 14 threads with jemalloc, at the flow's
-defaults. Its first pass:
+The router runs at 14 threads with jemalloc, at the flow's defaults. In the
+first build it started at 15:27 and its first pass left 52,726 violations in
+20 min at a peak of 47.8 GB; that session ended in the second pass. The
+second build (below) routed to its end with ``make flow-stages
+FLOW_THROUGH=route FLOW_THREADS=14``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - R24, violations after it
+     - R26, violations after it
+     - R26, wall time
+   * - 0
+     - 52,341
+     - 52,726
+     - 38 min 30 s
+   * - 1
+     - 5,713
+     - 5,698
+     - 43 min 9 s
+   * - 2
+     - 3,852
+     - 3,952
+     - 21 min 7 s
+   * - 3
+     - 136
+     - 137
+     - 12 min 5 s
+   * - 4
+     - 14
+     - 1
+     - 2 min 37 s
+   * - 5 to 63
+     - 13, 13, then 0 after the eighth
+     - 1 in every pass, about 10 s each
+     -
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 52726.
-   [INFO DRT-0267] cpu time = 04:20:39, elapsed time = 00:20:17, memory = 4537.59 (MB), peak = 47815.48 (MB)
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M2
+   Metal Spacing        1
+   Total wire length = 1647521 um.
+   [INFO ANT-0002] Found 0 net violations.
+   5_2_route                       7700          47799
 
-(R24: 52,341 in 52 min, peak 47.6 GB.) The route had not ended when this
-record was written, and the session's end stops it; the tree and
-global-route databases are stamped and the route resumes from them.
+The stage took 7,705 s (R24: 10,610 s), peak 47.8 GB, and left one marker:
+M2 metal spacing at (155.62, 108.99) um between the buffer macro
+``u_buffer/g_bank[3].u_low/u_macro`` and the net
+``u_buffer/bank_data[1735]`` at its pin edge, which the router did not
+clear in 59 passes. There is no antenna violation. The route ECO's router
+works on the same marker.
+
+Routed and extracted
+--------------------
+
+The route ECO stage extracts the routed database in a session of its own
+and reads it before any repair:
+
+.. code-block:: text
+
+   Timing routed, before the ECO, slow: setup WNS -31.9 ps, TNS -1.6 ns; hold WNS -1.9 ps, TNS -0.0 ns
+   Timing routed, before the ECO, fast: setup WNS 268.4 ps, TNS 0.0 ns; hold WNS -21.8 ps, TNS -0.1 ns
+   Timing routed, before the ECO: 145 setup and 16 hold endpoints violated
+
+R24 read setup -51.3 ps at SS (343 endpoints, -5.3 ns) and hold -25.0 ps at
+FF here. Against R26's own estimate at global route (-2.7 ps, hold
++14.3 ps and +9.6 ps), extraction takes 29 ps of setup at SS and 31 ps of
+hold at FF.
+
+``make clock-report CLOCK_STAGE=5_2_route_routed``, with the same SPEF
+linked as ``5_2_route_routed.spef``:
+
+.. code-block:: text
+
+   ok:   18 macros lead the registers by 50 +/- 20 ps at slow
+   clock      corner registers      min     mean      max     skew   offset
+   core_clk   slow       2286    340.0    363.4    398.4     58.4     34.9
+   core_clk   fast       2286    229.6    245.7    270.1     40.4     24.0
+   rx_clk     slow       1184    324.4    365.9    423.5     99.0     57.6
+   rx_clk     fast       1184    219.8    258.8    315.7     95.9     56.8
+   reg_clk    slow         79    105.7    109.3    113.8      8.1      4.5
+   reg_clk    fast         79     65.0     68.6     73.4      8.4      4.8
+   FAIL: rx_clk port registers at slow reach 57.6 ps from the mean, window 50.0 ps
+   FAIL: rx_clk port registers at fast reach 56.8 ps from the mean, window 50.0 ps
+
+All 18 macro leads now pass on a routed database (R24's routed database
+had ``g_bank[6].u_low`` at 28.7 ps). The rx port registers reach 57.6 ps
+from the mean at SS, where R24's routed database read 65.0 ps, so spreading
+the chains gained 7.4 ps and is not enough. The cause is in the estimate
+the port clock step balances against: it put the rx mean at 390.4 ps at
+SS, and routed and extracted the mean is 365.9 ps, 24.5 ps earlier, while
+the delay chains, whose delay is mostly the buffers' own, keep their
+registers about as late as estimated (423.5 ps against 390.4 + 47.8 =
+438.2 ps). The step therefore needs either a parasitic estimate of the
+tree that matches extraction or room for the difference; neither is in
+the flow yet.
+
+Route ECO
+---------
+
+With the cells that its repair leaves unchanged locked while it legalizes
+(``ECO_LOCK_UNCHANGED``, first run here):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 23 buffers in 20 nets.
+   [INFO RSZ-0094] Found 224 endpoints with setup violations.
+   [INFO RSZ-0046] Found 170 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 51 hold buffers.
+   route_eco: 162395 unchanged cells locked for legalization
+   route_eco: 498 nets to reroute, 231 of them new
+
+The repair's own estimate ends at setup +6.0 ps (73 cells resized, 21
+buffers inserted on setup paths) and hold +10.0 ps at SS. R24's ECO, with
+every cell free, rerouted 1,280 nets (324 new); with the unchanged cells
+locked, 498 nets lose their wires.
 
 Second build on a new machine
 -----------------------------

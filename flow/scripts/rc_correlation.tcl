@@ -13,7 +13,7 @@
 #              corner, both ways, with its routed length on each layer
 #   paths.csv  the RC_PATHS worst setup endpoints at SS after extraction,
 #              with slack, data arrival, launch clock latency, capture
-#              clock arrival and pessimism removal both ways
+#              clock arrival and required time both ways
 # and prints the totals and the ratios by layer. It changes no database.
 #
 # RC_INPUT (default 5_2_route_routed.odb), RC_SPEF (default
@@ -87,7 +87,7 @@ proc wire_caps {nets scene} {
 }
 
 # Each endpoint's worst setup path at the slow corner: slack, data arrival,
-# launch clock latency, capture clock arrival and pessimism removal, in ps
+# launch clock latency, capture clock arrival and required time, in ps
 proc endpoint_figures {pins corner} {
   set rows {}
   foreach pin $pins {
@@ -101,7 +101,7 @@ proc endpoint_figures {pins corner} {
       [expr {[$end data_arrival_time] * 1e12}] \
       [expr {[$end source_clk_latency] * 1e12}] \
       [expr {[$end target_clk_delay] * 1e12}] \
-      [expr {[$end check_crpr] * 1e12}]]
+      [expr {[$end data_required_time] * 1e12}]]
   }
   return $rows
 }
@@ -132,7 +132,7 @@ set ext_rows [endpoint_figures $pins $slow]
 estimate_parasitics -global_routing
 set est_rows [endpoint_figures $pins $slow]
 
-set fields {slack arrival launch_latency capture_clock crpr}
+set fields {slack arrival launch_latency capture_clock required}
 set f [open $out/paths.csv w]
 puts $f "endpoint,[join [lmap x $fields {string cat ${x}_estimate_ps}] ,],[join [lmap x $fields {string cat ${x}_extracted_ps}] ,]"
 set sums {0 0 0 0 0}
@@ -143,7 +143,7 @@ foreach pin $pins e $est_rows x $ext_rows {
 close $f
 set n [llength $pins]
 if { $n > 0 } {
-  puts [format "rc_correlation: %d worst endpoints at %s, extracted less estimated on average: slack %.1f ps, data arrival %.1f ps (launch clock latency %.1f ps of it), capture clock %.1f ps, pessimism removal %.1f ps" \
+  puts [format "rc_correlation: %d worst endpoints at %s, extracted less estimated on average: slack %.1f ps, data arrival %.1f ps (launch clock latency %.1f ps of it), capture clock %.1f ps, required time %.1f ps" \
     $n $slow {*}[lmap sum $sums {expr {$sum / $n}}]]
 }
 
