@@ -91,9 +91,9 @@ proc wire_caps {nets scene} {
 proc endpoint_figures {pins corner} {
   set rows {}
   foreach pin $pins {
-    set ends [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner]
+    set ends [find_timing_paths -to $pin -path_delay max -corner $corner]
     if { [llength $ends] == 0 } {
-      error "rc_correlation: no path to $pin"
+      error "rc_correlation: no path to [get_full_name $pin]"
     }
     set end [lindex $ends 0]
     lappend rows [list \
@@ -124,7 +124,7 @@ set paths [find_timing_paths -path_delay max -group_path_count $npaths \
   -endpoint_path_count 1 -sort_by_slack -corner $slow]
 set pins {}
 foreach path $paths {
-  lappend pins [get_full_name [[$path vertex] pin]]
+  lappend pins [[$path vertex] pin]
 }
 set ext_rows [endpoint_figures $pins $slow]
 
@@ -137,7 +137,7 @@ set f [open $out/paths.csv w]
 puts $f "endpoint,[join [lmap x $fields {string cat ${x}_estimate_ps}] ,],[join [lmap x $fields {string cat ${x}_extracted_ps}] ,]"
 set sums {0 0 0 0 0}
 foreach pin $pins e $est_rows x $ext_rows {
-  puts $f "$pin,[join [lmap v $e {format %.1f $v}] ,],[join [lmap v $x {format %.1f $v}] ,]"
+  puts $f "[get_full_name $pin],[join [lmap v $e {format %.1f $v}] ,],[join [lmap v $x {format %.1f $v}] ,]"
   set sums [lmap sum $sums ev $e xv $x {expr {$sum + $xv - $ev}}]
 }
 close $f
