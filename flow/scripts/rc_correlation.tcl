@@ -10,7 +10,7 @@
 # SPEF that flow/scripts/route_eco_extract.tcl extracted from the same
 # database. It writes, under RC_OUT:
 #   nets.csv   each signal and clock net's wire capacitance at the slow
-#              corner, both ways, with its routed length on each layer
+#              corner, both ways, with its routed length
 #   paths.csv  the RC_PATHS worst setup endpoints at SS after extraction,
 #              with slack, data arrival, launch clock latency, capture
 #              clock arrival and required time both ways
@@ -45,22 +45,13 @@ set slow [lindex [sta::scenes] 0]
 set scene [sta::find_scene $slow]
 puts "rc_correlation: slow corner $slow"
 
-# Routed length of each signal net by routing layer, from its wires
-proc net_layers {net} {
-  set lengths [dict create]
+# Routed length of a net, from its wires
+proc net_length {net} {
   set wire [$net getWire]
   if { $wire eq "NULL" } {
-    return $lengths
+    return 0
   }
-  foreach shape [$wire getShapes] {
-    if { [$shape isVia] } { continue }
-    set layer [[$shape getTechLayer] getName]
-    set w [expr {[$shape xMax] - [$shape xMin]}]
-    set h [expr {[$shape yMax] - [$shape yMin]}]
-    set len [expr {max($w, $h) - min($w, $h)}]
-    dict incr lengths $layer $len
-  }
-  return $lengths
+  return [$wire getLength]
 }
 
 set nets {}
@@ -148,39 +139,31 @@ if { $n > 0 } {
 }
 
 set f [open $out/nets.csv w]
-set layers {M1 M2 M3 M4 M5 M6 M7}
-puts $f "net,cap_estimate_fF,cap_extracted_fF,length_um,[join $layers ,]"
+puts $f "net,type,cap_estimate_fF,cap_extracted_fF,length_um"
 set sum_est 0.0
 set sum_ext 0.0
 set clock_est 0.0
 set clock_ext 0.0
-set by_layer [dict create]
+# Signal nets by routed length: under 10 um, 10 to 50 um, over 50 um
+set bins {10 50 1e9}
+set bin_sums {{0 0 0} {0 0 0} {0 0 0}}
 foreach net $nets e $est_caps x $ext_caps {
-  set lengths [net_layers $net]
-  set total 0
-  set row {}
-  foreach layer $layers {
-    set len [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0}]
-    incr total $len
-    lappend row [format "%.2f" [expr {double($len) / $dbu}]]
-  }
-  puts $f [format "%s,%.3f,%.3f,%.2f,%s" [$net getName] [expr {$e * 1e15}] [expr {$x * 1e15}] \
-    [expr {double($total) / $dbu}] [join $row ,]]
+  set length [expr {double([net_length $net]) / $dbu}]
+  set type [$net getSigType]
+  puts $f [format "%s,%s,%.3f,%.3f,%.2f" [$net getName] $type [expr {$e * 1e15}] [expr {$x * 1e15}] $length]
   if { $e < 0 || $x < 0 } { continue }
-  if { [$net getSigType] eq "CLOCK" } {
+  if { $type eq "CLOCK" } {
     set clock_est [expr {$clock_est + $e}]
     set clock_ext [expr {$clock_ext + $x}]
     continue
   }
   set sum_est [expr {$sum_est + $e}]
   set sum_ext [expr {$sum_ext + $x}]
-  # Nets that run mostly on one layer tell that layer's ratio
-  foreach layer $layers {
-    if { ![dict exists $lengths $layer] || $total == 0 } { continue }
-    if { [dict get $lengths $layer] >= 0.8 * $total } {
-      set layer_sums [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : {0 0 0}}]
-      lassign $layer_sums se sx sn
-      dict set by_layer $layer [list [expr {$se + $e}] [expr {$sx + $x}] [expr {$sn + 1}]]
+  for {set i 0} {$i < 3} {incr i} {
+    if { $length < [lindex $bins $i] } {
+      lassign [lindex $bin_sums $i] se sx sn
+      lset bin_sums $i [list [expr {$se + $e}] [expr {$sx + $x}] [expr {$sn + 1}]]
+      break
     }
   }
 }
@@ -192,10 +175,9 @@ if { $clock_est > 0 } {
   puts [format "rc_correlation: wire capacitance at %s, clock nets: estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
     $slow [expr {$clock_est * 1e12}] [expr {$clock_ext * 1e12}] [expr {$clock_ext / $clock_est}]]
 }
-foreach layer $layers {
-  if { ![dict exists $by_layer $layer] } { continue }
-  lassign [dict get $by_layer $layer] e x n
-  puts [format "rc_correlation: nets with 80%% of their length on %s: %d, estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
-    $layer $n [expr {$e * 1e12}] [expr {$x * 1e12}] [expr {$e > 0 ? $x / $e : 0}]]
+foreach label {"under 10 um" "10 to 50 um" "over 50 um"} sums $bin_sums {
+  lassign $sums e x n
+  puts [format "rc_correlation: signal nets routed %s: %d, estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
+    $label $n [expr {$e * 1e12}] [expr {$x * 1e12}] [expr {$e > 0 ? $x / $e : 0}]]
 }
 puts "rc_correlation: wrote $out/nets.csv and $out/paths.csv"

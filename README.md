@@ -9,7 +9,7 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Routed layout of R24 at the end of detailed routing, before the route ECO (make routed-image ROUTED_IMAGE_ODB=build/flow/results/asap7/iltx/base/5_2_route_routed.odb)](runs/routed.png)
+![Routed layout of R26 at the end of detailed routing, before the route ECO (make routed-image ROUTED_IMAGE_ODB=build/flow/results/asap7/iltx/base/5_2_route_routed.odb)](runs/routed.png)
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Every open item is
@@ -52,34 +52,29 @@ and the sign-off run on that layout ended SIGNOFF FAIL
 (`runs/r17_first_gds.rst`). Its timing audit, rerun with `patience = 3`,
 passes the clocks, sdc, constrained and exceptions checks.
 
-R24 is the current run, on 093d3e4 with R23's synthesis and placement.
-At its tree step `make clock-report` passes: all 18 macros lead the
-registers by 50 +/- 20 ps and every port register lies within 5% of its
-clock's period of the mean, the rx calendar's two late leaves now fed from
-the port through delay buffers. At global route it has no overflow, and
-the flow's estimate reads setup -7.0 ps and hold +10.2 ps at SS and
-+10.0 ps at FF. Its detailed route, at the flow's defaults and 14 threads
-with jemalloc, ended with no violation and no antenna after eight passes
-in 2 h 48 min (52,341 after the first), the first run to route clean, with
-the router's peak at 47.6 GB. Routed and extracted, it reads setup
--51.3 ps at SS and hold -25.0 ps at FF before the route ECO, whose repair
-meets both with its margins in its own estimate. The ECO's router (its
-first run stopped on DRT-1231, which the stage now handles) stalled at 735
-markers, and the final database reads setup -25.0 ps at SS (82 endpoints)
-and hold -5.2 ps at FF; no whole sign-off run has judged R24. Sign-off's
-drc and lvs pass on R24's clean route taken through the final stage
-without the ECO.
-Taken through the final stage without the ECO, the clean route reads a VSS
-drop of 3.29% (limit 3%) at the north edge in the flow's estimate, and the
-clock report on it fails the rx port registers behind the late leaves'
-delay chains (65.0 ps from the mean at SS, window 50) and one macro lead
-(28.7 ps, window 30 to 70) (`runs/r24_late_port_leaves.rst`). R26
-(`runs/r26_spread_chains.rst`) builds R24 again from an empty build folder
-with those delay chains spread from their feeds to their leaves, and the
-route ECO now locks the cells that its repair leaves unchanged while it
-legalizes (not yet run); R26 reads setup -2.7 ps and hold +14.3 ps at SS
-and +9.6 ps at FF at global route with no overflow, and its router's
-first pass left 52,726 violations; its route had not ended when recorded. R20
+R26 (`runs/r26_spread_chains.rst`) is the current run: R24 built again
+from committed files (the flow of cec4aa9), with the late rx leaves' delay
+chains spread from their feeds to their leaves. Its stage keys through
+global route repeat from one build to the next, and so do its figures:
+no overflow, setup -2.7 ps and hold +14.3 ps at SS and +9.6 ps at FF in the
+flow's estimate at global route. Its detailed route, at the flow's
+defaults and 14 threads with jemalloc, took 7,705 s (peak 47.8 GB, no
+antenna) and left one M2 spacing marker at a buffer macro's pin edge from
+its fifth pass to its last (R24 routed clean after eight). Routed and
+extracted it reads setup -31.9 ps at SS (145 endpoints; R24 -51.3 ps) and
+hold -21.8 ps at FF before the route ECO. On that database `make
+clock-report` passes all 18 macro leads and fails the rx port registers at
+57.6 ps from the mean at SS (window 50 ps; R24 65.0 ps), because routed the
+rx mean comes 24.5 ps earlier than the tree step estimated. The route ECO
+now locks the cells that its repair leaves unchanged while it legalizes,
+and reroutes 498 nets where R24's rerouted 1,280; its router had not ended
+when this was written, so no database of R26 has reached the final stage
+and no whole sign-off run has judged it. The feed points now count VSS's
+top pad row, 0.1 um inside the core's north edge, which the drop script had
+left out: on R26's tree database the VSS drop estimate reads 2.24% with it
+and 3.41% without it (limit 3%). The chip must give that row
+(`doc/integration.rst`, "Power").
+R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
 the north band's west end, and global route read -308.8 ps of setup with
