@@ -223,6 +223,55 @@ buffers inserted on setup paths) and hold +10.0 ps at SS. R24's ECO, with
 every cell free, rerouted 1,280 nets (324 new); with the unchanged cells
 locked, 498 nets lose their wires.
 
+Global-route estimate against extraction
+----------------------------------------
+
+``make rc-correlation`` (``flow/scripts/rc_correlation.tcl``, 2 threads)
+reads the routed database, routes it globally again with the flow's layer
+reserves, estimates every net from those routes as the flow does at global
+route, and then annotates the ECO stage's SPEF of the same database. The
+estimate gives back the flow's figures at global route (setup -2.7 ps, hold
++14.3 ps at SS and +9.6 ps at FF), and the SPEF the extracted ones above.
+For the 1,710 worst setup endpoints at SS after extraction (the 500 worst
+of each path group), extracted less estimated:
+
+.. code-block:: text
+
+   rc_correlation: 1710 worst endpoints at slow, extracted less estimated on average: slack 16.9 ps, data arrival -45.9 ps (launch clock latency 0.0 ps of it), capture clock -46.0 ps, required time -29.0 ps
+
+OpenSTA gives no separate launch latency with propagated clocks (it is in
+the data arrival). Over the 144 of those endpoints that fail after
+extraction (135 of them ``u_framer/carry_term`` and ``s4_data_term``,
+8 ``u_buffer/row_data``), slack moves by -25.0 ps on average: the capture
+clock comes 40.3 ps earlier, and the data arrival only 15.2 ps earlier.
+Extracted, the clock trees are faster than the estimate made them (the rx
+mean by 24.5 ps, above), while the data paths, launch clock included, gain
+less: on these paths about 25 ps of extra data delay against the estimate,
+if the launch clock moves as the capture clock does. Net by net, at SS:
+
+.. code-block:: text
+
+   rc_correlation: wire capacitance at slow, signal nets: estimate 306.5 pF, extracted 291.1 pF, ratio 0.950
+   rc_correlation: wire capacitance at slow, clock nets: estimate 9.2 pF, extracted 6.9 pF, ratio 0.748
+   rc_correlation: signal nets with an estimate under 1 fF: 114430, estimate 37.9 pF, extracted 21.9 pF, ratio 0.577
+   rc_correlation: signal nets with an estimate of 1 to 5 fF: 33655, estimate 76.7 pF, extracted 71.2 pF, ratio 0.929
+   rc_correlation: signal nets with an estimate over 5 fF: 15514, estimate 191.9 pF, extracted 198.1 pF, ratio 1.032
+
+The estimate overstates the clock nets' capacitance by a third, which is
+why the extracted trees are faster, and the short signal nets' by
+three quarters, while it understates the long signal nets' by 3%. The
+framer's failing paths are made of long nets, whose extra capacitance
+alone gives only part of the 25 ps; their wire resistance has not been
+compared yet. The estimate is thus pessimistic for clock wires and
+optimistic for the framer's wide data paths, and the flow's repair at
+global route and the port clock step at the tree both work against figures
+that extraction moves. A correction (layer figures for clock nets apart
+from signal nets, or a setup margin at global route of the size measured
+here) has not yet been tried. The script ran here for the first time; its
+first three runs stopped on faults of its own (a method that OpenSTA's
+path ends lack, an output port taken as a pin, and a wire length that odb
+returns as a pointer), each fixed before the next.
+
 Second build on a new machine
 -----------------------------
 
@@ -255,3 +304,17 @@ and ``signoff/iltx.toml``), the same estimate on the same database reads
 VSS 2.24% (14.1 mV), worst at the same spot. The chip's grid must give those
 seven pads and join them to the block's straps; the specification
 ("Floorplan", power) and the integration notes ("Power") now say so.
+
+The ECO's router, at 14 threads with jemalloc, left 3,544 markers after its
+first pass in 31 min 41 s (peak 47.2 GB; R24's ECO: 6,488 after 41 min 45 s),
+most of them M2 and M3 shorts (502 and 365), M2 end-of-line keep-outs (441)
+and M2 and M1 metal spacing (345 and 249):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3544.
+   [INFO DRT-0267] cpu time = 06:29:00, elapsed time = 00:31:41, memory = 2673.98 (MB), peak = 47180.17 (MB)
+
+The session's end stopped the ECO in its second pass, so the eco stage has
+no stamp and R26 has no final database; the route stage is stamped
+(``3500d2784468``), and the next run resumes at the ECO.

@@ -10,7 +10,7 @@
 # SPEF that flow/scripts/route_eco_extract.tcl extracted from the same
 # database. It writes, under RC_OUT:
 #   nets.csv   each signal and clock net's wire capacitance at the slow
-#              corner, both ways, with its routed length
+#              corner, both ways
 #   paths.csv  the RC_PATHS worst setup endpoints at SS after extraction,
 #              with slack, data arrival, launch clock latency, capture
 #              clock arrival and required time both ways
@@ -44,15 +44,6 @@ set dbu [$block getDefUnits]
 set slow [lindex [sta::scenes] 0]
 set scene [sta::find_scene $slow]
 puts "rc_correlation: slow corner $slow"
-
-# Routed length of a net, from its wires
-proc net_length {net} {
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    return 0
-  }
-  return [$wire getLength]
-}
 
 set nets {}
 foreach net [$block getNets] {
@@ -139,18 +130,18 @@ if { $n > 0 } {
 }
 
 set f [open $out/nets.csv w]
-puts $f "net,type,cap_estimate_fF,cap_extracted_fF,length_um"
+puts $f "net,type,cap_estimate_fF,cap_extracted_fF"
 set sum_est 0.0
 set sum_ext 0.0
 set clock_est 0.0
 set clock_ext 0.0
-# Signal nets by routed length: under 10 um, 10 to 50 um, over 50 um
-set bins {10 50 1e9}
+# Signal nets by their estimated wire capacitance: under 1 fF, 1 to 5 fF,
+# over 5 fF
+set bins {1e-15 5e-15 1}
 set bin_sums {{0 0 0} {0 0 0} {0 0 0}}
 foreach net $nets e $est_caps x $ext_caps {
-  set length [expr {double([net_length $net]) / $dbu}]
   set type [$net getSigType]
-  puts $f [format "%s,%s,%.3f,%.3f,%.2f" [$net getName] $type [expr {$e * 1e15}] [expr {$x * 1e15}] $length]
+  puts $f [format "%s,%s,%.3f,%.3f" [$net getName] $type [expr {$e * 1e15}] [expr {$x * 1e15}]]
   if { $e < 0 || $x < 0 } { continue }
   if { $type eq "CLOCK" } {
     set clock_est [expr {$clock_est + $e}]
@@ -160,7 +151,7 @@ foreach net $nets e $est_caps x $ext_caps {
   set sum_est [expr {$sum_est + $e}]
   set sum_ext [expr {$sum_ext + $x}]
   for {set i 0} {$i < 3} {incr i} {
-    if { $length < [lindex $bins $i] } {
+    if { $e < [lindex $bins $i] } {
       lassign [lindex $bin_sums $i] se sx sn
       lset bin_sums $i [list [expr {$se + $e}] [expr {$sx + $x}] [expr {$sn + 1}]]
       break
@@ -175,9 +166,9 @@ if { $clock_est > 0 } {
   puts [format "rc_correlation: wire capacitance at %s, clock nets: estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
     $slow [expr {$clock_est * 1e12}] [expr {$clock_ext * 1e12}] [expr {$clock_ext / $clock_est}]]
 }
-foreach label {"under 10 um" "10 to 50 um" "over 50 um"} sums $bin_sums {
+foreach label {"under 1 fF" "of 1 to 5 fF" "over 5 fF"} sums $bin_sums {
   lassign $sums e x n
-  puts [format "rc_correlation: signal nets routed %s: %d, estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
+  puts [format "rc_correlation: signal nets with an estimate %s: %d, estimate %.1f pF, extracted %.1f pF, ratio %.3f" \
     $label $n [expr {$e * 1e12}] [expr {$x * 1e12}] [expr {$e > 0 ? $x / $e : 0}]]
 }
 puts "rc_correlation: wrote $out/nets.csv and $out/paths.csv"
