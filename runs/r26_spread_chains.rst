@@ -259,7 +259,7 @@ if the launch clock moves as the capture clock does. Net by net, at SS:
 
 The estimate overstates the clock nets' capacitance by a third, which is
 why the extracted trees are faster, and the short signal nets' by
-three quarters, while it understates the long signal nets' by 3%. The
+about 70%, while it understates the long signal nets' by 3%. The
 framer's failing paths are made of long nets, whose extra capacitance
 alone gives only part of the 25 ps; their wire resistance has not been
 compared yet. The estimate is thus pessimistic for clock wires and

@@ -73,7 +73,13 @@ and no whole sign-off run has judged it. The feed points now count VSS's
 top pad row, 0.1 um inside the core's north edge, which the drop script had
 left out: on R26's tree database the VSS drop estimate reads 2.24% with it
 and 3.41% without it (limit 3%). The chip must give that row
-(`doc/integration.rst`, "Power").
+(`doc/integration.rst`, "Power"). `make rc-correlation` compares the
+flow's estimate at global route with extraction on the same routed
+database: the estimate overstates the clock nets' capacitance by a third,
+so the extracted trees run about 40 ps faster, and the framer's failing
+paths gain about 25 ps of data delay; the flow does not yet correct for
+either. The ECO's router left 3,544 markers after its first pass (R24's:
+6,488) and was stopped there by the session's end.
 R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
