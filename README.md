@@ -143,16 +143,16 @@ for `make model` only, rumur (Debian package).
 
 `build/` is best made a link to a folder on a large disk before the first run.
 
-The whole flow to global route takes about 2.5 hours at `FLOW_THREADS=10`
-(R15). Detailed routing takes about an hour a pass at 14 threads (R17), and
-the flow's default runs passes until the layout is clean. A run bounded in
-time may cap them with `DRT_ITERATIONS` (the router's last pass, counted
-from 0) and skip the antenna rounds after them with `DRT_ANTENNA_REPAIR=0`;
-R17 used both, and its layout is not clean. The router holds each batch
-of up to 1,024 work regions at about 30 MB each, and its memory peaked at
-47.7 GB, so give a 48 GB machine a swap file of 64 GB and run nothing else
-beside it. The time, threads and peak memory of each step of R17 are in
-`runs/stages/r17.csv`.
+The flow to global route took 1 h 54 min at `FLOW_THREADS=8` in R26's
+second build (6,862 s; 1 h 2 min on a faster machine in its first), and
+its detailed route, at the flow's default of passes until clean, 2 h 8 min
+at 14 threads with jemalloc (R26). A run bounded in time may cap the
+router's passes with `DRT_ITERATIONS` (its last pass, counted from 0) and
+skip the antenna rounds after them with `DRT_ANTENNA_REPAIR=0`; R17 used
+both, and its layout is not clean. The router's memory peaked at 47.8 GB
+at 14 threads, so give a 48 GB machine a swap file of 16 GB and run
+nothing heavy beside it. The time, threads and peak memory of each step
+are in `runs/stages/` (R17, R20, R23, R24).
 
 The sign-off crossing check takes the register port's handshake levels and
 the calendar bits as synchronizers and the held request fields and read data
