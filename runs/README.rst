@@ -250,5 +250,5 @@ this table.
      - -1.6 ns routed and extracted
      - +14.3 ps at SS, +9.6 ps at FF at global route (flow reading); -1.9 ps at SS, -21.8 ps at FF routed and extracted
      - 0
-     - 52,726 after the first pass, 1 from the fifth to the last (M2 spacing at a macro pin edge); the ECO's router 3,544 after its first pass
+     - 52,726 after the first pass, 1 from the fifth to the last (M2 spacing at a macro pin edge); the ECO's router 3,544 and 673 after its first two passes, then DRT-1231 and a second router run
      - 4,526 hold buffers at the tree step; the ECO reroutes 498 nets with unchanged cells locked

@@ -315,6 +315,18 @@ and M2 and M1 metal spacing (345 and 249):
    [INFO DRT-0199]   Number of violations = 3544.
    [INFO DRT-0267] cpu time = 06:29:00, elapsed time = 00:31:41, memory = 2673.98 (MB), peak = 47180.17 (MB)
 
-The session's end stopped the ECO in its second pass, so the eco stage has
-no stamp and R26 has no final database; the route stage is stamped
+Its second pass left 673 (R24's: 857). In its third pass the router stopped
+on DRT-1231, as R24's had, on a pin of a net that the repair had not
+touched, and the stage took that net's wires off and started the router
+again, as it is written to:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 673.
+   [ERROR DRT-1231] Pin u_sched/g_channel\[6\].words\[4\]$_DFFE_PP_/SE does not have access point
+   route_eco: router run 1 stopped on 1 pins without access point
+   route_eco: net39091 loses its wires, for pin u_sched/g_channel\[6\].words\[4\]$_DFFE_PP_/SE
+
+The session's end stopped the ECO in that second router run's first pass,
+so the eco stage has no stamp and R26 has no final database; the route stage is stamped
 (``3500d2784468``), and the next run resumes at the ECO.

@@ -78,8 +78,10 @@ flow's estimate at global route with extraction on the same routed
 database: the estimate overstates the clock nets' capacitance by a third,
 so the extracted trees run about 40 ps faster, and the framer's failing
 paths gain about 25 ps of data delay; the flow does not yet correct for
-either. The ECO's router left 3,544 markers after its first pass (R24's:
-6,488) and was stopped there by the session's end.
+either. The ECO's router left 3,544 markers after its first pass and 673 after
+its second (R24's: 6,488 and 857), then stopped on DRT-1231 at a pin of an
+untouched net and started again, as the stage is written to; the session's
+end stopped it there.
 R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
