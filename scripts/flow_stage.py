@@ -172,7 +172,8 @@ MAKE_VARIABLES = {
     "finish": ["FLOW_FILL"],
 }
 
-STAGE_FILES = {"eco": ["flow/scripts/route_eco_extract.tcl", "flow/scripts/route_eco.tcl"]}
+STAGE_FILES = {"eco": ["flow/scripts/route_eco_extract.tcl", "flow/scripts/route_eco.tcl",
+                       "flow/scripts/route_eco_clock.tcl"]}
 
 TOOLS = {
     "synth": [["yosys", "-V"], ["openroad", "-version"]],

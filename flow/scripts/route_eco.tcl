@@ -20,7 +20,8 @@
 # DRT_RESUME_ITERATIONS bounds the router (default 64, until clean);
 # ECO_ROUTE_RUNS bounds the router's restarts after DRT-1231 (default 6);
 # ECO_REROUTE_PINS lists pins whose nets lose their wires before routing;
-# ECO_STOP_BEFORE_ROUTE=1 writes the repaired database and stops there.
+# ECO_STOP_BEFORE_ROUTE=1 writes the repaired database and stops there;
+# ECO_PORT_CLOCK=1 and its settings: see flow/scripts/route_eco_clock.tcl.
 utl::set_metrics_stage "route_eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [expr {[env_var_exists_and_non_empty ROUTE_ECO_INPUT] ? $::env(ROUTE_ECO_INPUT) : "5_2_route.odb"}] 5_1_grt.sdc
@@ -109,6 +110,15 @@ log_cmd global_route -start_incremental
 estimate_parasitics -global_routing
 annotate $::env(RESULTS_DIR)/route_eco_before.spef
 timing_summary "routed, extracted parasitics over the estimates"
+
+# Port registers past their window, moved back by clock edits on the routed
+# database (flow/scripts/route_eco_clock.tcl). Off unless ECO_PORT_CLOCK=1:
+# its first trial on R26 timed the tree nets that it edited from the global
+# router's estimate and read the rx registers later, not earlier.
+if { [env_or ECO_PORT_CLOCK 0] } {
+  source [file join $script_dir route_eco_clock.tcl]
+  timing_summary "routed, after the port clock step"
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
