@@ -330,3 +330,45 @@ again, as it is written to:
 The session's end stopped the ECO in that second router run's first pass,
 so the eco stage has no stamp and R26 has no final database; the route stage is stamped
 (``3500d2784468``), and the next run resumes at the ECO.
+
+
+Port clock step on the routed database (trial, left off)
+--------------------------------------------------------
+
+The rx port registers' window fails on the routed database (57.6 ps from
+the rx mean at SS and 56.8 ps at FF, window 50 ps). A step that edits the
+tree on the routed, extracted database ahead of the ECO's repair was
+written and tried (``flow/scripts/route_eco_clock.tcl``, run with
+``ECO_PORT_CLOCK=1``, aim 42 ps). It lists the registers past the aim and
+the leaf that clocks them. None lies behind a delay chain of the tree
+step; all sit below fourteen ordinary leaves of the rx tree, from 2.7 to
+15.6 ps past the aim:
+
+.. code-block:: text
+
+   route_eco_clock: rx_clk registers under clkbuf_leaf_56_rx_clk are 15.6 ps past the aim with no delay chain; left as they are
+   route_eco_clock: rx_clk registers under clkbuf_leaf_55_rx_clk are 15.5 ps past the aim with no delay chain; left as they are
+   route_eco_clock: rx_clk registers under clkbuf_leaf_52_rx_clk are 15.2 ps past the aim with no delay chain; left as they are
+
+Its second part raises the mean instead: every leaf early enough for one
+more buffer gets a delay buffer in front of its input. Its first round
+gave 41 of the 108 rx leaves a buffer, and the registers then read 17.4 ps
+past the aim, not less:
+
+.. code-block:: text
+
+   route_eco_clock: rx_clk round 0: port registers 15.6 ps past the aim; gives 41 of 108 leaves a delay buffer
+   [WARNING STA-1651] build/flow/results/asap7/iltx/base/route_eco_before.spef line 9418866, clkbuf_leaf_34_rx_clk not connected to net clknet_3_5_1_rx_clk.
+   route_eco_clock: rx_clk round 0: delay a buffer slow 27.8 ps, fast 14.1 ps
+   route_eco_clock: rx_clk round 1: port registers 17.4 ps past the aim; gives 17 of 108 leaves a delay buffer
+
+Each tree net that hands a leaf's input to a new buffer no longer matches
+its extracted parasitics (STA-1651) and is timed from the global router's
+estimate, which overstates clock wires by a third on this design (above);
+the late leaves on those nets then read later. The ECO would also take those
+tree nets' wires off and route them again, so that their routed delay
+could not be known before the router ends. The trial was stopped in its
+second round and the step is left off (``ECO_PORT_CLOCK`` defaults to 0).
+The first attempt at the rx window on a routed database was R26's spread
+chains (above), and this is the second; the cause, the estimate of the clock
+wires at the tree step, is for the next run to correct at its source.
