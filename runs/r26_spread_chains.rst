@@ -372,3 +372,62 @@ second round and the step is left off (``ECO_PORT_CLOCK`` defaults to 0).
 The first attempt at the rx window on a routed database was R26's spread
 chains (above), and this is the second; the cause, the estimate of the clock
 wires at the tree step, is for the next run to correct at its source.
+
+
+Route ECO, second run: three router runs, three stops
+-----------------------------------------------------
+
+The eco stage ran again from the routed database (``make flow-stages
+FLOW_THROUGH=finish FLOW_THREADS=14``, the flow of 446c535, port clock step
+off), with ``ECO_REROUTE_PINS`` naming the pin that had stopped the first
+run's router. Its repair repeated the first run's to the figure (23 slew
+buffers; setup to +6.0 ps and hold to +10.0 ps in its own estimate; 162,395
+cells locked, 498 nets to reroute, 231 of them new), and the named net lost
+its wires before the router started.
+
+The router then stopped on DRT-1231 in the third pass of each run, every
+time on the pin of another net that the repair had not touched, and the
+stage started it again in the same session with that net's wires off, as
+it is written to. Each run in that session began worse than the one
+before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router run
+     - Pass 0
+     - Pass 1
+     - Stopped in pass 2 on
+   * - 1 (pass 0: 29 min 32 s, peak 47.8 GB)
+     - 3,563
+     - 679
+     - ``u_framer/buffer_data[1227]$_DFFE_PP_/D``
+   * - 2 (pass 0: 29 min 50 s)
+     - 4,240
+     - 1,353
+     - ``g_lane[9].u_lane/skid_data[49]$_DFFE_PP_/D``
+   * - 3
+     - 4,908
+     - 2,840 at 90% of the pass
+     - stopped by hand
+
+Each restart takes one more net's wires off, so the climb from 3,563 to
+4,908 markers in the first pass does not come from the nets themselves:
+the router leaves state behind it in the session when it stops. The run
+was stopped as not converging, at 4 h 21 min into the session, so R26
+still has no final database.
+
+A probe read the routed database and the ECO's repaired one
+(``5_2_route_eco_repaired.odb``) and listed, for each of the three pins
+that stopped a router run, its cell and every cell within 3 um of it that
+the ECO added, resized or moved. None had any: the three flip-flops and
+their neighbours are as routed, and the two D pins sit on two-pin nets
+from a neighbouring gate (``u_framer/_39570_``, ``g_lane[9].u_lane/_4898_``),
+the SE pin on a 41-pin scan-enable net. So the stops do not follow from the
+ECO's edits near them; they come from the router's third pass taking up
+untouched nets whose routed wires do not meet an access point of the
+session's own pin access.
+
+Next: restart the router in a new session on the repaired database, with
+every pin that has stopped a run named, in place of starting it again in
+the stopped session; a bounded trial of that is below.
