@@ -81,7 +81,16 @@ paths gain about 25 ps of data delay; the flow does not yet correct for
 either. The ECO's router left 3,544 markers after its first pass and 673 after
 its second (R24's: 6,488 and 857), then stopped on DRT-1231 at a pin of an
 untouched net and started again, as the stage is written to; the session's
-end stopped it there.
+end stopped it there. Run again (446c535), the ECO repeated its repair to
+the figure, and its router stopped on DRT-1231 in the third pass of each of
+three runs, each time on another untouched net, while its first-pass
+markers rose from 3,563 to 4,240 and 4,908 from one restart in the session
+to the next; it was stopped as not converging, so R26 has no final
+database yet. A port clock step on the routed database
+(`flow/scripts/route_eco_clock.tcl`, off unless `ECO_PORT_CLOCK=1`) was
+tried against the rx window and read the registers later, not earlier, since
+the tree nets that it edits lose their extracted parasitics; the cause,
+the clock wire estimate at the tree step, is open.
 R20
 (`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
 route: full via stacks over the row-store macros closed the M6 tracks at
