@@ -428,6 +428,16 @@ ECO's edits near them; they come from the router's third pass taking up
 untouched nets whose routed wires do not meet an access point of the
 session's own pin access.
 
-Next: restart the router in a new session on the repaired database, with
-every pin that has stopped a run named, in place of starting it again in
-the stopped session; a bounded trial of that is below.
+DRT-1231 says that the pin has no access point at all, not that one lies
+outside a region. The router's pin access runs in the ECO's session over a
+database whose other wires are already drawn, and a pin that the first
+route reached may then get none; passes 0 and 1 leave such a pin alone
+while its net keeps its wires, and the third pass, which takes up more of
+each region's nets, needs one. That reading is not yet tested.
+
+Next, in that order: restart the router in a new session on the repaired
+database, with every pin that has stopped a run named, in place of starting
+it again in the stopped session (a bounded trial is below); and run the
+router's pin access ahead of the first pass, list every pin on a routed net
+that it gives no access point, and take those nets' wires off too, so that
+no run meets one in its third pass.
