@@ -441,3 +441,42 @@ it again in the stopped session (a bounded trial is below); and run the
 router's pin access ahead of the first pass, list every pin on a routed net
 that it gives no access point, and take those nets' wires off too, so that
 no run meets one in its third pass.
+
+
+Router trial in a new session
+-----------------------------
+
+A bounded trial ran the router in a new OpenROAD session on the ECO's
+repaired database (``5_2_route_eco_repaired.odb``) at 14 threads with
+jemalloc. Before the first pass, the nets of the three pins that had
+stopped earlier runs lost their wires. Then ``detailed_route`` ran with the
+stage's arguments and ``-droute_end_iter 3``, and the script wrote no
+database. It was a script outside the repository, for this trial only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Wall time
+   * - 0
+     - 3,563
+     - 31 min 8 s (peak 47.8 GB)
+   * - 1
+     - 675
+     - 29 min 55 s
+   * - 2
+     - 597
+     - 4 min 59 s
+   * - 3
+     - running when this was written
+     -
+
+The first pass gave the count of the first router run in the stopped
+session again (3,563), where the restarts in that session had given 4,240
+and 4,908. So a restart inside a stopped session carries the stop's state
+into the next run. In this trial the third pass, where every earlier run
+had stopped, ended without DRT-1231. The eco stage should therefore start
+its router again in a new session, from the repaired database, with the
+stopping pins named. That is the change to make before the next ECO run.
+
