@@ -102,11 +102,31 @@ define ROUTE_ECO_STEP
 	test ! -e $(2).failed
 endef
 
-.PHONY: route-eco
+# When the router stops on a pin without access point (DRT-1231), the ECO
+# lists the pin, leaves the mark route_eco_restart and ends; the router then
+# runs again in a new session from the repaired database, up to
+# ECO_ROUTE_RUNS runs in all, each with a log of its own (route_eco_2.log
+# and on).
+ECO_ROUTE_RUNS ?= 4
+ROUTE_ECO_RESTART = $(FLOW_RESULTS)/route_eco_restart
+ROUTE_ECO_RUN ?= 2
+
+.PHONY: route-eco route-eco-rerun
 route-eco: route-malloc
 	mkdir -p $(FLOW_LOGS)
+	rm -f $(FLOW_LOGS)/route_eco_[0-9]*.log
 	$(call ROUTE_ECO_STEP,flow/scripts/route_eco_extract.tcl,$(ROUTE_ECO_EXTRACT_LOG),)
 	$(call ROUTE_ECO_STEP,flow/scripts/route_eco.tcl,$(ROUTE_ECO_LOG),$(ROUTE_ENV))
+	run=1; while test -e $(ROUTE_ECO_RESTART); do \
+	  run=$$((run + 1)); \
+	  if test $$run -gt $(ECO_ROUTE_RUNS); then \
+	    echo "route-eco: the router stopped on DRT-1231 in each of $(ECO_ROUTE_RUNS) runs" >&2; exit 1; \
+	  fi; \
+	  $(MAKE) --no-print-directory route-eco-rerun ROUTE_ECO_RUN=$$run || exit 1; \
+	done
+
+route-eco-rerun: route-malloc
+	$(call ROUTE_ECO_STEP,flow/scripts/route_eco.tcl,$(FLOW_LOGS)/route_eco_$(ROUTE_ECO_RUN).log,$(ROUTE_ENV) ECO_FROM_REPAIRED=1)
 
 # Fill, the final database and report, and the GDS
 finish:

@@ -94,7 +94,8 @@ OTHERS = {
             "reports/congestion.rpt", "reports/grt_antennas.log"],
     "route": ["logs/5_2_*", "reports/5_route_drc.rpt", "reports/drt_antennas.log"],
     "eco": ["results/5_2_route_eco_repaired.odb", "results/route_eco_*.spef",
-            "logs/route_eco.log", "logs/route_eco_extract.log", "reports/route_eco_*", "reports/congestion_route_eco.rpt"],
+            "results/route_eco_access_pins.txt", "results/route_eco_restart",
+            "logs/route_eco.log", "logs/route_eco_[0-9]*.log", "logs/route_eco_extract.log", "reports/route_eco_*", "reports/congestion_route_eco.rpt"],
     "finish": ["results/5_3_*", "results/5_route.*", "results/6_*", "logs/5_3_*", "logs/6_*",
                "reports/6_*", "reports/final_*", "objects/klayout*"],
 }
@@ -121,7 +122,7 @@ STEPS = {
     "cts": ["4_1_cts"],
     "grt": ["5_1_grt"],
     "route": ["5_2_route"],
-    "eco": ["route_eco_extract", "route_eco"],
+    "eco": ["route_eco_extract", "route_eco", "route_eco_2", "route_eco_3", "route_eco_4"],
     "finish": ["5_3_fillcell", "6_1_fill", "6_report", "6_1_merge"],
 }
 
@@ -173,7 +174,7 @@ MAKE_VARIABLES = {
 }
 
 STAGE_FILES = {"eco": ["flow/scripts/route_eco_extract.tcl", "flow/scripts/route_eco.tcl",
-                       "flow/scripts/route_eco_clock.tcl"]}
+                       "flow/scripts/route_eco_clock.tcl", "flow/route_eco_pins.txt"]}
 
 TOOLS = {
     "synth": [["yosys", "-V"], ["openroad", "-version"]],
@@ -343,9 +344,11 @@ def stage_inputs():
             lines[stage].append(f"tool {command[0]} {tool_version(command)}")
 
     # ECO_REROUTE_PINS and ECO_ROUTE_RUNS only save or bound restarts of
-    # the ECO's router, which give the same database (route_eco.tcl)
+    # the ECO's router (route_eco.tcl); ECO_FROM_REPAIRED is set by the
+    # flow for its later runs
     for name in sorted(os.environ):
-        if name.startswith("ECO_") and name not in ("ECO_REROUTE_PINS", "ECO_ROUTE_RUNS"):
+        if name.startswith("ECO_") and name not in ("ECO_REROUTE_PINS", "ECO_ROUTE_RUNS",
+                                                    "ECO_FROM_REPAIRED"):
             lines["eco"].append(f"variable {name} = {os.environ[name]}")
 
     stamps = work_folder() / "stamps"
