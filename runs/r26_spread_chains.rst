@@ -480,3 +480,84 @@ had stopped, ended without DRT-1231. The eco stage should therefore start
 its router again in a new session, from the repaired database, with the
 stopping pins named. That is the change to make before the next ECO run.
 
+
+The trial's fourth pass did not end before that session stopped.
+
+
+Route ECO, third run: the router in a new session
+-------------------------------------------------
+
+The eco stage now starts its router again in a new session when it stops
+on DRT-1231 (f66c047). The session that stops lists the pins in
+``route_eco_access_pins.txt`` and leaves a mark, and ``flow/flow.mk`` runs
+``flow/scripts/route_eco.tcl`` again with ``ECO_FROM_REPAIRED=1``, which
+reads ``5_2_route_eco_repaired.odb`` and goes straight to the router, up to
+``ECO_ROUTE_RUNS`` (4) runs in all. The three pins that stopped the second
+run are named in ``flow/route_eco_pins.txt``, which is part of the stage's
+key, so their nets lose their wires ahead of the first run.
+
+It ran with ``make flow-stages FLOW_THROUGH=finish FLOW_THREADS=14`` on
+f66c047. The repair matched the first two runs to the figure: 23 slew
+buffers, 73 resized cells and 21 buffers for setup (+6.0 ps in its own
+estimate), 51 hold buffers (+10.0 ps), 162,395 cells locked, 498 nets to
+reroute, 231 of them new, and the three named nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Wall time
+   * - 0
+     - 3,563
+     - 30 min 14 s
+   * - 1
+     - 675
+     - 31 min 56 s
+   * - 2
+     - 597
+     - 7 min 42 s
+   * - 3
+     - 1
+     - 5 min 38 s
+   * - 4 to 63
+     - 1
+     - under 20 s each
+
+The router needed one run: no DRT-1231 in any pass. It took 1 h 20 min
+(DRT-0267), the stage 7,147 s with both extractions, and the stage's peak
+was 48.4 GB at 14 threads (``route_eco.log``), with swap. The one marker
+left is the one that the route stage left (M2 metal spacing at
+(155.615, 109.026) um, net ``u_buffer/bank_data[1735]`` against the
+obstruction of ``u_buffer/g_bank[3].u_low``). A probe of the net's wires
+on the routed database shows why the router cannot clear it: the macro's
+pin ``rd_out[199]`` is reached on M4 and dropped to M3 on the track at
+x = 155.601 um, 27 nm west of the macro's edge, and the net leaves that
+track on M2 at y = 108.999 um. The M2 landing of that via ends 13 nm from
+the macro's M2 obstruction, which covers the whole macro. Any exit on M2
+from that track breaks the spacing, and the M4 tracks west of the pin
+edge carry the neighbouring pins' stubs.
+
+Routed and extracted after the ECO, in the stage's own report:
+
+.. code-block:: text
+
+   Timing routed, after the ECO, slow: setup WNS -42.4 ps, TNS -4.6 ns; hold WNS 10.5 ps, TNS 0.0 ns
+   Timing routed, after the ECO, fast: setup WNS 257.7 ps, TNS 0.0 ns; hold WNS 5.1 ps, TNS 0.0 ns
+   Timing routed, after the ECO: 290 setup and 0 hold endpoints violated
+
+Hold is met at both corners, where it read -21.8 ps at FF before the ECO.
+Setup is worse than before it (-31.9 ps, 145 endpoints): the repair read
++6.0 ps in its estimate, and extraction reads 48 ps less. Of the 296
+failing endpoints at SS (a probe with ``find_timing_paths`` on the
+extracted database), 147 are ``u_framer/s4_data_term`` and 140
+``u_framer/carry_term`` bits, and the worst path runs from
+``u_sched/row_burst_start`` through ``load_slew44814``, a BUFx24 that the
+ECO's slew repair put on the framer's 65-load select net (63.6 fF), to
+``u_framer/_51009_`` (OA211x2), whose arc carries 181.5 ps, most of it the
+routed wire from that buffer. The repair sizes its new nets from the
+global router's estimate, which reads the framer's data wires about 25 ps
+short of extraction (``make rc-correlation``), and here it read the new
+buffer's long load net shorter still. A second round of the repair, on
+this routed and extracted database, would see the figure that extraction
+gives; it has not run.
