@@ -7,15 +7,15 @@ core, sends 64b/67b words on 12 lanes to the PCS, takes the flow-control
 calendar from the receive block and carries the receive block's 576-bit bus
 through to the switch core. The chip supplies its clocks, resets, power and
 test controls, and its paths to the ports must fit the budgets below. What
-the ports and registers do is in the interface document
-(``doc/interface.rst``).
+the ports and registers do is in the document "ILTX interface".
 
-The figures come from the R17 sign-off run (``runs/r17_first_gds.rst``)
-unless another run is named. They were taken with extracted parasitics on a
-layout of the first synthesis's outline that was routed in two bounded router
-passes. The block is not signed off. The flow is being run again on the
-specification's outline (core 378.86 x 237.60 um, die 383.18 x 241.92 um),
-and that layout will replace these figures.
+The figures come from the R26 sign-off run unless another run or make
+target is named. They were taken with extracted parasitics on R26's final
+database, which is laid out on the specification's outline (core
+378.86 x 237.60 um, die 383.18 x 241.92 um). The block is not signed off.
+Inside it, 290 endpoints (287 of them in the framer) miss setup at SS by up
+to 42.4 ps, 4.6 ns in all, and the ``rx_clk`` registers on port paths lie
+outside their window around the clock's mean (see "Clocks").
 
 
 Clocks
@@ -28,22 +28,22 @@ Clocks
      - Function mode
      - Shift mode
      - Registers
-     - Mean arrival at the registers, SS and FF (R17 sign-off run)
+     - Mean arrival at the registers, SS and FF (R26 sign-off run)
    * - ``core_clk``
      - 941 ps (1.0625 GHz)
      - 10 ns
      - all but those below
-     - 436.6 ps and 275.9 ps
+     - 375.1 ps and 253.8 ps
    * - ``rx_clk``
      - 1.000 ns
      - 10 ns
      - both pass-through stages and the calendar register
-     - 402.2 ps and 271.1 ps
+     - 367.3 ps and 260.3 ps
    * - ``reg_clk``
      - 10 ns
      - 10 ns
      - the request and acknowledge side of the register port
-     - 125.4 ps and 74.4 ps
+     - 109.3 ps and 68.7 ps
 
 The three clocks are mutually asynchronous, so you may take them from
 independent sources. Every crossing inside the block passes through a
@@ -57,10 +57,14 @@ only through flip-flops on its own clock, and the register port needs both
 
 The port budgets count from the clock's mean arrival at the block's
 registers (last column), not from the clock pin, so balance the chip's clock
-tree against these insertion delays. The registers on port paths lie within
-5% of the period of that mean. R17's final database puts them at most 39.3 ps
-from it on ``core_clk`` (limit 47 ps) and 42.9 ps on ``rx_clk`` (limit 50 ps)
-at SS (R17, ``make clock-report``).
+tree against these insertion delays. The registers on port paths must lie
+within 5% of the period of that mean. On R26's final database the
+``core_clk`` port registers lie at most 34.8 ps from it at SS (limit 47 ps).
+The ``rx_clk`` port registers reach 57.8 ps at SS and 56.9 ps at FF, and miss
+their limit of 50 ps (R26, ``make clock-report``). The clocks check of the
+R26 sign-off run gives the same figures, with 145 of the 1,184 ``rx_clk``
+port registers over the limit. The slacks under "Ports" are timed with the
+clock as it arrives at each register, so they include this spread.
 
 
 Resets
@@ -125,7 +129,7 @@ take up to its budget before the next edge. The minimum delay is 0 at both
 ends, so an input may change at the clock edge itself, and an output is
 timed against a receiver with no hold time. The block is timed with a
 ``BUFx2_ASAP7_75t_L`` driving each input and 10 fF on each output. The slack
-columns are the worst of each group in the R17 sign-off run, in function
+columns are the worst of each group in the R26 sign-off run, in function
 mode.
 
 .. list-table::
@@ -148,78 +152,77 @@ mode.
        ``in_select``, ``in_start``, ``in_end``, ``in_empty``), and for
        ``seg_valid`` also ``in_valid``, ``seg_ready`` and
        ``stat_seg_accepted``
-     - +164.1 ps
-     - +7.4 ps
+     - +153.9 ps
+     - +2.4 ps
    * - ``seg_ready``, ``seg_afull``
      - north
      - core
      - 425 ps
      - ``u_seg_in/seg_ready`` and ``u_seg_in/seg_afull``
-     - +225.4 ps
-     - +73.9 ps
+     - +236.2 ps
+     - +66.8 ps
    * - ``lane_data``, ``lane_valid``
      - south
      - core
      - 330 ps
      - each lane's output stage (``g_lane[i].u_lane/lane_data`` and
        ``lane_valid``)
-     - +389.5 ps
-     - +30.0 ps
+     - +374.6 ps
+     - +28.9 ps
    * - ``lane_ready``
      - south
      - core
      - 330 ps
      - only its own lane's output stage, skid entry and queue count
-     - +87.6 ps
-     - +19.6 ps
+     - +118.6 ps
+     - +6.1 ps
    * - ``rxp_in_data``
      - south
      - rx
      - 400 ps
      - stage A (``u_rx_pass/stage_a``)
-     - +217.5 ps
-     - -24.9 ps
+     - +231.4 ps
+     - +17.2 ps
    * - ``rxp_out_data``
      - north
      - rx
      - 400 ps
      - stage B (``u_rx_pass/rxp_out_data`` in the netlist)
-     - +224.4 ps
-     - +28.8 ps
+     - +226.3 ps
+     - +17.7 ps
    * - ``fc_valid``, ``fc_xon``
      - west
      - rx
      - 470 ps
      - the calendar register (``u_fc_in.calendar``)
-     - +183.4 ps
-     - +14.7 ps
+     - +190.0 ps
+     - +37.6 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - west
      - reg
      - 4 ns
      - ``u_reg_port.req_sample`` for the request, and the held fields
        ``hold_write``, ``hold_addr`` and ``hold_wdata``
-     - +5,828.2 ps
-     - +11.4 ps
+     - +5,842.8 ps
+     - +10.9 ps
    * - ``reg_ack``, ``reg_rdata``
      - west
      - reg
      - 4 ns
      - ``u_reg_port.reg_ack`` and ``u_reg_port.reg_rdata``
-     - +5,717.5 ps
-     - +61.0 ps
+     - +5,765.1 ps
+     - +58.5 ps
    * - ``scan_in``, ``scan_out``
      - west
      - per chain
      - 200 ps
      - the first and last flip-flop of each chain
-     - +189.4 ps
-     - -3.7 ps
+     - +289.9 ps
+     - +5.0 ps
 
-Two groups miss hold at FF in R17. Nine entry bits of the pass-through fail,
-worst ``rxp_in_data[569]``, and ``scan_in[20]`` fails at the calendar's first
-scan flip-flop. Both are open on the block's side (``signoff/pending``,
-``iltx:slack``).
+Every group meets setup at SS and hold at FF, in both modes. The smallest
+hold margins are at the segment bus (``seg_data[330]``, +2.4 ps), the first
+flip-flop of scan chain 0 (+5.0 ps) and ``lane_ready[2]`` (+6.1 ps).
 
 
 Pins
@@ -236,19 +239,19 @@ south edges and from north to south on the west edge.
    * - Edge
      - Layer
      - Order
-     - Position in R17
+     - Position in R26
    * - south
      - M5
      - lanes 0 to 11 from west to east, each lane's ``lane_data`` bits,
        ``lane_valid[i]`` and ``lane_ready[i]`` together (69 pins), then
        ``rxp_in_data`` at the east end
-     - lanes x 4.48 to 294.54 um, entry x 297.28 to 380.08 um
+     - lanes x 4.48 to 293.24 um, entry x 295.98 to 378.78 um
    * - north
      - M5
      - ``seg_afull``, ``seg_ready``, ``seg_valid``, ``seg_start``,
        ``seg_end``, ``seg_channel``, ``seg_empty``, ``seg_data``, then
        ``rxp_out_data`` at the east end
-     - segment bus x 4.57 to 294.97 um, exit x 297.28 to 380.08 um
+     - segment bus x 4.57 to 293.68 um, exit x 295.98 to 378.78 um
    * - west
      - M4
      - from north to south ``reg_req``, ``reg_write``, ``reg_addr``,
@@ -259,11 +262,9 @@ south edges and from north to south on the west edge.
      - y 236.89 down to 5.00 um
 
 At 12 lanes that is 1,404 pins on the south edge, 1,135 on the north edge and
-168 on the west edge. The positions are those of R17's die, 384.48 um wide.
-``flow/scripts/pins.tcl`` places the pins from the die's size. On the new die
-the pass-through range keeps its place 4.32 um from the east corner and moves
-1.30 um west with the edge, the lane and segment pins close up over the width
-that remains, and the west edge stays as it is.
+168 on the west edge. ``flow/scripts/pins.tcl`` places the pins from the
+die's size. The hand-off read-back (``make handoff-check``) found all 2,707
+signal pins of the abstract and of the GDS at these places and layers.
 
 
 Pass-through
@@ -285,16 +286,16 @@ data through. Both stages are on the ``rx_clk`` scan chains, so in shift mode
      - Setup slack at SS
      - Hold slack at FF
    * - ``rxp_in_data`` to stage A
-     - +217.5 ps
-     - -24.9 ps (9 of 576 bits fail)
+     - +231.4 ps
+     - +17.2 ps
    * - stage A to stage B
-     - +605.0 ps
-     - -2.2 ps (bit 490)
+     - +569.0 ps
+     - +10.0 ps (bit 569)
    * - stage B to ``rxp_out_data``
-     - +224.4 ps
-     - +28.8 ps
+     - +226.3 ps
+     - +17.7 ps
 
-All figures are from the R17 sign-off run.
+All figures are from the R26 sign-off run.
 
 
 Power
@@ -306,9 +307,9 @@ VSS every 2 um across the whole core. The M8 straps under them stand every
 4 um for each rail over the macro band and north of it, and every 8 um south
 of it. The sixteen buffer macros draw 80 mW in the macro band at full read
 rate (5 mW each, the specification's figure), so the grid is densest there.
-With the workload's activity the block draws 254 mW in all at the typical
-corner (R17 sign-off run, estimate, since the macros' power rests on the
-typical-only SRAM model).
+With the workload's activity the block draws 175 mW at the typical corner,
+54 mW of it in the 18 macros (R26 sign-off run, estimate, since the macros'
+power rests on the typical-only SRAM model).
 
 The chip feeds the block through pads on the M9 straps. Each pad is a 16 um
 square, and each rail's pads stand on a 50 um grid, with VSS offset from VDD
@@ -340,8 +341,7 @@ reaches 5.7 um beyond the die's: the chip's grid must give those seven pads
 too, and connect each to the block's straps under its centre. Without that
 row the north edge lies 50 um from the nearest VSS pad, and the drop there
 rose from 2.24% to 3.41% in the estimate on R26's tree database
-(``make ir-drop IR_STAGE=4_cts``, ``runs/r26_spread_chains.rst``). Up to
-R26 the block assumed no pad there.
+(``make ir-drop IR_STAGE=4_cts``). Up to R26 the block assumed no pad there.
 
 The block's static drop limit is 3% of the supply on each rail (specification,
 "Floorplan"), computed with the block fed at these points and the feed points
@@ -357,17 +357,20 @@ below the feed points.
      - Worst drop
      - Where
    * - VDD
-     - 14.6 mV (estimate)
-     - clock tap of row-store macro 0, at (97.4, 237.9) um
+     - 11.3 mV (estimate)
+     - a ``core_clk`` delay buffer in the channel between banks 2 and 3 of
+       the macro band, at (133.7, 145.0) um
    * - VSS
-     - 23.6 mV (estimate), over the limit
-     - the same tap, at (97.4, 238.1) um
+     - 11.9 mV (estimate)
+     - a buffer of ``u_buffer`` in the same channel, at (153.2, 169.0) um
 
-Both figures are from the R17 sign-off run with the workload's power. The
-sign-off check states them as 2.09% and 3.37% because it takes its
-percentage of 0.7 V. R20's grid is denser north of the macro band, and in
-the placement estimate its VSS drop reads 2.20% where R17's grid reads
-3.13% (``runs/r20_outline_grid_chains.rst``). Sign-off has not yet judged it.
+Both rails are within the limit. The figures are from the R26 sign-off run,
+which takes the workload's power and adds the specification's
+full-read-rate figure to each macro's own, 259 mW in all. The sign-off check
+states them as 1.61% and 1.69% because it takes its percentage of 0.7 V.
+``make ir-drop IR_STAGE=6_final`` on the same database, with every net at an
+activity of 0.5 and each macro at the specification's figure alone (252 mW),
+reads 11.8 mV on VDD and 13.6 mV on VSS (estimate).
 
 
 Scan
@@ -400,8 +403,7 @@ no chain.
      - 85
      - 85
 
-The lengths are from R17's chain report, 20,363 flip-flops in all. R18's
-longest chain also holds 955.
+The lengths are from R26's chain report, 20,363 flip-flops in all.
 
 ``flow/scripts/scan_stitch.tcl`` orders each clock's scan flip-flops by place,
 along a serpentine through horizontal bands 10.8 um tall, from south to north
@@ -409,17 +411,15 @@ and from west to east and back, and cuts that path into chains of equal
 length. Once the clock trees are built, each chain is reordered so that the
 flip-flops of one clock subtree and one leaf follow each other, keeping its
 members and its last flip-flop. Every stage inverts, and a chain of odd
-length ends in an inverter,
-so ``scan_out`` repeats ``scan_in`` unchanged as many shift cycles later as
-the chain is long. Since R18 every chain ends on a flip-flop that reset
-clears, so ``scan_out`` is known after a reset in function mode. In R17's
-final netlist 14 chains still ended on flip-flops without a reset. The flow
-writes the order of every chain into ``scan_chains.tcl`` among its results and
-a summary into ``scan_chains.txt`` among its reports, both generated for each
-layout. The project's shift simulation (``scripts/scan_shift.sh``) shifts the
-chains of one clock at a time with the other clocks stopped. It passed on
-every chain of R17's final netlist, of R18's placed netlist, and of R18's
-tree netlist reordered by clock leaf.
+length ends in an inverter, so ``scan_out`` repeats ``scan_in`` unchanged as
+many shift cycles later as the chain is long. Every chain ends on a
+flip-flop that reset sets to a known value, so ``scan_out`` is known after a
+reset in function mode. The flow writes the order of every chain into
+``scan_chains.tcl`` among its results and a summary into ``scan_chains.txt``
+among its reports, both generated for each layout. The project's shift
+simulation (``scripts/scan_shift.sh``) shifts the chains of one clock at a
+time with the other clocks stopped. It passed on every chain of R26's final
+netlist (``scripts/project_checks.sh``).
 
 
 Routing

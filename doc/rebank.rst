@@ -8,11 +8,10 @@ shape that the new memory release withdraws. The block now uses the release's
 64x256 and 256x32 shapes, and this page gives you the new memory organization
 and what it changes at the top level.
 
-The figures come from the R17 sign-off run (``runs/r17_first_gds.rst``)
-unless another run is named. R17 judged the first GDS of the frozen RTL. Its
-layout has the first synthesis's outline and was routed in two bounded router
-passes, so it is not clean. The flow is being run again on the new outline,
-and its figures will replace these.
+The figures come from R26's final database, which is laid out on the
+specification's outline, and from the R26 sign-off run, unless another run
+or make target is named. The block is not signed off. Where a figure below
+misses its limit, the text says so.
 
 
 Buffer and row store
@@ -57,18 +56,17 @@ followed by a four-way select at the read register.
        give a typical-only view (estimate)
      - ``fakeram7_64x256`` Liberty view, ``flow/constraints/iltx.sdc``
    * - Worst setup slack into the read register at SS
-     - +1.5 ps at ``row_data[108]``, launched by ``read_bank[0]`` (estimate)
-     - R17 sign-off run
+     - +31.5 ps at ``row_data[126]``, launched by ``read_bank[0]`` (estimate)
+     - R26 sign-off run
    * - Read-register bits with less than 50 ps of slack at SS
-     - 16 of 512 (estimate)
-     - R17 sign-off run
+     - 5 of 512 (estimate)
+     - R26 sign-off run
 
 The sign-off timing report keeps the worst path of each endpoint. At every
 one of the 512 read-register bits that path starts at the select register,
-so every path through the bank read data has at least +1.5 ps of slack.
-Treat this as an estimate. It comes from R17's layout of two bounded router
-passes, and it rests on the typical-only SRAM model, derated by 10% in place
-of a slow-corner view.
+so every path through the bank read data has at least +31.5 ps of slack.
+Treat this as an estimate, because it rests on the typical-only SRAM model,
+derated by 10% in place of a slow-corner view.
 
 
 Latency
@@ -79,7 +77,7 @@ accepts a one-segment packet on an idle link to the edge that presents its
 first data word with ``lane_valid``, against the limit of 13. The figure is
 the worse of two sweeps. In one every ``lane_ready`` is held at 1 and the
 packet's arrival is swept over the metaframe. In the other the lanes are read
-at the line rate and the ready phase is swept (R17 sign-off run, bench check,
+at the line rate and the ready phase is swept (R26 sign-off run, bench check,
 on the frozen RTL). A metaframe collision at the line rate, which has no
 limit, took 20 cycles in the same run.
 
@@ -88,22 +86,20 @@ Withdrawn shape
 ---------------
 
 ``scripts/check_no_256x128.py`` fails when a netlist names any
-``fakeram*_256x128`` macro. In the project checks of R17 it found none in the
-synthesized netlist (``1_2_yosys.v``) or in the final netlist
-(``6_final.v``). ``make signoff`` runs it again on the final netlist of every
-layout.
+``fakeram*_256x128`` macro. ``make signoff`` runs it among the project's
+checks after the sign-off run. Run on R26's synthesized netlist
+(``1_2_yosys.v``) and final netlist (``6_final.v``) by
+``scripts/project_checks.sh``, it found none in either.
 
 
 What changes for you
 --------------------
 
-Outline. The specification (``doc/spec.rst``, "Floorplan") derives the
-outline from the frozen RTL. 19,189 um² of cells and 25,600 um² of macros at
-50% utilization and 1.6 to 1 give a core of 378.86 x 237.60 um and a die of
-383.18 x 241.92 um (92,700 um²), with a 2.16 um ring for the pins. The flow
-is moving to this outline now. R17 and R18 were laid out on the first
-synthesis's core of 380.16 x 237.60 um in a die of 384.48 x 241.92 um, so the
-new block is 1.30 um narrower and as tall.
+Outline. The specification ("Floorplan") derives the outline from the
+frozen RTL. 19,189 um² of cells and 25,600 um² of macros at 50% utilization
+and 1.6 to 1 give a core of 378.86 x 237.60 um and a die of
+383.18 x 241.92 um (92,700 um²), with a 2.16 um ring for the pins. R26 is
+laid out on this outline.
 
 Macro band. The eight banks stand side by side in a band two macros (93.6 um)
 tall across the whole core. The row-store macros sit at the north edge in the
@@ -114,16 +110,15 @@ Pins. The pin sides and the pin order stay as they were. At 12 lanes the
 south edge carries 828 lane pins and 576 pass-through entry pins, the north
 edge 559 segment pins and 576 exit pins, and the west edge 168 pins for the
 register port, the calendar, the clocks, the resets and test. The positions
-are in the integration notes (``doc/integration.rst``).
+are in the integration notes ("Pins").
 
 Power and feed points. The 18 macros draw 84 mW at full read rate (5 mW for
 each 64x256 macro and 2 mW for each 256x32, the specification's figures),
 80 mW of it in the macro band. The block's grid is densest over the band, and
 the chip feeds it through pads on the block's M9 straps, 50 um apart on each
 rail, with VSS offset from VDD by half a pitch. The block's static drop limit
-is 3% of 0.63 V, or 18.9 mV, on each rail below those feed points. In R17
-the drop was 14.6 mV on VDD and 23.6 mV on VSS, both worst at the north edge
-by row-store macro 0, so VSS is over the limit (estimate, since the macros'
-power rests on the typical-only SRAM model). R18 makes the grid north of the
-band denser, and sign-off has not yet judged it. The feed points and the
-drop share are in the integration notes.
+is 3% of 0.63 V, or 18.9 mV, on each rail below those feed points. In the
+R26 sign-off run the drop was 11.3 mV on VDD and 11.9 mV on VSS, both worst
+in the macro band between banks 2 and 3, so both rails are within the limit
+(estimate, since the macros' power rests on the typical-only SRAM model). The
+feed points and the drop share are in the integration notes ("Power").

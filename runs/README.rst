@@ -244,11 +244,11 @@ this table.
      - \-
      - 53.6% placed with fences
    * - R26 R24 rebuilt, late rx chains spread from feed to leaf
-     - cec4aa9 (flow), 0e2389e (record); ECO again at 446c535
-     - route ECO; first run stopped by the session's end, second run stopped as not converging after three router runs, each ended by DRT-1231 in its third pass
-     - -2.7 at the end of global route (flow reading); -31.9 routed and extracted before the ECO
-     - -1.6 ns routed and extracted
-     - +14.3 ps at SS, +9.6 ps at FF at global route (flow reading); -1.9 ps at SS, -21.8 ps at FF routed and extracted
+     - cec4aa9 (flow through detailed route), f66c047 (route ECO and final stage)
+     - final database; sign-off run stopped before its verdict with routing and timing not ended; drc, lvs and rtl pass every judged item
+     - -2.7 at the end of global route (flow reading); -31.9 routed and extracted before the ECO; -42.4 on the final database
+     - -1.6 before the ECO; -4.6 on the final database (290 endpoints)
+     - +14.3 ps at SS, +9.6 ps at FF at global route (flow reading); -1.9 ps at SS, -21.8 ps at FF before the ECO; +10.5 ps at SS, +5.1 ps at FF on the final database
      - 0
-     - 52,726 after the first pass, 1 from the fifth to the last (M2 spacing at a macro pin edge); the ECO's router 3,544 and 673 after its first two passes, then DRT-1231 and a second router run; in the ECO's second run 3,563, 4,240 and 4,908 after the first pass of its three router runs
-     - 4,526 hold buffers at the tree step; the ECO reroutes 498 nets with unchanged cells locked
+     - 52,726 after the first pass, 1 from the fifth to the last (M2 spacing at a macro pin edge); the ECO's third run, in one router run, 3,563, 675 and 597, then the same 1 to its 64th pass; sign-off drc passes every judged rule
+     - 53.7% final utilization (22,705 um² cells); the ECO reroutes 498 nets with unchanged cells locked

@@ -561,3 +561,185 @@ short of extraction (``make rc-correlation``), and here it read the new
 buffer's long load net shorter still. A second round of the repair, on
 this routed and extracted database, would see the figure that extraction
 gives; it has not run.
+
+A second round of the repair was tried on the final database in a
+scratch folder (``ECO_STOP_BEFORE_ROUTE=1``, ``ROUTE_ECO_INPUT`` the ECO's
+``5_2_route.odb``, the ECO's own extraction as its SPEF, 4 threads). It
+read the same -42.4 ps and stopped in its slew repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_framer/place31898/Y' and net 'u_framer/net31873' at grid (245385, 83505): found route to 28 pins, expected 29
+
+So the incremental global route that the ECO starts from does not cover
+every pin of a net that the first round changed, and the ECO cannot yet
+run on its own result.
+
+
+Final database
+--------------
+
+``make finish`` took 2,156 s. The final report repeats the ECO's figures:
+
+.. code-block:: text
+
+   Timing routed and extracted, slow: setup WNS -42.4 ps, TNS -4.6 ns; hold WNS 10.5 ps, TNS 0.0 ns
+   Timing routed and extracted, fast: setup WNS 257.7 ps, TNS 0.0 ns; hold WNS 5.1 ps, TNS 0.0 ns
+   Timing routed and extracted: 290 setup and 0 hold endpoints violated
+
+OpenROAD's check of slew, capacitance and fanout lists no violator after
+the ECO (``route_eco_drv_after.rpt`` is empty). The final report's own
+static drop analysis, with the flow's default power (0.705 W) and its
+default feed points, reads 32.6% on VDD and 37.5% on VSS, worst in the
+framer's part of the south band. It is not the block's figure, which
+takes the workload's power and the chip's feed points, and its cause was
+not looked into.
+
+The project's checks on the final database (``scripts/project_checks.sh``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan
+     - pass, 2,707 pins on their edges, lanes in order, pass-through straight
+   * - vt_share
+     - pass, 27,129 of 162,695 instances SLVT (16.7%, limit 32%)
+   * - utilization
+     - pass, 53.7% (cells 22,705 um², macros 25,600 um², core 90,018 um²)
+   * - no_256x128
+     - pass on ``1_2_yosys.v`` and ``6_final.v``
+   * - clock_report
+     - fail, see below
+   * - shift_simulation
+     - pass, every chain
+   * - reset_xcheck
+     - pass, no control output unknown after reset
+
+``make clock-report CLOCK_STAGE=6_final`` with the final SPEF:
+
+.. code-block:: text
+
+   clock      corner registers      min     mean      max     skew   offset
+   core_clk   slow       2286    340.2    363.6    398.8     58.6     34.8
+   rx_clk     slow       1184    326.1    367.3    425.1     99.0     57.8
+   rx_clk     fast       1184    219.6    260.3    317.2     97.6     56.9
+   reg_clk    slow         79    105.8    109.3    113.9      8.1      4.5
+   ok:   18 macros lead the registers by 50 +/- 20 ps at slow
+   FAIL: rx_clk port registers at slow reach 57.8 ps from the mean, window 50.0 ps
+   FAIL: rx_clk port registers at fast reach 56.9 ps from the mean, window 50.0 ps
+
+The rx window is where the routed database before the ECO left it
+(57.6 ps), as the ECO edits no clock net. The macro leads run from 31.4 ps
+(``g_bank[6].u_low``) to 64.5 ps at SS.
+
+``make ir-drop IR_STAGE=6_final`` (workload power 0.252 W, 160 VDD and 140
+VSS feed points on the M9 straps) reads 1.88% on VDD (11.8 mV) and 2.17%
+on VSS (13.6 mV), both an estimate, since the macros' power rests on the
+typical-only SRAM model.
+
+``make handoff`` built every view from the final database, and ``make
+handoff-check`` read them back and passed after ``make pin-order`` wrote
+R26's pin order into ``doc/pin_order.csv`` (the committed table was R17's,
+on the old outline). The Liberty model against flat extracted timing at SS
+is in ``build/handoff/check/compare.rst``.
+
+
+Sign-off run
+------------
+
+``make signoff FLOW_THREADS=14 SIGNOFF_ARGS="-j 8 --record" RUN=R26`` ran
+at 9d1450e from 08:00. Every flow stage was kept. The run was stopped
+before its verdict, when the working session ended, so
+``runs/signoff.csv`` still holds R17's figures. The checks that ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time (s)
+   * - lock, size, design, structure
+     - pass (136,975 of the 300,000 cells planned)
+     - 0 to 145
+   * - bench, coverage, equiv
+     - pass
+     - 209 to 383
+   * - placement, crossings, gatesim, grid
+     - pass
+     - 1,022 to 1,378
+   * - mutants
+     - pass, survivors 100 and 103 as before
+     - 1,636
+   * - drc
+     - every judged rule passes on 195 of the die's 975 windows; fails only on the pending row iltx:drc, now removed
+     - 3,063
+   * - rtl
+     - every point passes (860 of 69,946 on random cycles); fails only on the pending row iltx:rtl, now removed
+     - 3,654
+   * - power
+     - pass
+     - 3,769
+   * - lvs
+     - every item passes; fails only on the pending row iltx:lvs, now removed
+     - 5,134
+   * - macros
+     - pass
+     - 5,143
+   * - ir
+     - every item passes, VDD 1.61% and VSS 1.69% at the 160 and 140 feed points (estimate, typical-only SRAM power); fails only on the pending row iltx:ir, now removed
+     - 7,032
+
+   * - electrical
+     - every item passes; fails only on the pending row iltx:electrical, now removed
+     - 7,823
+   * - parasitics, corners
+     - pass
+     - 7,827 to 7,836
+   * - slack
+     - open: setup -42.4 ps at SS in function mode (290 of 45,126 endpoints, -4.62 ns), ``u_sched/row_burst_start`` to ``u_framer/s4_data_term[190]``; the other 41 items pass, hold included
+     - 7,835
+   * - exceptions, constrained, sdc
+     - pass
+     - 13,364 to 13,371
+   * - clocks
+     - fail: rx_clk port skew 57.8 ps at SS, 56.5 ps at TT, 56.9 ps at FF (at most 50 ps), 145 of 1,184 port registers over
+     - 13,367
+
+Not ended when the run was stopped, after about 4 h 10 min: routing, goals
+and record. The timing checks ran one corner at a time on one thread
+each, and the routing check worked through its tiles one after another.
+
+
+Clock estimate against extraction
+---------------------------------
+
+The rx window has been blamed on the tree step's clock wire estimate. A
+probe on the final database compared the estimate that the tree step uses
+(``set_wire_rc -clock -layer M5``, placement parasitics) with the final
+SPEF at every rx leaf buffer, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rx leaves
+     - At the leaf's input, extracted minus estimate
+     - Across the leaf's own net
+   * - earliest (``clkbuf_leaf_7``, ``9``, ``14`` to ``20``)
+     - -25 ps
+     - within 1 ps
+   * - the 14 late leaves (``clkbuf_leaf_25`` to ``59``)
+     - -13 to -15 ps
+     - within 1 ps
+
+On the clock report's own figures the same estimate puts the rx port
+registers 46.6 ps from their mean at SS, inside the window, where
+extraction gives 57.8 ps. Scaling the estimate's capacitance to 0.75
+moves every leaf about alike (39.1 ps), so no single scale for the clock
+wires reproduces the extracted spread. The difference lies upstream of
+the leaves, on the branches that feed the late leaves, which extraction
+speeds up by about 11 ps less than the branches of the early ones. The
+next step is to find those branch nets and what extraction sees on them
+(layer, length, coupling), before the tree step is changed.
+

@@ -9,7 +9,7 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Routed layout of R26 at the end of detailed routing, before the route ECO (make routed-image ROUTED_IMAGE_ODB=build/flow/results/asap7/iltx/base/5_2_route_routed.odb)](runs/routed.png)
+![Routed layout of R26's final database, after the route ECO and fill (make routed-image)](runs/routed.png)
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Every open item is
@@ -17,24 +17,24 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | after extraction of the layout of two bounded router passes, setup -65.0 ps at SS (366 endpoints); hold -12.8 ps at SS, -24.9 ps at FF on one input port's capture registers. R24 at global route, in the flow's estimate: setup -7.0 ps (11 endpoints), hold +10.2 ps at SS and +10.0 ps at FF; R24 routed and extracted, before the route ECO: setup -51.3 ps at SS (343 endpoints), hold -8.4 ps at SS and -25.0 ps at FF | R17 sign-off run, 9b8d2d3; R24, 093d3e4 |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R26 final database, routed and extracted: setup -42.4 ps at SS (290 endpoints, TNS -4.6 ns, 287 of them in the framer's `s4_data_term` and `carry_term` registers); hold +10.5 ps at SS and +5.1 ps at FF. Before the route ECO the same layout read setup -31.9 ps and hold -21.8 ps at FF | R26, flow of f66c047, final report |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
-| Port register skew | within 5% of the period of the mean arrival | on R17's final database, core_clk registers at most 39.3 ps from the mean (limit 47 ps), rx_clk at most 42.9 ps (limit 50 ps), at SS; at R24's tree step core_clk's are within 28.8 ps at SS and rx_clk's within 47.5 ps at SS and 48.1 ps at FF (limit 50 ps) in the placement estimate, after the rx calendar's two late leaves were fed from the port through delay buffers; on R24's routed database without the ECO, with extracted parasitics, rx_clk's port registers reach 65.0 ps at SS and 62.6 ps at FF (limit 50 ps), core_clk's 34.5 ps | R17 and R24 (tree step and routed), `make clock-report` |
+| Port register skew | within 5% of the period of the mean arrival | R26 final database, extracted: core_clk port registers at most 34.8 ps from the mean at SS (limit 47 ps); rx_clk port registers reach 57.8 ps at SS and 56.9 ps at FF (limit 50 ps); reg_clk's 4.7 ps. All 18 macros lead the core_clk registers by 31.4 to 64.5 ps at SS (50 +/- 20 ps) | R26, `make clock-report CLOCK_STAGE=6_final` |
 | Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
-| Vt mix | SLVT at most 32% of instances | 13.8% in the final netlist | R17, `scripts/check_vt.py` |
-| Outline | 1.6 to 1, 50% starting utilization; die at most 92,700 um² | 378.86 x 237.60 um core, 383.18 x 241.92 um die (92,700 um²) in the flow from R20; R17 and R18 used a 380.16 x 237.60 um core | specification "Floorplan" |
+| Vt mix | SLVT at most 32% of instances | 16.7% in the final netlist (27,129 of 162,695) | R26, `scripts/check_vt.py` |
+| Outline | 1.6 to 1, 50% starting utilization; die at most 92,700 um² | 378.86 x 237.60 um core, 383.18 x 241.92 um die (92,700 um²); 53.7% utilization in the final database | specification "Floorplan"; R26, `scripts/check_utilization.tcl` |
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
-| Static IR drop | 3% per rail | 2.09% on VDD and 3.37% on VSS in the sign-off run with the workload power (0.254 W), worst on the north edge by row-store macro 0. R20's grid (denser M8 in the north band, two rows of stack cuts over every macro) reads 2.20% of VSS in the placement estimate, where R17's reads 3.13%; on R24's routed database without the ECO the same estimate reads 1.88% on VDD and 3.29% on VSS, worst at the north edge by row-store macro 0 | R17 sign-off run; R18 trial and R24, `flow/scripts/ir_drop.tcl` |
+| Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
 | Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
-| Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R17 |
-| Reset outputs | no control output unknown after reset | none unknown on the synthesized netlist; on R17's final netlist 14 scan_out bits stay unknown, since their chains end on flip-flops without a reset; none unknown on R18's placed netlist, whose chains all end on flip-flops that reset clears | R11, R17 and R18 (fb1fe68), `scripts/reset_xcheck.sh` |
+| Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R26, `scripts/check_no_256x128.py` |
+| Reset outputs | no control output unknown after reset | none unknown on R26's final netlist | R26, `scripts/reset_xcheck.sh` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | `signoff run --only coverage`, 03eaa34 |
-| Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 148,619 instances at synthesis (R18), 166,680 in the final netlist (R17), 18 macros | R18 synthesis, fa62127; R17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the R17 layout. 17 checks pass: lock, design, size, structure, bench, coverage, equiv, grid, gatesim, mutants (2 survivors, both since proved equivalent, 103 where `lane_valid` is 1), crossings, placement, macros, parasitics, corners, power and goals. clocks, sdc, constrained and exceptions, which ran past the tool's time-out in that run, pass when run again with `patience = 3`. rtl, routing, ir (VSS), drc, lvs, slack and electrical fail, with their figures in `signoff/pending` | R17 sign-off run, 9b8d2d3; timing audit rerun at 14e31d0 |
+| Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
+| Sign-off | SIGNOFF PASS | no verdict on R26: its run was stopped with routing, goals and record not ended. lock, size, design, structure, bench, coverage, equiv, placement, crossings, gatesim, grid, mutants (survivors 100 and 103, both proved equivalent, 103 where `lane_valid` is 1), power, macros, parasitics, corners, exceptions, constrained and sdc pass; drc, lvs, rtl, ir and electrical pass every judged item and failed only on stale pending rows, now removed; slack is open (setup -42.4 ps at SS) and clocks fails (rx port skew 57.8 ps, limit 50 ps). Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -45,76 +45,67 @@ it is the project's sign-off, and only its SIGNOFF PASS signs the block off.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (specification, "RTL
-freeze"). `make signoff` has reached the GDS once (R17), with detailed
-routing bounded to two passes (`DRT_ITERATIONS=1 DRT_ANTENNA_REPAIR=0`),
-and the sign-off run on that layout ended SIGNOFF FAIL
-(`runs/r17_first_gds.rst`). Its timing audit, rerun with `patience = 3`,
-passes the clocks, sdc, constrained and exceptions checks.
+The block is not signed off, and release 1.0 is not yet marked. The RTL
+is frozen (specification, "RTL freeze").
 
-R26 (`runs/r26_spread_chains.rst`) is the current run: R24 built again
-from committed files (the flow of cec4aa9), with the late rx leaves' delay
-chains spread from their feeds to their leaves. Its stage keys through
-global route repeat from one build to the next, and so do its figures:
-no overflow, setup -2.7 ps and hold +14.3 ps at SS and +9.6 ps at FF in the
-flow's estimate at global route. Its detailed route, at the flow's
-defaults and 14 threads with jemalloc, took 7,705 s (peak 47.8 GB, no
-antenna) and left one M2 spacing marker at a buffer macro's pin edge from
-its fifth pass to its last (R24 routed clean after eight). Routed and
-extracted it reads setup -31.9 ps at SS (145 endpoints; R24 -51.3 ps) and
-hold -21.8 ps at FF before the route ECO. On that database `make
-clock-report` passes all 18 macro leads and fails the rx port registers at
-57.6 ps from the mean at SS (window 50 ps; R24 65.0 ps), because routed the
-rx mean comes 24.5 ps earlier than the tree step estimated. The route ECO
-now locks the cells that its repair leaves unchanged while it legalizes,
-and reroutes 498 nets where R24's rerouted 1,280; its router had not ended
-when this was written, so no database of R26 has reached the final stage
-and no whole sign-off run has judged it. The feed points now count VSS's
-top pad row, 0.1 um inside the core's north edge, which the drop script had
-left out: on R26's tree database the VSS drop estimate reads 2.24% with it
-and 3.41% without it (limit 3%). The chip must give that row
-(`doc/integration.rst`, "Power"). `make rc-correlation` compares the
-flow's estimate at global route with extraction on the same routed
-database: the estimate overstates the clock nets' capacitance by a third,
-so the extracted trees run about 40 ps faster, and the framer's failing
-paths gain about 25 ps of data delay; the flow does not yet correct for
-either. The ECO's router left 3,544 markers after its first pass and 673 after
-its second (R24's: 6,488 and 857), then stopped on DRT-1231 at a pin of an
-untouched net and started again, as the stage is written to; the session's
-end stopped it there. Run again (446c535), the ECO repeated its repair to
-the figure, and its router stopped on DRT-1231 in the third pass of each of
-three runs, each time on another untouched net, while its first-pass
-markers rose from 3,563 to 4,240 and 4,908 from one restart in the session
-to the next; it was stopped as not converging, so R26 has no final
-database yet. A port clock step on the routed database
-(`flow/scripts/route_eco_clock.tcl`, off unless `ECO_PORT_CLOCK=1`) was
-tried against the rx window and read the registers later, not earlier, since
-the tree nets that it edits lose their extracted parasitics; the cause,
-the clock wire estimate at the tree step, is open.
-R20
-(`runs/r20_outline_grid_chains.rst`) found the cause of R18's loss at global
-route: full via stacks over the row-store macros closed the M6 tracks at
-the north band's west end, and global route read -308.8 ps of setup with
-them against -55.6 ps without. The chains are reordered by clock leaf after
-the tree, which cut the hold buffers of the tree step from 8,066 (R18) to
-4,681 (R23), and the trees are built of SLVT buffers (406 ps of mean
-insertion at SS against R18's 467). `make signoff` resumes at the first
-stage whose inputs changed in content ("Resuming the flow" below).
+R26 (`runs/r26_spread_chains.rst`) is the best routed database so far and
+the first to reach the final stage with the flow's default routing. It was
+built by `make flow-stages` from committed files: the flow of cec4aa9
+through detailed routing, and the route ECO and final stage of f66c047.
+Its detailed route left one M2 spacing marker at the pin edge of buffer
+macro `u_buffer/g_bank[3].u_low` (net `u_buffer/bank_data[1735]`), where
+the router's only way out of the pin's track lands a via 13 nm from the
+macro's obstruction. The route ECO adds 23 slew buffers, resizes 73
+cells, adds 21 setup and 51 hold buffers with every other cell locked, and
+routes the 498 nets it changed in one router run of 1 h 20 min, back to
+that one marker. Its router now starts again in a new session when it
+stops on a pin without access point (DRT-1231), and the three pins that
+stopped earlier runs are named ahead in `flow/route_eco_pins.txt`.
 
-Closed since R17: the rtl check's register pairing (on the synthesized
-netlist), chain ends on flip-flops that reset clears, the timing audit's
-time-out, the cause of R18's loss at global route, and the proofs of both
-surviving control mutants (`runs/r21_mutant_100.rst`). Open, each in
-`signoff/pending` with its figure: sign-off's routing check, DRC and LVS, the
-VSS drop and slack on an extracted layout, slew, and the macro tap leads and
-port register window on a routed database. The pass-through's stage A and
-stage B registers are split between the south and north bands, where the
-specification's floorplan puts A in the south band and B in the north; two
-attempts to place them there are recorded in `runs/r25_pass_regions.rst`,
-and neither is in the flow yet. The hand-off views
-build from the final database with `make handoff`; they have been built
-and read back from R17's layout, which is not signed off
-(`runs/r22_handoff_views.rst`).
+Routed and extracted, R26's final database meets hold (+10.5 ps at SS,
++5.1 ps at FF) and misses setup by 42.4 ps at SS on 290 endpoints, where
+it read -31.9 ps before the ECO. The ECO's repair read +6.0 ps in the
+global router's estimate. The worst paths run into the framer's
+`s4_data_term` and `carry_term` registers through a slew buffer that the
+ECO put on a 65-load select net. At its far load the arc takes 181.5 ps,
+most of it the routed wire.
+A second round of the repair on the final database stopped in its slew
+repair (RSZ-0074, a global route that reaches 28 of a net's 29 pins), so
+the ECO does not yet repeat on its own result.
+
+The rx port registers reach 57.8 ps from the rx clock's mean at SS and
+56.9 ps at FF, against the specification's 50 ps. Routed, the rx mean
+comes 24.5 ps earlier than the tree step estimates, because the clock
+wire estimate at that step overstates the extracted clock wires by about
+a third, and the delay chains that balance the late leaves keep their
+registers as late as before. The next change corrects that estimate at
+the tree step. All 18 macro clock leads pass on the final database.
+
+R26's sign-off run (`make signoff FLOW_THREADS=14 SIGNOFF_ARGS="-j 8
+--record" RUN=R26`, at 9d1450e) was stopped before its verdict, after
+about 4 h 10 min, when the working session ended, with routing, goals and
+record not ended. drc, lvs, rtl, ir and electrical passed every judged
+item on the final database and failed only on their pending rows, which
+are now removed. slack is open at -42.4 ps, and clocks fails on the rx
+port skew alone. The per-check results are in `runs/r26_spread_chains.rst`.
+R17's run took 5 h 2 min to its verdict, 18,121 s of it in the routing
+check.
+
+The hand-off views build from R26's final database with `make handoff`
+and read back with `make handoff-check`, which passes. They come from a
+database that is not signed off. `doc/pin_order.csv` is R26's pin order.
+
+Closed on R26's final database: DRC, LVS, the rtl equivalence check, the
+static drop, the macro clock leads, the withdrawn shape, the reset check
+and the shift simulation on the final netlist, and the Vt share. Open,
+each in `signoff/pending` with its figure: setup at SS, the rx
+port-register window, the one routing marker (sign-off's routing check
+had not ended), and one whole `make signoff` to its verdict. Slew,
+capacitance and static drop pass sign-off on R26. The pass-through's stage A and stage B registers are split
+between the south and north bands, where the specification's floorplan
+puts A in the south band and B in the north; two attempts to place them
+there are recorded in `runs/r25_pass_regions.rst`, and neither is in the
+flow yet.
 
 ## Using the repository
 
@@ -133,7 +124,7 @@ for `make model` only, rumur (Debian package).
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with timing repair, global route alone, detailed route, fill, the final database and the GDS |
 | `make route-markers` | the router's markers by type and layer, by band and by 20 um tile, from its report (`ROUTE_MARKERS`, its last by default) |
-| `make route-eco` | a timing and slew ECO on the routed database: extraction in a session of its own (extraction rewrites the wires it measures), repair against it, and the router on the changed nets (skipped when no net changed), started again with a net unrouted when the router stops on a pin without access point (DRT-1231, `ECO_ROUTE_RUNS`); reads `ROUTE_ECO_INPUT` (default `5_2_route.odb`) in the results folder and writes `5_2_route.odb` for `make finish` |
+| `make route-eco` | a timing and slew ECO on the routed database: extraction in a session of its own (extraction rewrites the wires it measures), repair against it, and the router on the changed nets (skipped when no net changed), started again in a new session from the repaired database, with the net unrouted, when the router stops on a pin without access point (DRT-1231, up to `ECO_ROUTE_RUNS` runs; pins known to stop it are named in `flow/route_eco_pins.txt`); reads `ROUTE_ECO_INPUT` (default `5_2_route.odb`) in the results folder and writes `5_2_route.odb` for `make finish` |
 | `make clock-report` | insertion delay, macro clock leads and port-register skew of a stage (`CLOCK_STAGE`); fails on a macro lead outside 50 +/- 20 ps at SS or a port register more than 5% of its clock's period from the mean |
 | `make signoff` | the flow to GDS from the first stage whose inputs changed (`make flow-stages`), `signoff run` with every check, the project's own checks, each under its key, then the step record (`make stage-record`); `SIGNOFF_ARGS` passes arguments to the sign-off run, for example `-j 8 --record`, and `RUN` names the record |
 | `make flow-stages` | the flow's stages in order, each kept when its inputs are unchanged in content and run again otherwise; `FLOW_THROUGH` names the last stage (default `finish`) |
@@ -157,13 +148,15 @@ for `make model` only, rumur (Debian package).
 The flow to global route took 1 h 54 min at `FLOW_THREADS=8` in R26's
 second build (6,862 s; 1 h 2 min on a faster machine in its first), and
 its detailed route, at the flow's default of passes until clean, 2 h 8 min
-at 14 threads with jemalloc (R26). A run bounded in time may cap the
+at 14 threads with jemalloc (R26). The route ECO took 1 h 55 min at 14
+threads, 1 h 20 min of it in the router, and the final stage 36 min
+(R26). A run bounded in time may cap the
 router's passes with `DRT_ITERATIONS` (its last pass, counted from 0) and
 skip the antenna rounds after them with `DRT_ANTENNA_REPAIR=0`; R17 used
 both, and its layout is not clean. The router's memory peaked at 47.8 GB
 at 14 threads, so give a 48 GB machine a swap file of 16 GB and run
 nothing heavy beside it. The time, threads and peak memory of each step
-are in `runs/stages/` (R17, R20, R23, R24).
+are in `runs/stages/` (R17, R20, R23, R24, R26).
 
 The sign-off crossing check takes the register port's handshake levels and
 the calendar bits as synchronizers and the held request fields and read data
