@@ -392,16 +392,28 @@ module iltx_seg_in
   end
 
   // Almost-full flags
-  logic [4:0] afull_limit;
+  logic [4:0]          afull_limit;
+  logic [CHANNELS-1:0] afull_base;
+  logic [CHANNELS-1:0] afull_one_more;
+  logic [CHANNELS-1:0] accept_channel;
 
   assign afull_limit = 5'd16 - cfg_afull_rows;
+
+  // Count a segment accepted at this edge in the flag at once, because the
+  // switch core decides its next offer on the flag in the next cycle. Both
+  // outcomes come from registered state, so the late bus only selects.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_afull
+    assign afull_base[c] = (cfg_afull_rows != 5'd0) & (next_allocated[c] > afull_limit);
+    assign afull_one_more[c] = (cfg_afull_rows != 5'd0) & (next_allocated[c] >= afull_limit);
+    assign accept_channel[c] = seg_valid & seg_ready & (seg_channel == 5'(c));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seg_afull <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        seg_afull[c] <= (cfg_afull_rows != 5'd0) & (next_allocated[c] > afull_limit);
+        seg_afull[c] <= accept_channel[c] ? afull_one_more[c] : afull_base[c];
       end
     end
   end
