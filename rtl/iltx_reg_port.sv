@@ -43,6 +43,7 @@ module iltx_reg_port (
   reg_state_t  reg_state;
   logic        req_sample;
   logic        req_level;
+  logic        req_dropped;
   logic        ready_hold;
   logic        forward;
   logic        complete;
@@ -70,8 +71,10 @@ module iltx_reg_port (
 
   // Reg side handshake. A request waits in IDLE while the core is not seen
   // ready. RELEASE is also the reset state, so nothing is forwarded after a
-  // reg reset until the core has dropped its acknowledge.
-  assign forward = (reg_state == IDLE) & req_sample & ready_synced;
+  // reg reset until the core has dropped its acknowledge. A request is
+  // forwarded only while reg_req is still 1, so the held fields are the
+  // request's own.
+  assign forward = (reg_state == IDLE) & req_sample & reg_req & ready_synced;
   assign complete = (reg_state == FORWARD) & (~ready_synced | ack_synced);
   assign finish = (reg_state == RELEASE) & ~ack_synced;
 
@@ -98,7 +101,7 @@ module iltx_reg_port (
           end
         end
         ACKED: begin
-          if (!req_sample) begin
+          if (!req_sample || req_dropped) begin
             reg_state <= RELEASE;
             req_level <= 1'b0;
           end
@@ -112,12 +115,25 @@ module iltx_reg_port (
     end
   end
 
+  // Mark a forwarded request that the host drops before its acknowledge.
+  // A host does so only in a reg reset, and may raise its next request at
+  // once, so the old completion must not acknowledge the new request.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      req_dropped <= 1'b0;
+    end else if (forward) begin
+      req_dropped <= 1'b0;
+    end else if ((reg_state == FORWARD) && !reg_req) begin
+      req_dropped <= 1'b1;
+    end
+  end
+
   // Drive the acknowledge from its own register, which a reg reset clears
-  // one edge ahead of the handshake
+  // one edge ahead of the handshake. It rises only for a request still up.
   always_ff @(posedge reg_clk) begin
     if (!reg_port_rst_n) begin
       reg_ack <= 1'b0;
-    end else if (complete) begin
+    end else if (complete && reg_req && !req_dropped) begin
       reg_ack <= 1'b1;
     end else if (finish) begin
       reg_ack <= 1'b0;
