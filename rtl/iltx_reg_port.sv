@@ -32,6 +32,9 @@ module iltx_reg_port (
   // and while it forwards no request. A core reset of any width is therefore
   // seen by the reg side, and a request forwarded before it never reaches the
   // core after it.
+  //
+  // core_rst_n also carries reg_rst_n, taken into core_clk, so the core side
+  // stays in reset until the reg side has been reset at power-up.
 
   typedef enum logic [1:0] {
     IDLE,
@@ -142,9 +145,14 @@ module iltx_reg_port (
 
   // Hold the core out of ready until the reg side has seen it not ready and
   // forwards nothing. ready_hold is 0 only while req_level is 0, and
-  // req_level rises again only after core_ready is seen high.
+  // req_level rises again only after core_ready is seen high. The reg reset
+  // clears both, so the loop through core_ready starts known at power-up.
   always_ff @(posedge reg_clk) begin
-    ready_hold <= ready_synced | req_level;
+    if (!reg_rst_n) begin
+      ready_hold <= 1'b0;
+    end else begin
+      ready_hold <= ready_synced | req_level;
+    end
   end
 
   // Hold the request fields for the core
