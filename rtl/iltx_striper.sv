@@ -28,9 +28,10 @@ module iltx_striper
 
   // Stripe geometry
   //
-  // A row starts eight lanes after the row before, so the first lane of a row
-  // is always a multiple of gcd(8, LANES). The phase counts those steps and
-  // keeps the lane select down to the starts that can occur.
+  // The stripe advances in groups of STEP lanes. A framer row fills 8 / STEP
+  // groups, and constant idle words fill a group only once each of its lanes
+  // needs a word. A row therefore starts at a multiple of STEP, and the phase
+  // counts groups.
   function automatic int common_divisor(int first, int second);
     int a;
     int b;
@@ -45,7 +46,7 @@ module iltx_striper
     return a;
   endfunction
 
-  localparam int STEP = common_divisor(8, LANES);
+  localparam int STEP = common_divisor(4, LANES);
   localparam int PHASES = LANES / STEP;
   localparam int ADVANCE = 8 / STEP;
   localparam int PHASE_W = (PHASES > 2) ? $clog2(PHASES) : 1;
@@ -110,37 +111,92 @@ module iltx_striper
     end
   end
 
+  // Find the groups in which every lane needs a word, counted from the
+  // stripe position
+  logic [PHASES-1:0]  group_need;
+  logic [ADVANCE-1:0] ahead_need;
+  logic [ADVANCE-1:0] fill_need;
+  logic [ADVANCE-1:0] fill_drain;
+
+  always_comb begin
+    for (int group = 0; group < PHASES; group++) begin
+      group_need[group] = &lane_need[group * STEP +: STEP];
+    end
+    ahead_need = '0;
+    fill_drain = '0;
+    for (int start = 0; start < PHASES; start++) begin
+      if (int'(phase) == start) begin
+        for (int offset = 0; offset < ADVANCE; offset++) begin
+          ahead_need[offset] = group_need[(start + offset) % PHASES];
+          fill_drain[offset] = (start + offset < PHASES);
+        end
+      end
+    end
+  end
+
+  // Fill the leading groups whose lanes all need a word. A lane that holds a
+  // word beyond the one it presents gets no idle word, even if others run dry
+  // meanwhile, so that it never holds two words ahead of new data.
+  always_comb begin
+    fill_need[0] = ahead_need[0];
+    for (int offset = 1; offset < ADVANCE; offset++) begin
+      fill_need[offset] = fill_need[offset - 1] & ahead_need[offset];
+    end
+  end
+
   // Decide the write
-  logic [LANES-1:0] target;
-  logic             write_frame;
-  logic             write_idle;
-  logic             write;
+  logic [LANES-1:0]   target;
+  logic [ADVANCE-1:0] fill;
+  logic [LANES-1:0]   fill_lanes;
+  logic               write_frame;
+  logic               write_idle;
 
   assign target = TARGET[phase];
+  assign fill = draining ? fill_drain : fill_need;
   assign write_frame = frame_valid & frame_ready;
-  assign write_idle = !frame_valid & frame_ready & last_ctrl
-                    & (draining ? framer_idle & !stripe_done : |(lane_need & target));
-  assign write = write_frame | write_idle;
+  assign write_idle = !frame_valid & frame_ready & last_ctrl & (!draining | framer_idle & !stripe_done) & fill[0];
 
-  // Spread the row over its eight lanes
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_wr_valid[lane] = write & target[lane];
+      fill_lanes[lane] = 1'b0;
+      for (int offset = 0; offset < ADVANCE; offset++) begin
+        if (int'(WORD_SELECT[phase][lane]) / STEP == offset) begin
+          fill_lanes[lane] = target[lane] & fill[offset];
+        end
+      end
+    end
+  end
+
+  // Spread the row over its lanes
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_wr_valid[lane] = write_frame & target[lane] | write_idle & fill_lanes[lane];
       lane_wr_data[lane] = row_word[WORD_SELECT[phase][lane]];
       lane_wr_ctrl[lane] = row_ctrl[WORD_SELECT[phase][lane]];
     end
   end
 
-  // Advance the stripe
+  // Advance the stripe by the groups written
   logic [PHASE_W-1:0] phase_next;
   logic [LANES-1:0]   target_next;
   logic [LANES-1:0]   room_next;
+  logic [PHASE_W:0]   groups_written;
+  logic [PHASE_W:0]   phase_sum;
 
   always_comb begin
-    if (write) begin
-      phase_next = PHASE_W'((int'(phase) + ADVANCE) % PHASES);
+    groups_written = '0;
+    if (write_frame) begin
+      groups_written = (PHASE_W + 1)'(ADVANCE);
+    end else if (write_idle) begin
+      for (int offset = 0; offset < ADVANCE; offset++) begin
+        groups_written = groups_written + (PHASE_W + 1)'(fill[offset]);
+      end
+    end
+    phase_sum = (PHASE_W + 1)'(phase) + groups_written;
+    if (phase_sum >= (PHASE_W + 1)'(PHASES)) begin
+      phase_next = PHASE_W'(phase_sum - (PHASE_W + 1)'(PHASES));
     end else begin
-      phase_next = phase;
+      phase_next = PHASE_W'(phase_sum);
     end
   end
 

@@ -129,9 +129,10 @@ if {$iltx_mode eq "flow"} {
 
 # Asynchronous resets
 # Each reset port reaches only the asynchronous clear of the capture
-# flip-flop in its own reset synchronizer, which two synchronizer stages
-# follow. Its paths get one core period with no clock latency, and no hold
-# check.
+# flip-flop in a reset synchronizer, which two synchronizer stages follow.
+# reg_rst_n has a second one on core_clk, which holds the core side of the
+# register port in reset. These paths get one core period with no clock
+# latency, and no hold check.
 set reset_ports [get_ports {core_rst_n rx_rst_n reg_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
