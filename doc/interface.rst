@@ -145,7 +145,8 @@ Segment bus
 
 A segment moves when ``seg_valid`` and ``seg_ready`` are both 1 at a
 ``core_clk`` edge. ``seg_ready`` comes from a register and never depends on
-the segment offered. A segment holds 64 bytes of one packet on one channel,
+the segment offered. While ``seg_ready`` is 0 the switch core may change or
+withdraw its offer. A segment holds 64 bytes of one packet on one channel,
 byte 0 (the first on the wire) in ``seg_data[511:504]``. Every segment but the
 last of a packet carries 64 bytes and has ``seg_empty`` 0. The last segment,
 marked by ``seg_end``, carries ``64 - seg_empty`` bytes from byte 0 on. A
@@ -181,8 +182,9 @@ Lane port
 ---------
 
 A lane word moves when ``lane_valid[i]`` and ``lane_ready[i]`` are 1 at an
-edge. Each lane advances on its own ready. ``lane_valid[i]`` never depends on
-``lane_ready[i]``, and a lane with nothing to send presents ``lane_valid[i]``
+edge. Each lane advances on its own ready. A presented word stays on
+``lane_data[i]``, with ``lane_valid[i]`` 1, until it is taken.
+``lane_valid[i]`` never depends on ``lane_ready[i]``, and a lane with nothing to send presents ``lane_valid[i]``
 0 (a bubble) for as long as that lasts. Bubbles carry no word and take no
 metaframe position. While the lane stage is stopped every ``lane_valid`` is 0.
 It stops some cycles after ``CONTROL.ENABLE`` is cleared, once every lane has
@@ -191,7 +193,10 @@ sent its last word (see "Registers").
 Lanes are meant to be read at the line rate, one word every 2.76 core cycles
 (25.78125 Gb/s a lane against 67 bits at 1.0625 GHz). The stream supplies at
 most eight words a cycle, so with every ``lane_ready`` held at 1 each of 12
-lanes presents a word in two cycles of three.
+lanes presents a word in two cycles of three. On an idle link a lane is given
+an idle control word only once every lane of its group (lanes 4g to 4g + 3)
+holds no word beyond the one it presents, so a lane read ahead of the others
+in its group can present bubbles.
 
 
 Flow-control calendar
@@ -306,6 +311,9 @@ access is acknowledged.
      - 0
      - segments dropped for a protocol error, wrapping
 
+Bits above the field of ``CONTROL`` and ``DIAG_STATUS`` are ignored on a
+write and read 0.
+
 Refused values. A write that would break one of these rules leaves the
 register unchanged and sets ``STATUS.REFUSED``:
 
@@ -328,7 +336,9 @@ You may clear ``CONTROL.ENABLE`` at any time, in traffic too. The scheduler
 starts no new burst from the cycle after the write. The burst already started
 is sent in full and closed by its control word, the striper completes the
 stripe with idle control words, and each lane presents ``lane_valid`` 0 once
-it has sent its last queued word. The lane stage has then stopped. Segments
+it has sent its last queued word and any metaframe word that it had already
+taken in. The lane stage has stopped at the first core edge after the last
+``lane_valid`` falls, so a write that you raise after that edge is taken. Segments
 are still accepted and queued meanwhile. When you set ``ENABLE`` again, the
 striper starts at lane 0 and every lane starts a new metaframe, so the word
 order across lanes is intact, and a packet whose later bursts were not yet

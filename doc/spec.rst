@@ -156,7 +156,9 @@ A channel is eligible for a new burst when all of these hold:
   or the queue holds at least ``(BURST_MAX + BURST_MIN) / 64`` committed rows.
 
 The scheduler grants the eligible channel that follows, in increasing channel
-number with wrap-around, the channel of the last burst it started. A burst
+number with wrap-around, the channel of the last burst it started. After a
+core reset the scheduler starts as if its last burst had been on channel 31.
+A burst
 then takes its rows from the head of the queue, one row a cycle while the
 framer has room. The next burst may start in the cycle after the last row of
 the previous one is issued. XON is sampled only when a burst starts, so an XOFF
@@ -272,8 +274,14 @@ The framer places idle control words where it has no data for a row position:
 
 Whenever the framer has words to send it sends a full row of eight, completing
 it with idle control words. The striper adds constant idle control words only
-after a row whose last word is a control word, and only when a lane would
-otherwise run dry, so no idle word it adds ever falls inside a CRC24 span.
+after a row whose last word is a control word or before the first row after a
+start, so no idle word it adds ever falls inside a CRC24 span. It adds them
+in groups of ``gcd(4, LANES)`` lanes (four at 12 and 16 lanes), from the
+stripe position on, and only to a group in which every lane holds no word
+beyond the one it presents. A lane therefore never holds an added idle word
+ahead of new data beyond the word it presents. On an idle link, a lane read
+ahead of the others in its group presents a bubble while it waits for them.
+A framer row starts at a lane that is a multiple of the group size.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
 
@@ -349,10 +357,11 @@ drains:
 #. The burst already started is sent in full and closed by its control
    word, and the framer completes the row with idle control words.
 #. Once the framer holds no row and no read is on its way to it, the striper
-   writes rows of idle control words until the number of words since the
-   start is a multiple of ``LANES``, so the stripe is whole.
-#. Each lane sends its queued words, with metaframe words only ahead of a
-   queued word, and then presents ``lane_valid`` 0.
+   writes idle control words until the number of words since the start is a
+   multiple of ``LANES``, so the stripe is whole.
+#. Each lane sends its queued words and any metaframe word that it has
+   already taken in, takes in a further metaframe word only ahead of a queued
+   word, and then presents ``lane_valid`` 0.
 #. When the stripe is whole and every lane has sent its last word, the stage
    has stopped and each lane returns to metaframe position 0.
 
@@ -460,7 +469,8 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
 
 * every ``lane_ready`` held at 1, with the packet's arrival swept over the
   metaframe so that the worst case meets the four metaframe words;
-* ``lane_ready`` at the line rate, swept over the ready phase, with no
+* ``lane_ready`` at the line rate, each lane with a ready phase of its own,
+  every phase swept (one phase shared by every lane among them), with no
   metaframe word due in the window. A metaframe collision at this rate is
   reported but has no limit, because the four metaframe words alone take 11
   cycles.
