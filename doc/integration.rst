@@ -52,8 +52,8 @@ bounded at 941 ps without clock latency. Each clock is timed with 28 ps of
 setup uncertainty and 8 ps of hold uncertainty.
 
 Keep all three clocks running while any reset is asserted. Each reset acts
-only through flip-flops on its own clock, and the register port needs both
-``reg_clk`` and ``core_clk`` to see a core reset.
+only through flip-flops on a clock, and the register port needs both
+``reg_clk`` and ``core_clk`` to see a core or reg reset.
 
 The port budgets count from the clock's mean arrival at the block's
 registers (last column), not from the clock pin, so balance the chip's clock
@@ -72,7 +72,9 @@ Resets
 
 Each reset port (``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``) is active low
 and may be asserted at any time, for any width and in any order with the
-others. One flip-flop in the domain's reset synchronizer takes it
+others. At power-up, assert all three before you release any, and hold
+``reg_rst_n`` for at least five ``reg_clk`` periods, so that the register
+side has been reset before the core side of the register port is released. One flip-flop in the domain's reset synchronizer takes it
 asynchronously and holds it until two synchronizer stages have taken it, so a
 pulse shorter than a clock period still resets the domain for two edges. The
 release is synchronized the same way. You need not time the reset ports
@@ -111,10 +113,12 @@ is in reset.
    * - ``reg_rst_n``
      - ``reg_ack`` falls at reg edge 3, and ``reg_rdata`` clears at edge 4
        with the rest of the register side. An acknowledge can still rise at
-       edge 1 or 2. An open request is abandoned and may or may not have
-       taken effect. A request raised in the first cycle after the reset
-       completes normally, only later.
-     - The core domain runs on.
+       edge 1 or 2 for a request that is still up. A request dropped before
+       its acknowledge is abandoned, may or may not have taken effect, and
+       gets no acknowledge. A request raised after ``reg_rst_n`` rises, once
+       ``reg_ack`` is 0, completes normally, only later.
+     - The core side of the register port is held in reset from core edge 4
+       to core edge R + 2. The rest of the core domain runs on.
 
 In shift mode ``test_mode`` holds every synchronized reset released.
 
@@ -202,7 +206,8 @@ mode.
      - reg
      - 4 ns
      - ``u_reg_port.req_sample`` for the request, and the held fields
-       ``hold_write``, ``hold_addr`` and ``hold_wdata``
+       ``hold_write``, ``hold_addr`` and ``hold_wdata``; ``reg_req`` also
+       reaches ``reg_ack``, ``req_dropped`` and the forward decision
      - +5,842.8 ps
      - +10.9 ps
    * - ``reg_ack``, ``reg_rdata``

@@ -158,13 +158,17 @@ Each accepted segment takes one row of its channel's queue. A queue holds 16
 rows. A segment for a full queue is accepted, waits at the input and blocks the
 bus, because the block keeps segments in order. ``seg_ready`` falls when the
 write queue behind the input register cannot take one more segment. To avoid
-blocking, the switch core should stop offering segments for channel c while
-``seg_afull[c]`` is 1.
+blocking, the switch core should offer a segment for channel c only in a cycle
+in which ``seg_afull[c]`` is 0, deciding on the flag as it is in that cycle. A
+switch core that does so never has a segment wait for a full queue, at any
+``AFULL_ROWS`` from 1 to 16.
 
 ``seg_afull[c]`` is 1 while queue c has fewer free rows than the register
-``AFULL_ROWS``. A row is taken when its segment is accepted and freed when the
-scheduler reads it. The flag changes at most one cycle after the edge that
-takes or frees the row.
+``AFULL_ROWS``. A row is taken at the edge that accepts its segment and freed
+at the edge at which the scheduler reads it, and the flag follows from the
+cycle after that edge. A segment that proves to be a protocol error takes no
+row, but can hold ``seg_afull[c]`` at 1 for the one cycle after the edge that
+accepts it.
 
 Protocol errors. A segment that breaks one of these rules is accepted, dropped
 without taking a row, counted in ``ERROR_COUNT`` and sets
@@ -396,12 +400,16 @@ reset every register reads its reset value until a request raised after that
 reset writes it.
 
 A ``reg_rst_n`` reset clears ``reg_ack`` at ``reg_clk`` edge 3 and resets the
-rest of the register side from edge 4, so an acknowledge can still rise at
-edge 1 or 2 and then fall at edge 3 while ``reg_req`` is 1. An open request
-is abandoned and may or may not have taken effect. After the reset the port
-forwards no new request until the core has dropped its acknowledge of the
-old one, so a request raised in the first cycle after the reset completes
-normally, only later.
+rest of the register side from edge 4. An acknowledge can still rise at edge
+1 or 2 for a request whose ``reg_req`` is still 1, and then falls at edge 3.
+A request that you drop before its acknowledge is abandoned, may or may not
+have taken effect, and gets no acknowledge. A request that you keep up through
+the reset and that has not completed by edge 2 is forwarded again after the
+reset, so a write can take effect twice. After ``reg_rst_n`` rises, you may
+raise a request once ``reg_ack`` is 0, and it completes normally, only later.
+The core side of the port is held in reset meanwhile, from core edge 4 after
+``reg_rst_n`` falls to core edge R + 2 after it rises, counted on
+``core_clk`` as in the specification's reset table.
 
 
 Resets of one domain
@@ -426,7 +434,9 @@ Resets of one domain
        stages keep passing data. The core domain runs on.
    * - ``reg_rst_n``
      - ``reg_ack`` is cleared at ``reg_clk`` edge 3, and an open request is
-       abandoned. The core domain runs on.
+       abandoned as in "Register port". The core side of the register port
+       is held in reset while ``reg_rst_n`` is asserted, and the rest of the
+       core domain runs on.
 
 
 Where requests meet

@@ -49,21 +49,24 @@ Clocks, resets and modes
 
 The three clocks are mutually asynchronous. The block assumes that all three
 run while any reset is asserted, because each reset acts only through
-flip-flops on its own clock, and the register port needs both ``reg_clk``
-and ``core_clk`` to see a core reset. A reset pulse that falls while its
+flip-flops on a clock, and the register port needs both ``reg_clk`` and
+``core_clk`` to see a core or reg reset. A reset pulse that falls while its
 clock is stopped is held by the capture flip-flop, and the table below then
 counts from the first edge after the clock starts.
 
 Each reset port (``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``, active low) is
 captured asynchronously by one flip-flop in the reset synchronizer of its
-domain, so a pulse of any width is seen. The capture holds the reset until
+domain, so a pulse of any width is seen. ``reg_rst_n`` has a second reset
+synchronizer on ``core_clk``, which holds the core side of the register port
+(``core_ready``, ``acc_valid`` and ``core_ack``) in reset while it is
+asserted. The capture holds the reset until
 two synchronizer stages have taken it, and only then does the reset reach any
 other logic. Every other flip-flop resets synchronously or not at all,
 because the ASAP7 scan flip-flop has no asynchronous reset.
 
 Because of that hold, the capture flip-flop feeds itself as well as the first
 stage. The sign-off crossing check does not accept such a loop in a reset
-synchronizer, so the three resets are listed there as other crossings with
+synchronizer, so the three reset ports are listed there as other crossings with
 their reason, and the check does not verify their structure. The reset runs
 of the testbench (``reset_core``, ``reset_rx``, ``reset_reg``, with the 4 ns
 core reset sweep) cover them.

@@ -57,7 +57,8 @@ Edge numbers are those of the latency table in the specification.
      -
      - clock gate, two-stage synchronizer
    * - ``iltx_reset_sync``
-     - ``u_core_reset_sync``, ``u_rx_reset_sync``, ``u_reg_reset_sync``
+     - ``u_core_reset_sync``, ``u_rx_reset_sync``, ``u_reg_reset_sync``,
+       ``u_reg_core_reset_sync``
      - reset capture, two synchronizer stages, port and domain resets
 
 Kit cells and macros appear only inside the wrappers. Every unit takes the
@@ -83,7 +84,9 @@ with it:
      - ``reg_port_rst_n``, from ``u_reg_reset_sync``
 
 The rx domain has no port register, so the port reset of
-``u_rx_reset_sync`` is left open.
+``u_rx_reset_sync`` is left open. ``u_reg_core_reset_sync`` takes ``reg_rst_n``
+into ``core_clk``. Its domain reset, combined with the core domain reset,
+resets the core side of ``u_reg_port``, and its port reset is left open.
 
 
 Write side
