@@ -31,18 +31,27 @@ iverilog -g2012 -gno-specify -o "$work/sim" -s iltx_reset_x_tb \
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "iverilog stopped (see $work/compile.log)"
 echo "reset-x: compiled in $((SECONDS - start)) s"
 
-# Run with a time-out
-start=$SECONDS
-status=0
-timeout 1200 vvp -n "$work/sim" > "$work/sim.log" 2>&1 || status=$?
-grep '^reset-x:' "$work/sim.log" || true
-[ "$status" -eq 0 ] || fail "vvp ended with status $status (see $work/sim.log)"
-echo "reset-x: simulated in $((SECONDS - start)) s"
+# Run each reset sequence from unknown flip-flops, with a time-out
+sequences="${RESET_XCHECK_SEQUENCES:-held together core-rx-reg core-reg-rx rx-core-reg rx-reg-core reg-core-rx reg-rx-core}"
+failed=()
+for sequence in $sequences; do
+  log="$work/sim_$sequence.log"
+  echo "reset-x: sequence $sequence"
+  start=$SECONDS
+  status=0
+  timeout 1200 vvp -n "$work/sim" +sequence="$sequence" > "$log" 2>&1 || status=$?
+  grep '^reset-x:' "$log" || true
+  verdict="$(grep -E '^reset-x: (PASS|FAIL)' "$log" | tail -1)"
+  if [ "$status" -ne 0 ]; then
+    echo "reset-x: vvp ended with status $status (see $log)"
+    failed+=("$sequence")
+  elif [[ "$verdict" != "reset-x: PASS"* ]]; then
+    [ -n "$verdict" ] || echo "reset-x: no verdict in $log"
+    failed+=("$sequence")
+  fi
+  echo "reset-x: sequence $sequence simulated in $((SECONDS - start)) s"
+done
 
-# Take the verdict from the testbench's last report
-verdict="$(grep -E '^reset-x: (PASS|FAIL)' "$work/sim.log" | tail -1)"
-case "$verdict" in
-  "reset-x: PASS"*) echo "reset-x: PASS on $netlist" ;;
-  "reset-x: FAIL"*) fail "unknown control outputs on $netlist" ;;
-  *) fail "no verdict in $work/sim.log" ;;
-esac
+# Take the verdict from every sequence
+[ "${#failed[@]}" -eq 0 ] || fail "unknown outputs or failed traffic on $netlist in sequences ${failed[*]}"
+echo "reset-x: PASS on $netlist, sequences $sequences"

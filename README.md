@@ -218,12 +218,27 @@ of the three Vt flavours (`scripts/cell_models.sh`). The kit's Verilog models
 hold only RVT, and renamed copies that share one set of primitives lose
 `` `endif `` lines, which stops Icarus.
 
-`scripts/reset_xcheck.sh` simulates `1_2_yosys.v` (or the netlist given) in Icarus with all inputs
-idle and the resets held for 40 ns. From 20 ns after the release it samples
-the control outputs at 212 core clock cycles (`seg_ready`, `seg_afull`,
-`lane_valid`, `reg_ack`, `scan_out`). One unknown bit fails the check. The
-data buses (`lane_data`, `rxp_out_data`, `reg_rdata`) may stay unknown, and
-their unknown bits are only counted.
+`scripts/reset_xcheck.sh` simulates `1_2_yosys.v` (or the netlist given) in
+Icarus once for each reset sequence below, every flip-flop and memory starting
+unknown. Once every reset has acted, the testbench samples `seg_ready`,
+`seg_afull`, `lane_valid`, `reg_ack` and `scan_out` before each core clock
+edge, with `lane_data` where `lane_valid` is 1 and `reg_rdata` where `reg_ack`
+is 1. After the resets the host reads `ID`, loads the calendar, sets
+`CONTROL.ENABLE`, sends six one-segment packets and reads `SEG_COUNT`. One
+unknown bit fails the sequence, and the check fails when any sequence fails.
+A failing sequence stops 300 samples after its first unknown bit and reports
+when each output was unknown.
+
+| Sequence | Resets |
+|---|---|
+| `held` | all three held from time 0 and released together at 40 ns |
+| `together` | all three fall together at 20 ns with the clocks running, and each is released eight periods of its own clock after the fall (`core_rst_n` 7.5 ns, `rx_rst_n` 8 ns, `reg_rst_n` 80 ns) |
+| `core-rx-reg` and the five other orders | all three fall together at 20 ns, the first named is released eight periods of its own clock after the fall, and each of the others eight periods of its own clock after the one before it |
+
+The outputs are judged from 60 ns in `held`, and in the other sequences from
+the fourth `reg_clk` edge after the fall (62 ns), by which every domain has
+reset its logic. Set `RESET_XCHECK_SEQUENCES` to run some of the sequences.
+Each takes 30 to 60 s, and the build about a minute.
 
 `scripts/scan_shift.sh` writes the netlist from `3_place.odb` with
 `flow/scripts/write_netlist.tcl`, walks each chain from `scan_out` back to
