@@ -168,6 +168,7 @@ module iltx_tb;
   longint packet_accept [MAX_PACKETS];
   longint packet_first_present [MAX_PACKETS];
   bit packet_collided [MAX_PACKETS];
+  int packet_first_lane [MAX_PACKETS];
   int packet_cut_line [MAX_PACKETS];
   int next_packet = 1;
 
@@ -179,6 +180,7 @@ module iltx_tb;
     packet_accept[id] = -1;
     packet_first_present[id] = -1;
     packet_collided[id] = 1'b0;
+    packet_first_lane[id] = -1;
     packet_cut_line[id] = -1;
     return id;
   endfunction
@@ -260,6 +262,7 @@ module iltx_tb;
   int unsigned tx_offset [CHANNELS];
   bit tx_fill [CHANNELS];
   bit tx_obey_afull = 1'b1;
+  bit tx_afull_now = 1'b0;
   bit tx_whole_packets = 1'b0;
   int unsigned tx_gap_percent = 0;
   int tx_size_mode = 0;
@@ -356,7 +359,7 @@ module iltx_tb;
     for (int step = 1; step <= CHANNELS && channel < 0; step++) begin
       int candidate;
       candidate = (tx_last_channel + step) % CHANNELS;
-      if (channel_has_work(candidate) && !(tx_obey_afull && afull_seen[candidate]))
+      if (channel_has_work(candidate) && !(tx_obey_afull && (tx_afull_now ? seg_afull[candidate] : afull_seen[candidate])))
         channel = candidate;
     end
     if (channel < 0)
@@ -427,11 +430,15 @@ module iltx_tb;
   localparam int READY_ALL = 0;
   localparam int READY_LINE = 1;
   int ready_mode = READY_ALL;
+  // A lane at the line rate is ready ready_step times in ready_period cycles
+  int unsigned ready_step = 100;
+  int unsigned ready_period = 276;
   // Per-lane arrays are sized to a power of two: Verilator 5.046 loses writes made
   // through functions to unpacked arrays of 12 entries
   localparam int LANE_SLOTS = 16;
 
   int unsigned ready_phase [LANE_SLOTS];
+  int unsigned accept_phase [LANE_SLOTS];
   longint stall_until [LANE_SLOTS];
   int stall_percent = 0;
   bit hold_lanes = 1'b0;
@@ -444,10 +451,10 @@ module iltx_tb;
       if (ready_mode == READY_ALL) begin
         ready[lane] = 1'b1;
       end else begin
-        ready_phase[lane] += 100;
-        ready[lane] = ready_phase[lane] >= 276;
+        ready_phase[lane] += ready_step;
+        ready[lane] = ready_phase[lane] >= ready_period;
         if (ready[lane])
-          ready_phase[lane] -= 276;
+          ready_phase[lane] -= ready_period;
       end
       if (stall_until[lane] >= cycle || hold_lanes)
         ready[lane] = 1'b0;
@@ -472,7 +479,7 @@ module iltx_tb;
     logic [63:0] data;
     bit control;
     longint present;
-    longint meta_present;
+    longint meta_taken;
     int lane;
   } lane_word_t;
 
@@ -481,7 +488,7 @@ module iltx_tb;
   int rx_disparity [LANE_SLOTS];
   logic [57:0] rx_scrambler [LANE_SLOTS];
   logic [31:0] rx_crc32 [LANE_SLOTS];
-  longint rx_meta_present [LANE_SLOTS];
+  longint rx_meta_taken [LANE_SLOTS];
   longint rx_metaframes [LANE_SLOTS];
   bit present_seen [LANE_SLOTS];
   longint present_cycle [LANE_SLOTS];
@@ -497,7 +504,7 @@ module iltx_tb;
       rx_disparity[lane] = 0;
       rx_scrambler[lane] = SCRAMBLER_SEED ^ 58'(lane);
       rx_crc32[lane] = '1;
-      rx_meta_present[lane] = -1;
+      rx_meta_taken[lane] = -1;
       rx_metaframes[lane] = 0;
       present_seen[lane] = 1'b0;
       lane_payload_words[lane] = 0;
@@ -538,7 +545,7 @@ module iltx_tb;
     position = rx_position[lane];
     rx_position[lane] = (position + 1) % rx_metaframe;
     if (position <= 2 || position == rx_metaframe - 1)
-      rx_meta_present[lane] = present;
+      rx_meta_taken[lane] = cycle;
 
     // Synchronization and scrambler state words go unscrambled
     if (position == 0) begin
@@ -587,7 +594,7 @@ module iltx_tb;
       entry.data = payload;
       entry.control = control;
       entry.present = present;
-      entry.meta_present = rx_meta_present[lane];
+      entry.meta_taken = rx_meta_taken[lane];
       entry.lane = lane;
       lane_queue[lane].push_back(entry);
       lane_payload_words[lane]++;
@@ -735,7 +742,10 @@ module iltx_tb;
     end
     if (index == 0) begin
       packet_first_present[packet] = entry.present;
-      packet_collided[packet] = entry.meta_present > packet_accept[packet];
+      packet_first_lane[packet] = entry.lane;
+
+      // A metaframe word taken after the accepting edge stood ahead of this word in its lane
+      packet_collided[packet] = entry.meta_taken > packet_accept[packet];
     end
     mask = index == words - 1 ? byte_mask(packet_length[packet] - 8 * index) : '1;
     expected = content_word(packet, index);
@@ -893,6 +903,29 @@ module iltx_tb;
       end
   endfunction
 
+  // Rows of one XOFF channel whose queue starts empty, and its seg_afull in every cycle
+  int afull_channel = -1;
+  int unsigned afull_threshold = 0;
+  int afull_rows = 0;
+  int afull_flag_errors = 0;
+
+  function automatic void watch_afull_rows();
+    bit expected;
+    expected = afull_rows > 16 - int'(afull_threshold);
+    if (seg_afull[afull_channel] != expected) begin
+      afull_flag_errors++;
+      if (afull_flag_errors <= 3)
+        fail($sformatf("seg_afull[%0d] %b with %0d rows taken and AFULL_ROWS %0d, in the cycle after the edge that took the last",
+                       afull_channel, seg_afull[afull_channel], afull_rows, afull_threshold));
+    end
+    if (seg_valid && seg_ready && seg_channel == 5'(afull_channel) && offer_error == 0) begin
+      if (afull_rows >= 16)
+        fail($sformatf("segment for channel %0d accepted with all 16 rows of its queue taken (seg_afull %b)",
+                       afull_channel, seg_afull[afull_channel]));
+      afull_rows++;
+    end
+  endfunction
+
   // Core clock monitor and drivers
   int core_hold_edges = 0;
   bit core_in_reset = 1'b1;
@@ -946,6 +979,11 @@ module iltx_tb;
     // Segment bus
     if (core_ports_settled && core_in_reset && seg_valid && seg_ready)
       window_segments++;
+    if (core_ports_settled && afull_channel >= 0)
+      watch_afull_rows();
+    if (core_ports_settled && seg_valid && seg_ready && seg_start)
+      for (int lane = 0; lane < LANES; lane++)
+        accept_phase[lane] = ready_phase[lane];
     if (core_ports_settled && seg_valid && seg_ready)
       segment_moved();
     afull_seen = seg_afull;
@@ -979,6 +1017,11 @@ module iltx_tb;
     // Words that moved up to the third edge of a core reset were real; the queues go now
     if (core_in_reset && core_fall_edges >= 3 && !core_reset_taken)
       core_reset_take();
+    // A switch core that reads seg_afull in the same cycle withdraws an offer once its queue is almost full
+    if (offer_active && tx_afull_now && offer_error == 0 && seg_afull[seg_channel]) begin
+      offer_active = 1'b0;
+      seg_valid = 1'b0;
+    end
     if (!offer_active) begin
       seg_valid = 1'b0;
       offer_segment();
@@ -1054,15 +1097,35 @@ module iltx_tb;
   int reg_fall_edges = 0;
   bit reg_ports_settled = 1'b0;
 
+  // Edges since reg_rst_n last fell, however short the pulse, and the edge at which reg_ack rose after it
+  int reg_pulse_edges = 1000;
+  int reg_pulse_ack_edge = 0;
+
+  always @(negedge reg_rst_n) begin
+    reg_pulse_edges = 0;
+    reg_pulse_ack_edge = 0;
+  end
+
   always @(posedge reg_clk) begin
     // Ignore the ports up to the third edge of the power-up reset
     if (reg_fall_edges >= 3)
       reg_ports_settled = 1'b1;
     if (!reg_rst_n && reg_fall_edges < 1000)
       reg_fall_edges++;
+    if (reg_pulse_edges < 1000)
+      reg_pulse_edges++;
     if (!reg_rst_n && reg_fall_edges > 3 && reg_ack)
       fail($sformatf("reg_ack high at reg_clk edge %0d after reg_rst_n fell, 0 from the third edge on", reg_fall_edges));
-    if (reg_rst_n) begin
+
+    // Edge R is edge 3 or later, so reg_ack stays 0 from edge 3 to at least edge 7
+    if (reg_rst_n && reg_pulse_edges >= 4 && reg_pulse_edges <= 8 && reg_ack)
+      fail($sformatf("reg_ack high at reg_clk edge %0d after reg_rst_n fell, held 0 from edge 3 to edge R + 4",
+                     reg_pulse_edges - 1));
+    if (reg_ports_settled && reg_pulse_edges <= 3 && reg_ack && !ack_before && reg_pulse_ack_edge == 0)
+      reg_pulse_ack_edge = reg_pulse_edges - 1;
+
+    // An acknowledge may still rise at edge 1 or 2 of a reg reset and fall at edge 3, seen here one edge later
+    if (reg_rst_n && reg_pulse_edges > 4) begin
       if (reg_ack && !ack_before && !reg_req)
         fail("reg_ack rose with no request");
       if (!reg_ack && ack_before && reg_req)
@@ -1456,7 +1519,7 @@ module iltx_tb;
     int packet [2];
     span = '1;
     entry.present = 0;
-    entry.meta_present = -1;
+    entry.meta_taken = -1;
     entry.lane = 0;
     for (int index = 0; index < 2; index++) begin
       packet[index] = new_packet(1 + index, 8);
@@ -1528,7 +1591,7 @@ module iltx_tb;
   function automatic void stream_word(inout logic [23:0] span, input bit control, input logic [63:0] word);
     lane_word_t entry;
     entry.present = 0;
-    entry.meta_present = -1;
+    entry.meta_taken = -1;
     entry.lane = 0;
     entry.control = control;
     if (control) begin
@@ -1664,26 +1727,50 @@ module iltx_tb;
       fail($sformatf("payload rate %.1f Gb/s under the 500 Gb/s of the specification (throughput)", figure_gbps));
   endtask
 
-  // One-segment packet on an idle link, returns the latency
-  task automatic latency_trial(int channel, int gap, output int latency, output bit collided);
+  // One-segment packet on an idle link, returns the latency and the lane of its first word
+  int latency_lane;
+
+  task automatic latency_trial(int channel, int unsigned length, int gap, output int latency, output bit collided);
     int packet;
     wait_core(gap);
-    packet = new_packet(channel, 64);
+    packet = new_packet(channel, length);
     tx_queue[channel].push_back(packet);
     while (packet_first_present[packet] < 0 || !receiver_idle())
       wait_core(1);
     latency = int'(packet_first_present[packet] - packet_accept[packet]);
     collided = packet_collided[packet];
+    latency_lane = packet_first_lane[packet];
   endtask
+
+  // Line-rate sweep: exactly 825 takes in 2,278 cycles (67 bits at 1.0625 GHz against 25.78125 Gb/s)
+  localparam int LINE_TRIALS = 3000;
+  localparam int unsigned LINE_STEP = 825;
+  localparam int unsigned LINE_PERIOD = 2278;
+  localparam int PHASE_BINS = 23;
+  localparam int LATENCY_SLOTS = 64;
+
+  // Phase steps are odd and share no factor with 2,278, so each lane runs through every phase
+  int unsigned phase_stride [LANE_SLOTS] = '{101, 211, 307, 401, 503, 601, 709, 809, 907, 1009, 1103, 1201, 1303,
+                                            1409, 1511, 1601};
 
   task automatic run_latency();
     int worst_ready;
-    int worst_line;
-    int worst_collision;
     int collisions_ready;
-    int collisions_line;
-    int line_trials;
-    watchdog_cycles = 16000;
+    int trials [2];
+    int clear [2];
+    int worst [2];
+    int collisions [2];
+    int worst_collision [2];
+    int over [2];
+    int histogram [2][LATENCY_SLOTS];
+    bit [PHASE_BINS-1:0] bins_met [2][LANE_SLOTS];
+    bit [LANE_SLOTS-1:0] lanes_met [2];
+    string names [2] = '{"shared phase", "per-lane phases"};
+    int worst_line;
+    int worst_linerate_collision;
+    longint start_cycle;
+    realtime start_time;
+    watchdog_cycles = 20000 + 130 * LINE_TRIALS;
     start_link(64, 3, '1);
     wait_core(100);
 
@@ -1693,7 +1780,7 @@ module iltx_tb;
     for (int trial = 0; trial < 90; trial++) begin
       int latency;
       bit collided;
-      latency_trial(trial % CHANNELS, 3 + (trial * 7) % 11, latency, collided);
+      latency_trial(trial % CHANNELS, 64, 3 + (trial * 7) % 11, latency, collided);
       if (latency > worst_ready)
         worst_ready = latency;
       collisions_ready += collided;
@@ -1703,41 +1790,112 @@ module iltx_tb;
     if (collisions_ready == 0)
       fail("the every-ready sweep never met a metaframe word");
 
-    // Line-rate ready, swept over the ready phase
+    // Restart the lanes with 2,048-word metaframes, so that few line-rate trials meet a metaframe word
+    reg_write_checked(ADDR_CONTROL, 0);
+    wait_lanes_stopped(3000);
+    reg_write_checked(ADDR_METAFRAME_LENGTH, 2048);
+    enable_again();
     ready_mode = READY_LINE;
-    worst_line = 0;
-    worst_collision = 0;
-    collisions_line = 0;
-    line_trials = 0;
-    for (int trial = 0; trial < 100; trial++) begin
+    ready_step = LINE_STEP;
+    ready_period = LINE_PERIOD;
+    wait_core(200);
+
+    // Alternate one shared phase with a phase for each lane; vary the idle time, size and channel
+    for (int set = 0; set < 2; set++) begin
+      trials[set] = 0;
+      clear[set] = 0;
+      worst[set] = 0;
+      collisions[set] = 0;
+      worst_collision[set] = 0;
+      over[set] = 0;
+      lanes_met[set] = '0;
+      for (int slot = 0; slot < LATENCY_SLOTS; slot++)
+        histogram[set][slot] = 0;
+      for (int lane = 0; lane < LANE_SLOTS; lane++)
+        bins_met[set][lane] = '0;
+    end
+    start_cycle = cycle;
+    start_time = $realtime;
+    for (int trial = 0; trial < LINE_TRIALS; trial++) begin
+      int set;
+      int index;
       int latency;
       bit collided;
-      wait_core(4);
+      set = trial % 2;
+      index = trial / 2;
       for (int lane = 0; lane < LANES; lane++)
-        ready_phase[lane] = (trial * 37) % 276;
-      latency_trial(trial % CHANNELS, trial % 3, latency, collided);
+        ready_phase[lane] = set == 0 ? (index * 997) % LINE_PERIOD
+                                     : (index * phase_stride[lane] + lane * 190) % LINE_PERIOD;
+      latency_trial((trial * 13) % CHANNELS, 1 + (trial * 37) % 64, 30 + (trial * 29) % 67, latency, collided);
+      trials[set]++;
+      if ((trial + 1) % 500 == 0)
+        $display("latency: %0d line-rate trials done at cycle %0d, worst so far %0d (shared) and %0d (per lane)",
+                 trial + 1, cycle, worst[0], worst[1]);
       if (collided) begin
-        collisions_line++;
-        if (latency > worst_collision)
-          worst_collision = latency;
-      end else begin
-        line_trials++;
-        if (latency > worst_line)
-          worst_line = latency;
+        collisions[set]++;
+        if (latency > worst_collision[set])
+          worst_collision[set] = latency;
+        continue;
       end
+      clear[set]++;
+      histogram[set][latency < LATENCY_SLOTS ? latency : LATENCY_SLOTS - 1]++;
+      if (latency > worst[set])
+        worst[set] = latency;
+      if (latency > 13)
+        over[set]++;
+      for (int lane = 0; lane < LANES; lane++)
+        bins_met[set][lane][accept_phase[lane] * PHASE_BINS / LINE_PERIOD] = 1'b1;
+      if (latency_lane >= 0)
+        lanes_met[set][latency_lane] = 1'b1;
     end
     ready_mode = READY_ALL;
-    $display("latency: line rate, %0d trials clear of metaframe words, worst %0d cycles; %0d collisions, worst %0d",
-             line_trials, worst_line, collisions_line, worst_collision);
-    if (collisions_line == 0 || line_trials == 0)
-      fail("the line-rate sweep missed either collisions or clear trials");
+    ready_step = 100;
+    ready_period = 276;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = 0;
+
+    // Report each set, with its latency counts
+    for (int set = 0; set < 2; set++) begin
+      string counts;
+      counts = "";
+      for (int slot = 0; slot < LATENCY_SLOTS; slot++)
+        if (histogram[set][slot] != 0)
+          counts = {counts, $sformatf(" %0d:%0d", slot, histogram[set][slot])};
+      $display("latency: line rate, %s, %0d trials, %0d clear of metaframe words, worst %0d cycles, %0d over 13; %0d met a metaframe word, worst %0d",
+               names[set], trials[set], clear[set], worst[set], over[set], collisions[set], worst_collision[set]);
+      $display("latency: line rate, %s, trials by latency (cycles:trials)%s", names[set], counts);
+    end
+    $display("latency: %0d line-rate trials in %0d cycles (%.0f ns of simulated time)", LINE_TRIALS, cycle - start_cycle,
+             $realtime - start_time);
+
+    // The sweep itself: every lane met every part of its take period, and the first data word met every
+    // row position of the stripe (rows of eight words on 12 lanes start on lanes 0, 8 and 4 in turn)
+    for (int set = 0; set < 2; set++) begin
+      if (clear[set] == 0 || collisions[set] == 0)
+        fail($sformatf("the line-rate sweep with %s missed either clear trials or metaframe words", names[set]));
+      $display("latency: line rate, %s, first data words on lanes %b", names[set], lanes_met[set][LANES-1:0]);
+      if ($countones(lanes_met[set]) < LANES / (LANES % 8 == 0 ? 8 : 4))
+        fail($sformatf("bench: with %s the first data word reached only lanes %b", names[set], lanes_met[set][LANES-1:0]));
+      for (int lane = 0; lane < LANES; lane++)
+        if (bins_met[set][lane] != '1)
+          fail($sformatf("bench: with %s lane %0d met only phase bins %b of its take period", names[set], lane,
+                         bins_met[set][lane]));
+    end
+
     drain(1000);
     check_counters();
+    worst_line = worst[0] > worst[1] ? worst[0] : worst[1];
+    worst_linerate_collision = worst_collision[0] > worst_collision[1] ? worst_collision[0] : worst_collision[1];
+    $display("FIGURE latency_shared_phase_cycles %0d", worst[0]);
+    $display("FIGURE latency_lane_phases_cycles %0d", worst[1]);
     $display("FIGURE idle_latency_cycles %0d", worst_ready > worst_line ? worst_ready : worst_line);
-    $display("FIGURE linerate_collision_cycles %0d", worst_collision);
-    if (worst_ready > 13 || worst_line > 13)
-      fail($sformatf("idle-link latency %0d cycles, the limit is 13 (latency)",
-                     worst_ready > worst_line ? worst_ready : worst_line));
+    $display("FIGURE linerate_collision_cycles %0d", worst_linerate_collision);
+    if (worst_ready > 13)
+      fail($sformatf("idle-link latency %0d cycles with every lane ready, the limit is 13 (latency)", worst_ready));
+    for (int set = 0; set < 2; set++)
+      if (worst[set] > 13)
+        fail($sformatf("idle-link latency %0d cycles at the line rate with %s (%0d of %0d clear trials over), the limit is 13 (latency)",
+                       worst[set], names[set], over[set], clear[set]));
   endtask
 
   // Core reset in traffic, then accesses in the first cycle after
@@ -2006,7 +2164,7 @@ module iltx_tb;
   task automatic run_reset_reg();
     logic [31:0] data;
     int acks_cut;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     acks_cut = 0;
     start_link(2048, 3, '1);
     tx_size_mode = 1;
@@ -2064,9 +2222,104 @@ module iltx_tb;
     if (acks_cut == 0)
       fail("no reg reset fell while reg_ack was high");
     reg_write_checked(ADDR_BURST_SHORT, 32);
+    reset_reg_narrow_pulse();
     stop_fill();
     drain(6000);
     check_counters();
+  endtask
+
+  // A 0.75 ns reg reset under a forwarded read of BURST_MAX. The host drops the read in the same reset,
+  // and raises a read of ID or a write after edge 1 once reg_ack is 0.
+  task automatic reset_reg_narrow_pulse();
+    logic [31:0] data;
+    int ack_after;
+    int pulses;
+    int completed;
+    int old_ack [3];
+    int leads;
+    string outcome;
+
+    // Time a read on a quiet port
+    reg_read(ADDR_BURST_MAX, data);
+    ack_after = ack_edges;
+    leads = ack_after - 1;
+    $display("reset_reg: the host sees reg_ack of a read %0d reg_clk edges after the edge that raised it", ack_after);
+
+    pulses = 0;
+    completed = 0;
+    old_ack = '{0, 0, 0};
+    for (int trial = 0; trial < 6 * leads; trial++) begin
+      int lead;
+      bit write;
+      logic [31:0] value;
+      lead = 1 + (trial / 2) % leads;
+      write = trial[0];
+
+      // Raise the read of BURST_MAX 2 ns after an edge, with the port out of the last reset
+      repeat (10) @(posedge reg_clk);
+      #2.0;
+      reg_addr = ADDR_BURST_MAX;
+      reg_write = 1'b0;
+      reg_wdata = '0;
+      reg_req = 1'b1;
+      repeat (lead) @(posedge reg_clk);
+      #0.1;
+
+      // Finish a read that completed already in the ordinary way
+      if (reg_ack) begin
+        completed++;
+        data = reg_rdata;
+        @(posedge reg_clk);
+        #2.0;
+        reg_req = 1'b0;
+        while (reg_ack)
+          @(posedge reg_clk);
+        if (data != cfg_burst_max)
+          fail($sformatf("BURST_MAX reads %h, expected %0d", data, cfg_burst_max));
+        continue;
+      end
+
+      // Pulse reg_rst_n for 0.75 ns from 9.9 ns before edge 1, and drop the request with it
+      pulses++;
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      #0.75;
+      reg_rst_n = 1'b1;
+
+      // Raise the next request 2 ns after edge 1 or the first later edge at which reg_ack is 0
+      @(posedge reg_clk);
+      #0.5;
+      while (reg_ack) begin
+        @(posedge reg_clk);
+        #0.5;
+      end
+      #1.5;
+      outcome = $sformatf("raised after a 0.75 ns reg reset that fell %0d edges after a read of BURST_MAX", lead);
+      if (write) begin
+        value = 3 + trial % 5;
+        void'(note_write(ADDR_AFULL_ROWS, value));
+        reg_access_now(1'b1, ADDR_AFULL_ROWS, value, data);
+        reg_read(ADDR_AFULL_ROWS, data);
+        if (data != value)
+          fail($sformatf("AFULL_ROWS reads %0d after a write of %0d %s", data, value, outcome));
+      end else begin
+        reg_access_now(1'b0, ADDR_ID, 32'd0, data);
+        if (data != ID_VALUE)
+          fail($sformatf("read of ID %s returned %h, expected %h", outcome, data, ID_VALUE));
+      end
+      old_ack[reg_pulse_ack_edge]++;
+      if (write)
+        $display("reset_reg: pulse %0d edges after a read of BURST_MAX, old reg_ack at edge %0d (0: none), AFULL_ROWS written %0d reads %0d",
+                 lead, reg_pulse_ack_edge, value, data);
+      else
+        $display("reset_reg: pulse %0d edges after a read of BURST_MAX, old reg_ack at edge %0d (0: none), ID reads %h",
+                 lead, reg_pulse_ack_edge, data);
+    end
+    reg_write_checked(ADDR_AFULL_ROWS, 2);
+    $display("reset_reg: %0d narrow reg resets under a forwarded read, %0d reads completed before the pulse; reg_ack rose at edge 1 in %0d, at edge 2 in %0d, not at all in %0d",
+             pulses, completed, old_ack[1], old_ack[2], old_ack[0]);
+    if (pulses == 0)
+      fail("bench: no narrow reg reset fell under an open read");
   endtask
 
   task automatic run_xon();
@@ -2167,6 +2420,95 @@ module iltx_tb;
                afull_rows);
     end
     check_counters();
+    afull_sweep();
+  endtask
+
+  // Write BURST_MAX, BURST_MIN and AFULL_ROWS in an order that no refusal rule stops
+  task automatic burst_settings(int unsigned burst_max, int unsigned burst_min, int unsigned afull_rows);
+    if (cfg_afull_rows != 0)
+      reg_write_checked(ADDR_AFULL_ROWS, 0);
+    if (cfg_burst_min != 64)
+      reg_write_checked(ADDR_BURST_MIN, 64);
+    if (cfg_burst_max != burst_max)
+      reg_write_checked(ADDR_BURST_MAX, burst_max);
+    if (cfg_burst_min != burst_min)
+      reg_write_checked(ADDR_BURST_MIN, burst_min);
+    if (afull_rows != 0)
+      reg_write_checked(ADDR_AFULL_ROWS, afull_rows);
+    if (cfg_burst_max != burst_max || cfg_burst_min != burst_min || cfg_afull_rows != afull_rows)
+      fail($sformatf("bench: BURST_MAX %0d BURST_MIN %0d AFULL_ROWS %0d refused", burst_max, burst_min, afull_rows));
+  endtask
+
+  // One XOFF channel filled by a switch core that offers a segment only while seg_afull of that cycle is 0,
+  // then packets on an XON channel, which must leave while the first stays XOFF
+  task automatic afull_case(int blocked, int open, int unsigned burst_max, int unsigned burst_min,
+                            int unsigned threshold);
+    int waited;
+    longint received;
+    burst_settings(burst_max, burst_min, threshold);
+    load_calendar(~(32'd1 << blocked));
+    wait_core(10);
+
+    // Fill the XOFF channel back to back
+    afull_channel = blocked;
+    afull_threshold = threshold;
+    afull_rows = 0;
+    afull_flag_errors = 0;
+    tx_size_mode = 4;
+    tx_fill[blocked] = 1'b1;
+    waited = 0;
+    while (!seg_afull[blocked] && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(20);
+    if (!seg_afull[blocked])
+      fail($sformatf("seg_afull[%0d] still 0 after %0d cycles of segments at AFULL_ROWS %0d", blocked, waited,
+                     threshold));
+
+    // Packets on the XON channel, up to four segments each
+    received = packets_received;
+    for (int index = 0; index < 8; index++)
+      send_packet(open, 1 + random_below(256));
+    waited = 0;
+    while ((expect_queue[open].size() != 0 || channel_has_work(open)) && waited < 1000) begin
+      wait_core(10);
+      waited += 10;
+    end
+    if (expect_queue[open].size() != 0 || channel_has_work(open))
+      fail($sformatf("channel %0d: packets still waiting %0d cycles after they were queued, with channel %0d XOFF and %0d rows taken at AFULL_ROWS %0d",
+                     open, waited, blocked, afull_rows, threshold));
+    $display("%s: AFULL_ROWS %0d, BURST_MAX %0d, BURST_MIN %0d: XOFF channel %0d took %0d rows, %0d flag errors; channel %0d sent %0d of 8 packets in %0d cycles",
+             test_name, threshold, burst_max, burst_min, blocked, afull_rows, afull_flag_errors, open,
+             packets_received - received, waited);
+
+    // Release the XOFF channel
+    afull_channel = -1;
+    tx_fill[blocked] = 1'b0;
+    load_calendar('1);
+    drain(3000);
+  endtask
+
+  // Every AFULL_ROWS that the registers accept, over several channel pairs
+  task automatic afull_sweep();
+    watchdog_cycles = cycle + 40000;
+    tx_obey_afull = 1'b1;
+    tx_afull_now = 1'b1;
+    afull_case(0, 1, 960, 64, 1);
+    afull_case(13, 5, 960, 64, 1);
+    afull_case(31, 2, 960, 64, 1);
+    afull_case(20, 4, 512, 256, 5);
+    for (int threshold = 1; threshold <= 14; threshold++)
+      afull_case((7 * threshold + 3) % CHANNELS, (7 * threshold + 12 + 2 * threshold) % CHANNELS, 128, 64, threshold);
+    burst_settings(256, 64, 2);
+    tx_afull_now = 1'b0;
+    check_counters();
+  endtask
+
+  task automatic run_afull();
+    watchdog_cycles = 40000;
+    start_link(2048, 3, '1);
+    afull_sweep();
   endtask
 
   task automatic run_gaps();
@@ -2566,6 +2908,7 @@ module iltx_tb;
       "reset_reg": run_reset_reg();
       "xon": run_xon();
       "full": run_full();
+      "afull": run_afull();
       "gaps": run_gaps();
       "linerate": run_linerate();
       "regs": run_regs();
