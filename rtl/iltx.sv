@@ -82,12 +82,11 @@ module iltx
     .port_rst_out_n (reg_port_rst_n)
   );
 
-  // Hold the core side of the register port in reset while reg_rst_n is
-  // asserted. At power-up the core domain leaves reset before the reg side
-  // has cleared req_level and ready_hold, and would otherwise take unknown
-  // requests from them.
+  // Keep the core side of the register port from taking a request while
+  // reg_rst_n is asserted. At power-up the core domain leaves reset before
+  // the reg side has cleared req_level and ready_hold, and would otherwise
+  // take unknown requests from them.
   logic reg_core_rst_n;
-  logic reg_port_core_rst_n;
 
   iltx_reset_sync u_reg_core_reset_sync (
     .clk            (core_clk),
@@ -96,8 +95,6 @@ module iltx
     .rst_out_n      (reg_core_rst_n),
     .port_rst_out_n ()
   );
-
-  assign reg_port_core_rst_n = core_rst_sync_n & reg_core_rst_n;
 
   // Configuration and status
   logic        cfg_enable;
@@ -385,7 +382,8 @@ module iltx
     .reg_rst_n      (reg_rst_sync_n),
     .reg_port_rst_n (reg_port_rst_n),
     .core_clk       (core_clk),
-    .core_rst_n     (reg_port_core_rst_n),
+    .core_rst_n     (core_rst_sync_n),
+    .reg_seen_rst_n (reg_core_rst_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -5,6 +5,7 @@ module iltx_reg_port (
   input  logic        reg_port_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        reg_seen_rst_n,
 
   // Host side, reg_clk
   input  logic        reg_req,
@@ -33,8 +34,11 @@ module iltx_reg_port (
   // seen by the reg side, and a request forwarded before it never reaches the
   // core after it.
   //
-  // core_rst_n also carries reg_rst_n, taken into core_clk, so the core side
-  // stays in reset until the reg side has been reset at power-up.
+  // reg_seen_rst_n is reg_rst_n taken into core_clk. While it is low the core
+  // side issues nothing, so at power-up no request reaches the core before
+  // the reg side has been reset. core_ready is left alone, because the reg
+  // side would take its fall for a core reset and complete an open request
+  // with data 0.
 
   typedef enum logic [1:0] {
     IDLE,
@@ -196,7 +200,7 @@ module iltx_reg_port (
 
   // Core side handshake. The acknowledge rises only while the request is
   // still seen, and falls when it is seen low.
-  assign issue = core_ready & req_synced & ~acc_valid & ~core_ack;
+  assign issue = core_ready & req_synced & ~acc_valid & ~core_ack & reg_seen_rst_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
