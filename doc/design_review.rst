@@ -24,12 +24,14 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - high
      - The path to the port is eight edges: the pick sees the write at edge
        1, the framer has two stages, the popcount sits in the scramble stage.
-       Idles are written only when a lane would run dry, so at most one word
-       waits ahead of new data. The limit is measured with every lane ready
-       and the metaframe position swept, and with the line-rate ready swept
-       over its phase. A metaframe collision at the line rate is reported
-       without a limit.
-     - ``latency``, both sweeps, printing the worse as
+       The striper writes idle words to a group of four lanes only once every
+       lane of the group holds no word beyond the one it presents, so at most
+       one word waits ahead of new data. The limit is measured with every
+       lane ready and the metaframe position swept, and at the line rate
+       with one ready phase shared by every lane and with a phase for each
+       lane, every phase swept, over packets of 1 to 64 bytes. A metaframe
+       collision at the line rate is reported without a limit.
+     - ``latency``, both measurements, printing the worse as
        ``idle_latency_cycles``
    * - 2
      - With one record per row and the read two rows behind the write, rows

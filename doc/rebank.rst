@@ -72,14 +72,16 @@ derated by 10% in place of a slow-corner view.
 Latency
 -------
 
-The testbench's latency run measured 12 core cycles from the edge that
+The testbench's latency run measures 11 core cycles from the edge that
 accepts a one-segment packet on an idle link to the edge that presents its
 first data word with ``lane_valid``, against the limit of 13. The figure is
-the worse of two sweeps. In one every ``lane_ready`` is held at 1 and the
-packet's arrival is swept over the metaframe. In the other the lanes are read
-at the line rate and the ready phase is swept (R26 sign-off run, bench check,
-on the frozen RTL). A metaframe collision at the line rate, which has no
-limit, took 20 cycles in the same run.
+the worse of two measurements. In one every ``lane_ready`` is held at 1 and
+the packet's arrival is swept over the metaframe (9 cycles). In the other the
+lanes are read at the line rate, in 3,000 trials with one phase shared by
+every lane (10 cycles) or a phase for each lane (11 cycles), every phase
+swept, packets of 1 to 64 bytes and 30 to 96 idle cycles before each
+(bench ``latency`` at df1f7e0). A metaframe collision at the line rate,
+which has no limit, took 16 cycles in the same run.
 
 
 Withdrawn shape
