@@ -74,7 +74,8 @@ Each reset port (``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``) is active low
 and may be asserted at any time, for any width and in any order with the
 others. At power-up, assert all three before you release any, and hold
 ``reg_rst_n`` for at least five ``reg_clk`` periods, so that the register
-side has been reset before the core side of the register port is released. One flip-flop in the domain's reset synchronizer takes it
+side has been reset before the core side of the register port takes a
+request. One flip-flop in the domain's reset synchronizer takes it
 asynchronously and holds it until two synchronizer stages have taken it, so a
 pulse shorter than a clock period still resets the domain for two edges. The
 release is synchronized the same way. You need not time the reset ports
@@ -117,8 +118,8 @@ is in reset.
        its acknowledge is abandoned, may or may not have taken effect, and
        gets no acknowledge. A request raised after ``reg_rst_n`` rises, once
        ``reg_ack`` is 0, completes normally, only later.
-     - The core side of the register port is held in reset from core edge 4
-       to core edge R + 2. The rest of the core domain runs on.
+     - The core side of the register port issues no request from core edge
+       4 to core edge R + 2. The rest of the core domain runs on.
 
 In shift mode ``test_mode`` holds every synchronized reset released.
 

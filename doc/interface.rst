@@ -407,9 +407,9 @@ have taken effect, and gets no acknowledge. A request that you keep up through
 the reset and that has not completed by edge 2 is forwarded again after the
 reset, so a write can take effect twice. After ``reg_rst_n`` rises, you may
 raise a request once ``reg_ack`` is 0, and it completes normally, only later.
-The core side of the port is held in reset meanwhile, from core edge 4 after
-``reg_rst_n`` falls to core edge R + 2 after it rises, counted on
-``core_clk`` as in the specification's reset table.
+The core side of the port issues no request to the registers meanwhile, from
+core edge 4 after ``reg_rst_n`` falls to core edge R + 2 after it rises,
+counted on ``core_clk`` as in the specification's reset table.
 
 
 Resets of one domain
@@ -435,7 +435,7 @@ Resets of one domain
    * - ``reg_rst_n``
      - ``reg_ack`` is cleared at ``reg_clk`` edge 3, and an open request is
        abandoned as in "Register port". The core side of the register port
-       is held in reset while ``reg_rst_n`` is asserted, and the rest of the
+       issues no request while ``reg_rst_n`` is asserted, and the rest of the
        core domain runs on.
 
 

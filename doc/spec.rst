@@ -57,9 +57,8 @@ counts from the first edge after the clock starts.
 Each reset port (``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``, active low) is
 captured asynchronously by one flip-flop in the reset synchronizer of its
 domain, so a pulse of any width is seen. ``reg_rst_n`` has a second reset
-synchronizer on ``core_clk``, which holds the core side of the register port
-(``core_ready``, ``acc_valid`` and ``core_ack``) in reset while it is
-asserted. The capture holds the reset until
+synchronizer on ``core_clk``, which keeps the core side of the register port
+from issuing a request while it is asserted. The capture holds the reset until
 two synchronizer stages have taken it, and only then does the reset reach any
 other logic. Every other flip-flop resets synchronously or not at all,
 because the ASAP7 scan flip-flop has no asynchronous reset.

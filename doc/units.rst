@@ -85,8 +85,8 @@ with it:
 
 The rx domain has no port register, so the port reset of
 ``u_rx_reset_sync`` is left open. ``u_reg_core_reset_sync`` takes ``reg_rst_n``
-into ``core_clk``. Its domain reset, combined with the core domain reset,
-resets the core side of ``u_reg_port``, and its port reset is left open.
+into ``core_clk``. Its domain reset stops ``u_reg_port`` from issuing a
+request to ``u_regs``, and its port reset is left open.
 
 
 Write side
