@@ -39,7 +39,7 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Gate-level checks on the flow's netlists
-.PHONY: reset-xcheck scan-shift gate-checks-bad reset-xcheck-bad scan-shift-bad
+.PHONY: reset-xcheck scan-shift gate-checks-bad reset-xcheck-bad reset-xcheck-no-reg-gate scan-shift-bad
 reset-xcheck:
 	ILTX_RESULTS=$(FLOW_RESULTS) scripts/reset_xcheck.sh
 
@@ -48,8 +48,8 @@ scan-shift:
 
 # Each check on a broken copy of its netlist, where it must fail
 BAD = build/bad
-gate-checks-bad: reset-xcheck-bad scan-shift-bad
-	@echo "gate-checks-bad: both checks failed on their broken netlists, as they must"
+gate-checks-bad: reset-xcheck-bad reset-xcheck-no-reg-gate scan-shift-bad
+	@echo "gate-checks-bad: every check failed on its broken netlist, as it must"
 
 # Feed the reg_ack flip-flop from its own QN, so that it has no reset
 reset-xcheck-bad:
@@ -60,6 +60,19 @@ reset-xcheck-bad:
 	RESET_XCHECK_WORK=$(BAD)/xcheck scripts/reset_xcheck.sh $(BAD)/reset_no_ack_reset.v > $(BAD)/reset_xcheck.log 2>&1; \
 	  status=$$?; cat $(BAD)/reset_xcheck.log; [ $$status -ne 0 ]
 	grep -q 'UNKNOWN reg_ack' $(BAD)/reset_xcheck.log
+
+# Hold the core_clk copy of reg_rst_n released from the first edge, so that
+# the register port's core side issues requests while the reg side is still
+# unknown at power-up. The bench cannot see this, because it starts every
+# flip-flop from a value; this check must.
+reset-xcheck-no-reg-gate:
+	mkdir -p $(BAD)
+	sed -E '/u_reg_core_reset_sync\.sync_delayed\$$_DFF_P_ /{N;N;s/\.D\([^)]*\)/.D(1'"'"'b1)/}' \
+	  $(FLOW_RESULTS)/1_2_yosys.v > $(BAD)/reset_no_reg_gate.v
+	! cmp -s $(FLOW_RESULTS)/1_2_yosys.v $(BAD)/reset_no_reg_gate.v
+	RESET_XCHECK_WORK=$(BAD)/xcheck_gate scripts/reset_xcheck.sh $(BAD)/reset_no_reg_gate.v > $(BAD)/reset_xcheck_gate.log 2>&1; \
+	  status=$$?; tail -n 20 $(BAD)/reset_xcheck_gate.log; [ $$status -ne 0 ]
+	grep -q 'reset-x: FAIL' $(BAD)/reset_xcheck_gate.log
 
 # Cut chain 7 from scan_in[7]: the pin that takes the port, a flip-flop's SI
 # or a buffer's input, is tied to 0
