@@ -1,0 +1,134 @@
+R27: four RTL mends and their layout from synthesis
+===================================================
+
+Four defects of the frozen RTL were found by driving the ports as the
+interface allows. Each change below has a test that fails on the RTL of
+f1f3594 and passes on the mended RTL. R27 is the layout of the mended RTL,
+built with ``make flow-stages FLOW_THROUGH=grt FLOW_THREADS=8`` from an
+empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Change
+     - Failing test, before
+     - After
+     - Commits
+   * - Striper: idle words to a group of four lanes, only once every lane
+       of the group holds no word beyond the one it presents
+       (``rtl/iltx_striper.sv``)
+     - ``latency``: 3,000 line-rate trials, 14 cycles with one shared phase
+       (9 of 1,495 over 13), 15 with a phase for each lane (43 of 1,493)
+     - 10 cycles shared, 11 per lane, 9 with every lane ready;
+       ``idle_latency_cycles`` 11
+     - 641a086
+   * - ``seg_afull`` counts a segment at the edge that accepts it
+       (``rtl/iltx_seg_in.sv``)
+     - ``full``: at ``AFULL_ROWS`` 1 the XOFF channel's seventeenth segment
+       was accepted into a full queue and channel 1 sent 0 of 8 packets
+     - 16 rows taken, 0 flag errors, 8 of 8 packets, on four channel pairs
+     - 2b0207f
+   * - No acknowledge for a request that the host drops, and a forward only
+       while ``reg_req`` is 1 (``rtl/iltx_reg_port.sv``)
+     - ``reset_reg``: an ID read raised after a 0.75 ns reg reset returned
+       0x00000100, the abandoned BURST_MAX read's data
+     - 24 narrow resets under a forwarded read, no acknowledge at edge 1 or
+       2, every later read and write right
+     - a6881ee
+   * - ``reg_rst_n`` into ``core_clk`` through ``u_reg_core_reset_sync``,
+       which stops the port's core side from issuing, and a reset for
+       ``ready_hold`` (``rtl/iltx.sv``, ``rtl/iltx_reg_port.sv``)
+     - ``make reset-xcheck``: unknown ``lane_valid`` and ``reg_ack`` in the
+       three power-up orders that release ``core_rst_n`` first
+     - all eight release orders pass on the mended synthesized netlist
+     - 6c3a7f9, then the gate only in e5562ef
+
+Striper
+-------
+
+At the line rate a lane takes a word every 2.76 cycles. The old striper
+wrote a row of eight idle words when any one lane of the row needed a word.
+The other lanes took a word that they did not need, and a lane that ran dry
+meanwhile was read one word fewer than the others. Because the stripe gives
+every lane one word a revolution, that lane then held one word more than
+the others for as long as the link stayed idle, and new data waited behind
+three idle words. A trace of one 14-cycle trial with a shared phase showed
+lanes 7 and 9 holding three and four words where lane 10 held one.
+
+Three rules were tried in a probe of 600 trials (per-lane random phases,
+shared phases, METAFRAME_LENGTH 2048, packets of 1 to 64 bytes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle rule
+     - Worst latency
+     - Trials at 14
+     - Idle-link bubbles
+   * - rows of eight, any lane needing (frozen RTL)
+     - 14
+     - 10 of 598
+     - not counted
+   * - groups of four up to the last group with a lane needing, within
+       the next eight lanes
+     - 14
+     - 2 to 4 of 600
+     - not counted
+   * - the same, counting needing lanes beyond the next eight
+     - 14
+     - 7 to 13 of 600
+     - 424 to 455
+   * - groups of four whose lanes all need (the mend)
+     - 11
+     - 0
+     - 3,738 to 3,757
+
+Groups of one lane gave 14 as well. The mend is the only rule that never
+gives a lane a word beyond the one it presents, so the specification's
+claim on words ahead of new data holds by construction. Its cost is
+bubbles on an idle link, where a lane read ahead of the others in its
+group waits for them; the interface allows bubbles, and ``bubbles`` and
+``make bench16`` (line rate with traffic) still count none.
+
+Register port
+-------------
+
+The first power-up mend held the whole core side of the register port in
+reset while ``reg_rst_n`` was asserted. ``core_ready`` then fell within
+four core cycles of a narrow reg reset, and the reg side, which takes a
+fall of ``core_ready`` for a core reset, could complete a read that the
+host kept up through the reset at reg edge 2 with data 0. The synchronized
+``reg_rst_n`` now only gates ``issue``, and ``core_ready`` is left alone.
+``ready_hold``'s reset lets ``core_ready`` resolve during the reg reset.
+
+The power-up rule that this needs is in the integration notes: assert all
+three resets before releasing any, and hold ``reg_rst_n`` for at least five
+``reg_clk`` periods. A probe of the netlist with ``reg_rst_n`` held 25 ns
+left the configuration unknown, and 35 ns or more did not.
+
+Mutants
+-------
+
+The sign-off mutation check at df1f7e0 (``--only lock,design,bench,mutants,
+coverage``) passed with 93.3% of mutants caught (90.0% of control
+mutants). Its survivors:
+
+* 5: ``seg_afull``'s one-more-row compare inverted on channel 1 only, a
+  channel that the ``full`` run used as the XON partner and did not watch;
+* 10: ``u_reg_core_reset_sync.sync_delayed`` stuck at 1, which opens the
+  power-up gate. The bench starts every flip-flop from a value and cannot
+  see it; ``make reset-xcheck-no-reg-gate`` shows the four-state check
+  failing on a netlist with that gate held open;
+* 100 and 104: the scheduler's ``tag_end_a`` and a lane's ``run_seen``,
+  the survivors known before (``make mutant100-proof``,
+  ``make mutant103-proof``; the lane mutant was numbered 103 before).
+
+Layout
+------
+
+R27 started from synthesis, since the build folder was empty and every
+RTL change feeds the netlist. The figures of its stages are given in the
+README as they become known. Timing of the new paths (``seg_valid`` and
+``seg_channel`` into ``seg_afull``, ``reg_req`` into ``reg_ack``) was not
+checked before the layout run.

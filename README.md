@@ -9,7 +9,7 @@ words over 12 lanes with metaframe words, scrambling and 64b/67b encoding.
 It also carries the receive block's 576-bit bus through two register stages
 on the rx clock.
 
-![Routed layout of R26's final database, after the route ECO and fill (make routed-image)](runs/routed.png)
+![Routed layout of R26's final database, on the RTL before the mends of R27, after the route ECO and fill (make routed-image)](runs/routed.png)
 
 The table gives each target of the specification against the latest
 measured figure, with the run and commit that gave it. Every open item is
@@ -17,7 +17,7 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R26 final database, routed and extracted: setup -42.4 ps at SS (290 endpoints, TNS -4.6 ns, 287 of them in the framer's `s4_data_term` and `carry_term` registers); hold +10.5 ps at SS and +5.1 ps at FF. Before the route ECO the same layout read setup -31.9 ps and hold -21.8 ps at FF | R26, flow of f66c047, final report |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R27 after global route (estimate): setup -12.7 ps at SS on 20 endpoints, TNS -0.0 ns; hold +16.9 ps at SS and +9.6 ps at FF. Last routed and extracted, R26 on the RTL before the mends: setup -42.4 ps at SS (290 endpoints, TNS -4.6 ns), hold +10.5 ps at SS and +5.1 ps at FF | R27 global route stage; R26 final report |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
@@ -28,13 +28,13 @@ in `signoff/pending`.
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
-| Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 03eaa34 |
-| Idle-link latency | 13 cycles or fewer | 12 cycles (both sweeps) | bench `latency`, 03eaa34 |
-| Withdrawn 256x128 shape | in no netlist | none in the synthesized or final netlist | R26, `scripts/check_no_256x128.py` |
-| Reset outputs | no control output unknown after reset | none unknown on R26's final netlist | R26, `scripts/reset_xcheck.sh` |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.5% of branches | `signoff run --only coverage`, 03eaa34 |
+| Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, df1f7e0 |
+| Idle-link latency | 13 cycles or fewer | 11 cycles: 9 with every lane ready, and in 3,000 line-rate trials 10 with one phase shared by every lane and 11 with a phase for each lane | bench `latency`, df1f7e0 |
+| Withdrawn 256x128 shape | in no netlist | none in R27's synthesized netlist; none in R26's final netlist | R27 and R26, `scripts/check_no_256x128.py` |
+| Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R27's synthesized netlist | R27, `make reset-xcheck`, fcc192e |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, df1f7e0 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
-| Sign-off | SIGNOFF PASS | no verdict on R26: its run was stopped with routing, goals and record not ended. lock, size, design, structure, bench, coverage, equiv, placement, crossings, gatesim, grid, mutants (survivors 100 and 103, both proved equivalent, 103 where `lane_valid` is 1), power, macros, parasitics, corners, exceptions, constrained and sdc pass; drc, lvs, rtl, ir and electrical pass every judged item and failed only on stale pending rows, now removed; slack is open (setup -42.4 ps at SS) and clocks fails (rx port skew 57.8 ps, limit 50 ps). Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
+| Sign-off | SIGNOFF PASS | no verdict on R27, which has not reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -45,67 +45,54 @@ it is the project's sign-off, and only its SIGNOFF PASS signs the block off.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not yet marked. The RTL
-is frozen (specification, "RTL freeze").
+The block is not signed off, and release 1.0 is not yet marked.
 
-R26 (`runs/r26_spread_chains.rst`) is the best routed database so far and
-the first to reach the final stage with the flow's default routing. It was
-built by `make flow-stages` from committed files: the flow of cec4aa9
-through detailed routing, and the route ECO and final stage of f66c047.
-Its detailed route left one M2 spacing marker at the pin edge of buffer
-macro `u_buffer/g_bank[3].u_low` (net `u_buffer/bank_data[1735]`), where
-the router's only way out of the pin's track lands a via 13 nm from the
-macro's obstruction. The route ECO adds 23 slew buffers, resizes 73
-cells, adds 21 setup and 51 hold buffers with every other cell locked, and
-routes the 498 nets it changed in one router run of 1 h 20 min, back to
-that one marker. Its router now starts again in a new session when it
-stops on a pin without access point (DRT-1231), and the three pins that
-stopped earlier runs are named ahead in `flow/route_eco_pins.txt`.
+The RTL changed after the freeze for four failing tests, each listed with
+its reason in `runs/r27_rtl_mends.rst` (specification, "RTL freeze"):
 
-Routed and extracted, R26's final database meets hold (+10.5 ps at SS,
-+5.1 ps at FF) and misses setup by 42.4 ps at SS on 290 endpoints, where
-it read -31.9 ps before the ECO. The ECO's repair read +6.0 ps in the
-global router's estimate. The worst paths run into the framer's
-`s4_data_term` and `carry_term` registers through a slew buffer that the
-ECO put on a 65-load select net. At its far load the arc takes 181.5 ps,
-most of it the routed wire.
-A second round of the repair on the final database stopped in its slew
-repair (RSZ-0074, a global route that reaches 28 of a net's 29 pins), so
-the ECO does not yet repeat on its own result.
+- the striper gives a group of four lanes idle words only once every lane
+  of the group holds no word beyond the one it presents, so the idle-link
+  latency at the line rate is at most 11 cycles, where lanes read in
+  phases of their own reached 15;
+- `seg_afull` counts a segment at the edge that accepts it, so at
+  `AFULL_ROWS` 1 an XOFF channel no longer blocks the bus;
+- the register port acknowledges no request that the host dropped in a
+  narrow reg reset, and forwards only a request still up;
+- a second reset synchronizer takes `reg_rst_n` into `core_clk` and stops
+  the port's core side from issuing requests, so that at power-up no
+  unknown request reaches the registers.
 
-The rx port registers reach 57.8 ps from the rx clock's mean at SS and
-56.9 ps at FF, against the specification's 50 ps. Routed, the rx mean
-comes 24.5 ps earlier than the tree step estimates, because the clock
-wire estimate at that step overstates the extracted clock wires by about
-a third, and the delay chains that balance the late leaves keep their
-registers as late as before. The next change corrects that estimate at
-the tree step. All 18 macro clock leads pass on the final database.
+R27 is the layout of the mended RTL, built by `make flow-stages` from
+synthesis (`runs/r27_rtl_mends.rst`). It has run through global route,
+with no overflow, setup -12.7 ps at SS on 20 endpoints and hold +16.9 ps
+at SS and +9.6 ps at FF in the global router's estimate. Detailed routing,
+the route ECO and the final stage have not yet run, and no sign-off run has
+judged it. Every layout figure that names R26 comes from the previous RTL
+and is kept only as the last routed result.
 
-R26's sign-off run (`make signoff FLOW_THREADS=14 SIGNOFF_ARGS="-j 8
---record" RUN=R26`, at 9d1450e) was stopped before its verdict, after
-about 4 h 10 min, when the working session ended, with routing, goals and
-record not ended. drc, lvs, rtl, ir and electrical passed every judged
-item on the final database and failed only on their pending rows, which
-are now removed. slack is open at -42.4 ps, and clocks fails on the rx
-port skew alone. The per-check results are in `runs/r26_spread_chains.rst`.
-R17's run took 5 h 2 min to its verdict, 18,121 s of it in the routing
-check.
+R26 (`runs/r26_spread_chains.rst`), on the previous RTL, reached the
+final stage with one M2 spacing marker at the pin edge of buffer macro
+`u_buffer/g_bank[3].u_low`, setup -42.4 ps at SS on 290 endpoints (the
+worst through a slew buffer that the route ECO put on a 65-load select
+net), hold +10.5 ps at SS and +5.1 ps at FF, and rx port registers 57.8 ps
+from the rx mean at SS against 50 ps. A second repair round on its final
+database stopped in slew repair (RSZ-0074). Its sign-off run was stopped
+after about 4 h 10 min with routing, goals and record not ended: slack
+open, clocks failing on the rx port skew, every other ended check passing.
+The route ECO's three pins that stopped R26's router are kept in
+`flow/eco/r26_route_eco_pins.txt`, outside the build; at f66c047 they were
+`flow/route_eco_pins.txt`, and R27 starts with an empty list.
 
-The hand-off views build from R26's final database with `make handoff`
-and read back with `make handoff-check`, which passes. They come from a
-database that is not signed off. `doc/pin_order.csv` is R26's pin order.
+The hand-off views (`make handoff`) and `doc/pin_order.csv` come from
+R26's final database and describe the previous RTL until R27 reaches its
+final stage.
 
-Closed on R26's final database: DRC, LVS, the rtl equivalence check, the
-static drop, the macro clock leads, the withdrawn shape, the reset check
-and the shift simulation on the final netlist, and the Vt share. Open,
-each in `signoff/pending` with its figure: setup at SS, the rx
-port-register window, the one routing marker (sign-off's routing check
-had not ended), and one whole `make signoff` to its verdict. Slew,
-capacitance and static drop pass sign-off on R26. The pass-through's stage A and stage B registers are split
-between the south and north bands, where the specification's floorplan
-puts A in the south band and B in the north; two attempts to place them
-there are recorded in `runs/r25_pass_regions.rst`, and neither is in the
-flow yet.
+Open, each in `signoff/pending`: setup at SS, the rx port-register window
+and the routing marker as last seen on R26, and a whole `make signoff` to
+its verdict on R27. The pass-through's stage A and stage B registers are
+split between the south and north bands, where the specification's
+floorplan puts A in the south band and B in the north; two attempts are
+recorded in `runs/r25_pass_regions.rst`, and neither is in the flow yet.
 
 ## Using the repository
 
@@ -141,7 +128,7 @@ for `make model` only, rumur (Debian package).
 | `python3 model/iltx_model.py vectors` | the reference model's test vectors in `tests/cases` |
 | `make reset-xcheck` | the four-state reset check of the synthesized netlist |
 | `make scan-shift` | the shift simulation of every scan chain in the placed netlist |
-| `make gate-checks-bad` | both gate-level checks on broken netlists, where they must fail |
+| `make gate-checks-bad` | the gate-level checks on broken netlists, where they must fail |
 
 `build/` is best made a link to a folder on a large disk before the first run.
 
@@ -257,10 +244,13 @@ reset check passed in about 2.5 minutes (108 s of Icarus compile, 33 s of
 simulation), and the shift check passed in about 9 minutes with 4 jobs, all
 but a second of it the Verilator build.
 
-`make gate-checks-bad` gives each script a netlist broken by `sed` in
-`build/bad` and passes only when both fail for the planted fault. In the
+`make gate-checks-bad` gives the scripts netlists broken by `sed` in
+`build/bad` and passes only when each fails for its planted fault. In the
 first, the `reg_ack` flip-flop takes its own QN as D and so loses its reset.
-In the second, the pin that takes `scan_in[7]` (the first flip-flop's SI,
+In the second (`make reset-xcheck-no-reg-gate`), the `core_clk` copy of
+`reg_rst_n` is held released, so the register port's core side can issue a
+request before the reg side has been reset; the reset check fails in the
+three sequences that release `core_rst_n` first. In the third, the pin that takes `scan_in[7]` (the first flip-flop's SI,
 or the buffer that placement put ahead of it) is tied to 0, which cuts chain 7
 from its input.
 
