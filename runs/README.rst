@@ -252,3 +252,12 @@ this table.
      - 0
      - 52,726 after the first pass, 1 from the fifth to the last (M2 spacing at a macro pin edge); the ECO's third run, in one router run, 3,563, 675 and 597, then the same 1 to its 64th pass; sign-off drc passes every judged rule
      - 53.7% final utilization (22,705 um² cells); the ECO reroutes 498 nets with unchanged cells locked
+   * - R27 the mended RTL (striper idle groups, seg_afull, register port), from synthesis
+     - e5562ef (RTL), 2e6cb3f (flow)
+     - global route; detailed route running when recorded
+     - -12.7 at the end of global route (flow reading, 20 endpoints)
+     - -0.0
+     - +16.9 ps at SS, +9.6 ps at FF at global route (flow reading)
+     - 0
+     - \-
+     - \-
