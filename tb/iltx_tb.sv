@@ -903,26 +903,47 @@ module iltx_tb;
       end
   endfunction
 
-  // Rows of one XOFF channel whose queue starts empty, and its seg_afull in every cycle
-  int afull_channel = -1;
+  // Rows taken in the watched queues, which start empty and are not read, and their seg_afull in every cycle
+  logic [CHANNELS-1:0] afull_watch = '0;
   int unsigned afull_threshold = 0;
-  int afull_rows = 0;
+  int afull_taken [CHANNELS];
+  bit afull_took [CHANNELS];
   int afull_flag_errors = 0;
 
-  function automatic void watch_afull_rows();
-    bit expected;
-    expected = afull_rows > 16 - int'(afull_threshold);
-    if (seg_afull[afull_channel] != expected) begin
-      afull_flag_errors++;
-      if (afull_flag_errors <= 3)
-        fail($sformatf("seg_afull[%0d] %b with %0d rows taken and AFULL_ROWS %0d, in the cycle after the edge that took the last",
-                       afull_channel, seg_afull[afull_channel], afull_rows, afull_threshold));
+  function automatic void afull_watch_start(logic [CHANNELS-1:0] channels, int unsigned threshold);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      afull_taken[channel] = 0;
+      afull_took[channel] = 1'b0;
     end
-    if (seg_valid && seg_ready && seg_channel == 5'(afull_channel) && offer_error == 0) begin
-      if (afull_rows >= 16)
+    afull_threshold = threshold;
+    afull_flag_errors = 0;
+    afull_watch = channels;
+  endfunction
+
+  function automatic void watch_afull_rows();
+    int channel;
+    for (int index = 0; index < CHANNELS; index++) begin
+      bit expected;
+      if (!afull_watch[index])
+        continue;
+      expected = afull_taken[index] > 16 - int'(afull_threshold);
+      if (seg_afull[index] != expected) begin
+        afull_flag_errors++;
+        if (afull_flag_errors <= 3)
+          fail($sformatf("seg_afull[%0d] %b with %0d rows taken and AFULL_ROWS %0d, %s", index, seg_afull[index],
+                         afull_taken[index], afull_threshold,
+                         afull_took[index] ? "in the cycle after the edge that took the last" :
+                                             "with no row taken at the edge before"));
+      end
+      afull_took[index] = 1'b0;
+    end
+    channel = int'(seg_channel);
+    if (seg_valid && seg_ready && afull_watch[channel] && offer_error == 0) begin
+      if (afull_taken[channel] >= 16)
         fail($sformatf("segment for channel %0d accepted with all 16 rows of its queue taken (seg_afull %b)",
-                       afull_channel, seg_afull[afull_channel]));
-      afull_rows++;
+                       channel, seg_afull[channel]));
+      afull_taken[channel]++;
+      afull_took[channel] = 1'b1;
     end
   endfunction
 
@@ -979,7 +1000,7 @@ module iltx_tb;
     // Segment bus
     if (core_ports_settled && core_in_reset && seg_valid && seg_ready)
       window_segments++;
-    if (core_ports_settled && afull_channel >= 0)
+    if (core_ports_settled && afull_watch != 0)
       watch_afull_rows();
     if (core_ports_settled && seg_valid && seg_ready && seg_start)
       for (int lane = 0; lane < LANES; lane++)
@@ -2384,8 +2405,49 @@ module iltx_tb;
     wait_core(10);
   endtask
 
+  // Fill all 32 queues from empty behind an all-XOFF calendar and watch every flag in every cycle. Each
+  // channel takes 16 rows in packets of packet_rows segments, sent whole, so one-row packets interleave
+  // the channels and 16-row packets take one channel back to back.
+  task automatic afull_all_channels(int unsigned threshold, int unsigned packet_rows);
+    longint accepted;
+    int waited;
+    burst_settings(threshold > 12 ? 128 : 256, 64, threshold);
+    load_calendar('0);
+    wait_core(10);
+
+    // Fill without looking at seg_afull, up to exactly 16 rows a queue
+    afull_watch_start('1, threshold);
+    tx_obey_afull = 1'b0;
+    tx_whole_packets = 1'b1;
+    accepted = segments_accepted;
+    for (int round = 0; round < 16 / packet_rows; round++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        send_packet(channel, 64 * packet_rows);
+    waited = 0;
+    while (!driver_idle() && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(3);
+    if (segments_accepted - accepted != 16 * CHANNELS)
+      fail($sformatf("%0d of %0d segments taken into XOFF queues after %0d cycles", segments_accepted - accepted,
+                     16 * CHANNELS, waited));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (afull_taken[channel] != 16)
+        fail($sformatf("queue %0d took %0d rows, 16 were sent", channel, afull_taken[channel]));
+    reg_read_expect(ADDR_AFULL, threshold != 0 ? '1 : '0, "AFULL with every queue full");
+    $display("%s: AFULL_ROWS %0d, %0d-segment packets: 32 XOFF queues filled from empty in %0d cycles, seg_afull of every channel checked in every cycle, %0d flag errors",
+             test_name, threshold, packet_rows, waited, afull_flag_errors);
+
+    // Release and empty the queues
+    afull_watch = '0;
+    tx_whole_packets = 1'b0;
+    load_calendar('1);
+    drain(3000);
+  endtask
+
   task automatic run_full();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 22000;
     start_link(2048, 3, 32'hFFFF_FFFE);
     wait_core(20);
     afull_steps(2);
@@ -2394,6 +2456,10 @@ module iltx_tb;
     afull_steps(12);
     reg_write_checked(ADDR_AFULL_ROWS, 2);
     load_calendar('1);
+    afull_all_channels(1, 1);
+    afull_all_channels(6, 4);
+    afull_all_channels(14, 16);
+    burst_settings(256, 64, 2);
 
     // Jumbo packets through 16-row queues with seg_afull obeyed
     tx_obey_afull = 1'b1;
@@ -2450,10 +2516,7 @@ module iltx_tb;
     wait_core(10);
 
     // Fill the XOFF channel back to back
-    afull_channel = blocked;
-    afull_threshold = threshold;
-    afull_rows = 0;
-    afull_flag_errors = 0;
+    afull_watch_start(CHANNELS'(1) << blocked, threshold);
     tx_size_mode = 4;
     tx_fill[blocked] = 1'b1;
     waited = 0;
@@ -2477,13 +2540,13 @@ module iltx_tb;
     end
     if (expect_queue[open].size() != 0 || channel_has_work(open))
       fail($sformatf("channel %0d: packets still waiting %0d cycles after they were queued, with channel %0d XOFF and %0d rows taken at AFULL_ROWS %0d",
-                     open, waited, blocked, afull_rows, threshold));
+                     open, waited, blocked, afull_taken[blocked], threshold));
     $display("%s: AFULL_ROWS %0d, BURST_MAX %0d, BURST_MIN %0d: XOFF channel %0d took %0d rows, %0d flag errors; channel %0d sent %0d of 8 packets in %0d cycles",
-             test_name, threshold, burst_max, burst_min, blocked, afull_rows, afull_flag_errors, open,
+             test_name, threshold, burst_max, burst_min, blocked, afull_taken[blocked], afull_flag_errors, open,
              packets_received - received, waited);
 
     // Release the XOFF channel
-    afull_channel = -1;
+    afull_watch = '0;
     tx_fill[blocked] = 1'b0;
     load_calendar('1);
     drain(3000);
