@@ -2244,6 +2244,7 @@ module iltx_tb;
       fail("no reg reset fell while reg_ack was high");
     reg_write_checked(ADDR_BURST_SHORT, 32);
     reset_reg_narrow_pulse();
+    reset_reg_kept_requests();
     stop_fill();
     drain(6000);
     check_counters();
@@ -2341,6 +2342,96 @@ module iltx_tb;
              pulses, completed, old_ack[1], old_ack[2], old_ack[0]);
     if (pulses == 0)
       fail("bench: no narrow reg reset fell under an open read");
+  endtask
+
+  // Requests that the host keeps up through a 0.75 ns reg reset. The pulse falls after each edge of the
+  // request's progress, early and late in the reg_clk cycle, so that the acknowledge of the first forward
+  // lands on edge 1, 2 or 3 of the reset or later.
+  task automatic reset_reg_kept_requests();
+    logic [31:0] data;
+    int ack_after;
+    int writes;
+    int outcomes [5];
+    real offsets [2];
+    string names [3];
+    offsets = '{0.5, 9.0};
+    names = '{"read of BURST_MAX", "read of ID", "write of AFULL_ROWS"};
+
+    // Give BURST_MAX a value other than its reset value, and time a read
+    reg_write_checked(ADDR_BURST_MAX, 448);
+    reg_read_expect(ADDR_BURST_MAX, 448, "BURST_MAX");
+    ack_after = ack_edges;
+
+    writes = 0;
+    outcomes = '{0, 0, 0, 0, 0};
+    for (int lead = 0; lead < ack_after; lead++) begin
+      for (int place = 0; place < 2; place++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          logic [11:0] address;
+          logic [31:0] value;
+          logic [31:0] expected;
+          int ack_edge;
+          string outcome;
+          address = kind == 0 ? ADDR_BURST_MAX : kind == 1 ? ADDR_ID : ADDR_AFULL_ROWS;
+          expected = kind == 0 ? cfg_burst_max : ID_VALUE;
+          value = 0;
+          if (kind == 2) begin
+            value = 3 + writes % 7;
+            writes++;
+            void'(note_write(ADDR_AFULL_ROWS, value));
+          end
+
+          // Raise the request 2 ns after edge E0 and pulse reg_rst_n in the cycle after edge E0 + lead
+          repeat (10) @(posedge reg_clk);
+          fork
+            reg_access(kind == 2, address, value, data);
+            begin
+              @(posedge reg_clk);
+              repeat (lead) @(posedge reg_clk);
+              #(offsets[place]);
+              reg_rst_n = 1'b0;
+              #0.75;
+              reg_rst_n = 1'b1;
+            end
+          join
+
+          // The host sees reg_ack one edge after it rises, and edge 1 of the reset is E0 + lead + 1.
+          // A 0.75 ns pulse has R at edge 3, so no acknowledge may rise at edges 3 to 7.
+          ack_edge = ack_edges - 1 - lead;
+          if (ack_edge <= 0)
+            outcomes[0]++;
+          else if (ack_edge <= 2)
+            outcomes[ack_edge]++;
+          else if (ack_edge <= 7)
+            outcomes[3]++;
+          else
+            outcomes[4]++;
+          if (ack_edge >= 3 && ack_edge <= 7)
+            fail($sformatf("%s acknowledged at reset edge %0d, inside the reset", names[kind], ack_edge));
+          if (ack_edge > 0 && ack_edge <= 2 && reg_pulse_ack_edge != ack_edge)
+            fail($sformatf("bench: reg_ack seen at reset edge %0d by the host and at edge %0d by the monitor", ack_edge,
+                           reg_pulse_ack_edge));
+          outcome = $sformatf("%s kept up through a reg reset %.1f ns after edge %0d of the request, reg_ack at reset edge %0d",
+                              names[kind], offsets[place], lead, ack_edge);
+          if (kind == 2) begin
+            reg_read(ADDR_AFULL_ROWS, data);
+            if (data != value)
+              fail($sformatf("%s: AFULL_ROWS reads %0d, %0d was written", outcome, data, value));
+            $display("reset_reg: %s, %0d written, reads back %0d", outcome, value, data);
+          end else begin
+            if (data != expected)
+              fail($sformatf("%s: reg_rdata %h, expected %h", outcome, data, expected));
+            $display("reset_reg: %s, reg_rdata %h", outcome, data);
+          end
+        end
+      end
+    end
+    reg_write_checked(ADDR_AFULL_ROWS, 2);
+    reg_write_checked(ADDR_BURST_MAX, 256);
+    $display("reset_reg: %0d requests kept up through a narrow reg reset; reg_ack rose before the reset in %0d, at edge 1 in %0d, at edge 2 in %0d, inside the reset in %0d, after it in %0d",
+             6 * ack_after, outcomes[0], outcomes[1], outcomes[2], outcomes[3], outcomes[4]);
+    if (outcomes[1] == 0 || outcomes[2] == 0 || outcomes[4] == 0)
+      fail("bench: no kept request met the reset with its acknowledge at edge 1, at edge 2 and after the reset");
   endtask
 
   task automatic run_xon();
