@@ -903,26 +903,47 @@ module iltx_tb;
       end
   endfunction
 
-  // Rows of one XOFF channel whose queue starts empty, and its seg_afull in every cycle
-  int afull_channel = -1;
+  // Rows taken in the watched queues, which start empty and are not read, and their seg_afull in every cycle
+  logic [CHANNELS-1:0] afull_watch = '0;
   int unsigned afull_threshold = 0;
-  int afull_rows = 0;
+  int afull_taken [CHANNELS];
+  bit afull_took [CHANNELS];
   int afull_flag_errors = 0;
 
-  function automatic void watch_afull_rows();
-    bit expected;
-    expected = afull_rows > 16 - int'(afull_threshold);
-    if (seg_afull[afull_channel] != expected) begin
-      afull_flag_errors++;
-      if (afull_flag_errors <= 3)
-        fail($sformatf("seg_afull[%0d] %b with %0d rows taken and AFULL_ROWS %0d, in the cycle after the edge that took the last",
-                       afull_channel, seg_afull[afull_channel], afull_rows, afull_threshold));
+  function automatic void afull_watch_start(logic [CHANNELS-1:0] channels, int unsigned threshold);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      afull_taken[channel] = 0;
+      afull_took[channel] = 1'b0;
     end
-    if (seg_valid && seg_ready && seg_channel == 5'(afull_channel) && offer_error == 0) begin
-      if (afull_rows >= 16)
+    afull_threshold = threshold;
+    afull_flag_errors = 0;
+    afull_watch = channels;
+  endfunction
+
+  function automatic void watch_afull_rows();
+    int channel;
+    for (int index = 0; index < CHANNELS; index++) begin
+      bit expected;
+      if (!afull_watch[index])
+        continue;
+      expected = afull_taken[index] > 16 - int'(afull_threshold);
+      if (seg_afull[index] != expected) begin
+        afull_flag_errors++;
+        if (afull_flag_errors <= 3)
+          fail($sformatf("seg_afull[%0d] %b with %0d rows taken and AFULL_ROWS %0d, %s", index, seg_afull[index],
+                         afull_taken[index], afull_threshold,
+                         afull_took[index] ? "in the cycle after the edge that took the last" :
+                                             "with no row taken at the edge before"));
+      end
+      afull_took[index] = 1'b0;
+    end
+    channel = int'(seg_channel);
+    if (seg_valid && seg_ready && afull_watch[channel] && offer_error == 0) begin
+      if (afull_taken[channel] >= 16)
         fail($sformatf("segment for channel %0d accepted with all 16 rows of its queue taken (seg_afull %b)",
-                       afull_channel, seg_afull[afull_channel]));
-      afull_rows++;
+                       channel, seg_afull[channel]));
+      afull_taken[channel]++;
+      afull_took[channel] = 1'b1;
     end
   endfunction
 
@@ -979,7 +1000,7 @@ module iltx_tb;
     // Segment bus
     if (core_ports_settled && core_in_reset && seg_valid && seg_ready)
       window_segments++;
-    if (core_ports_settled && afull_channel >= 0)
+    if (core_ports_settled && afull_watch != 0)
       watch_afull_rows();
     if (core_ports_settled && seg_valid && seg_ready && seg_start)
       for (int lane = 0; lane < LANES; lane++)
@@ -2223,6 +2244,7 @@ module iltx_tb;
       fail("no reg reset fell while reg_ack was high");
     reg_write_checked(ADDR_BURST_SHORT, 32);
     reset_reg_narrow_pulse();
+    reset_reg_kept_requests();
     stop_fill();
     drain(6000);
     check_counters();
@@ -2322,6 +2344,96 @@ module iltx_tb;
       fail("bench: no narrow reg reset fell under an open read");
   endtask
 
+  // Requests that the host keeps up through a 0.75 ns reg reset. The pulse falls after each edge of the
+  // request's progress, early and late in the reg_clk cycle, so that the acknowledge of the first forward
+  // lands on edge 1, 2 or 3 of the reset or later.
+  task automatic reset_reg_kept_requests();
+    logic [31:0] data;
+    int ack_after;
+    int writes;
+    int outcomes [5];
+    real offsets [2];
+    string names [3];
+    offsets = '{0.5, 9.0};
+    names = '{"read of BURST_MAX", "read of ID", "write of AFULL_ROWS"};
+
+    // Give BURST_MAX a value other than its reset value, and time a read
+    reg_write_checked(ADDR_BURST_MAX, 448);
+    reg_read_expect(ADDR_BURST_MAX, 448, "BURST_MAX");
+    ack_after = ack_edges;
+
+    writes = 0;
+    outcomes = '{0, 0, 0, 0, 0};
+    for (int lead = 0; lead < ack_after; lead++) begin
+      for (int place = 0; place < 2; place++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          logic [11:0] address;
+          logic [31:0] value;
+          logic [31:0] expected;
+          int ack_edge;
+          string outcome;
+          address = kind == 0 ? ADDR_BURST_MAX : kind == 1 ? ADDR_ID : ADDR_AFULL_ROWS;
+          expected = kind == 0 ? cfg_burst_max : ID_VALUE;
+          value = 0;
+          if (kind == 2) begin
+            value = 3 + writes % 7;
+            writes++;
+            void'(note_write(ADDR_AFULL_ROWS, value));
+          end
+
+          // Raise the request 2 ns after edge E0 and pulse reg_rst_n in the cycle after edge E0 + lead
+          repeat (10) @(posedge reg_clk);
+          fork
+            reg_access(kind == 2, address, value, data);
+            begin
+              @(posedge reg_clk);
+              repeat (lead) @(posedge reg_clk);
+              #(offsets[place]);
+              reg_rst_n = 1'b0;
+              #0.75;
+              reg_rst_n = 1'b1;
+            end
+          join
+
+          // The host sees reg_ack one edge after it rises, and edge 1 of the reset is E0 + lead + 1.
+          // A 0.75 ns pulse has R at edge 3, so no acknowledge may rise at edges 3 to 7.
+          ack_edge = ack_edges - 1 - lead;
+          if (ack_edge <= 0)
+            outcomes[0]++;
+          else if (ack_edge <= 2)
+            outcomes[ack_edge]++;
+          else if (ack_edge <= 7)
+            outcomes[3]++;
+          else
+            outcomes[4]++;
+          if (ack_edge >= 3 && ack_edge <= 7)
+            fail($sformatf("%s acknowledged at reset edge %0d, inside the reset", names[kind], ack_edge));
+          if (ack_edge > 0 && ack_edge <= 2 && reg_pulse_ack_edge != ack_edge)
+            fail($sformatf("bench: reg_ack seen at reset edge %0d by the host and at edge %0d by the monitor", ack_edge,
+                           reg_pulse_ack_edge));
+          outcome = $sformatf("%s kept up through a reg reset %.1f ns after edge %0d of the request, reg_ack at reset edge %0d",
+                              names[kind], offsets[place], lead, ack_edge);
+          if (kind == 2) begin
+            reg_read(ADDR_AFULL_ROWS, data);
+            if (data != value)
+              fail($sformatf("%s: AFULL_ROWS reads %0d, %0d was written", outcome, data, value));
+            $display("reset_reg: %s, %0d written, reads back %0d", outcome, value, data);
+          end else begin
+            if (data != expected)
+              fail($sformatf("%s: reg_rdata %h, expected %h", outcome, data, expected));
+            $display("reset_reg: %s, reg_rdata %h", outcome, data);
+          end
+        end
+      end
+    end
+    reg_write_checked(ADDR_AFULL_ROWS, 2);
+    reg_write_checked(ADDR_BURST_MAX, 256);
+    $display("reset_reg: %0d requests kept up through a narrow reg reset; reg_ack rose before the reset in %0d, at edge 1 in %0d, at edge 2 in %0d, inside the reset in %0d, after it in %0d",
+             6 * ack_after, outcomes[0], outcomes[1], outcomes[2], outcomes[3], outcomes[4]);
+    if (outcomes[1] == 0 || outcomes[2] == 0 || outcomes[4] == 0)
+      fail("bench: no kept request met the reset with its acknowledge at edge 1, at edge 2 and after the reset");
+  endtask
+
   task automatic run_xon();
     logic [31:0] mask;
     watchdog_cycles = 14000;
@@ -2384,8 +2496,49 @@ module iltx_tb;
     wait_core(10);
   endtask
 
+  // Fill all 32 queues from empty behind an all-XOFF calendar and watch every flag in every cycle. Each
+  // channel takes 16 rows in packets of packet_rows segments, sent whole, so one-row packets interleave
+  // the channels and 16-row packets take one channel back to back.
+  task automatic afull_all_channels(int unsigned threshold, int unsigned packet_rows);
+    longint accepted;
+    int waited;
+    burst_settings(threshold > 12 ? 128 : 256, 64, threshold);
+    load_calendar('0);
+    wait_core(10);
+
+    // Fill without looking at seg_afull, up to exactly 16 rows a queue
+    afull_watch_start('1, threshold);
+    tx_obey_afull = 1'b0;
+    tx_whole_packets = 1'b1;
+    accepted = segments_accepted;
+    for (int round = 0; round < 16 / packet_rows; round++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        send_packet(channel, 64 * packet_rows);
+    waited = 0;
+    while (!driver_idle() && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+    wait_core(3);
+    if (segments_accepted - accepted != 16 * CHANNELS)
+      fail($sformatf("%0d of %0d segments taken into XOFF queues after %0d cycles", segments_accepted - accepted,
+                     16 * CHANNELS, waited));
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (afull_taken[channel] != 16)
+        fail($sformatf("queue %0d took %0d rows, 16 were sent", channel, afull_taken[channel]));
+    reg_read_expect(ADDR_AFULL, threshold != 0 ? '1 : '0, "AFULL with every queue full");
+    $display("%s: AFULL_ROWS %0d, %0d-segment packets: 32 XOFF queues filled from empty in %0d cycles, seg_afull of every channel checked in every cycle, %0d flag errors",
+             test_name, threshold, packet_rows, waited, afull_flag_errors);
+
+    // Release and empty the queues
+    afull_watch = '0;
+    tx_whole_packets = 1'b0;
+    load_calendar('1);
+    drain(3000);
+  endtask
+
   task automatic run_full();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 22000;
     start_link(2048, 3, 32'hFFFF_FFFE);
     wait_core(20);
     afull_steps(2);
@@ -2394,6 +2547,10 @@ module iltx_tb;
     afull_steps(12);
     reg_write_checked(ADDR_AFULL_ROWS, 2);
     load_calendar('1);
+    afull_all_channels(1, 1);
+    afull_all_channels(6, 4);
+    afull_all_channels(14, 16);
+    burst_settings(256, 64, 2);
 
     // Jumbo packets through 16-row queues with seg_afull obeyed
     tx_obey_afull = 1'b1;
@@ -2450,10 +2607,7 @@ module iltx_tb;
     wait_core(10);
 
     // Fill the XOFF channel back to back
-    afull_channel = blocked;
-    afull_threshold = threshold;
-    afull_rows = 0;
-    afull_flag_errors = 0;
+    afull_watch_start(CHANNELS'(1) << blocked, threshold);
     tx_size_mode = 4;
     tx_fill[blocked] = 1'b1;
     waited = 0;
@@ -2477,13 +2631,13 @@ module iltx_tb;
     end
     if (expect_queue[open].size() != 0 || channel_has_work(open))
       fail($sformatf("channel %0d: packets still waiting %0d cycles after they were queued, with channel %0d XOFF and %0d rows taken at AFULL_ROWS %0d",
-                     open, waited, blocked, afull_rows, threshold));
+                     open, waited, blocked, afull_taken[blocked], threshold));
     $display("%s: AFULL_ROWS %0d, BURST_MAX %0d, BURST_MIN %0d: XOFF channel %0d took %0d rows, %0d flag errors; channel %0d sent %0d of 8 packets in %0d cycles",
-             test_name, threshold, burst_max, burst_min, blocked, afull_rows, afull_flag_errors, open,
+             test_name, threshold, burst_max, burst_min, blocked, afull_taken[blocked], afull_flag_errors, open,
              packets_received - received, waited);
 
     // Release the XOFF channel
-    afull_channel = -1;
+    afull_watch = '0;
     tx_fill[blocked] = 1'b0;
     load_calendar('1);
     drain(3000);
