@@ -95,12 +95,17 @@ Register port
 -------------
 
 The first power-up mend held the whole core side of the register port in
-reset while ``reg_rst_n`` was asserted. ``core_ready`` then fell within
-four core cycles of a narrow reg reset, and the reg side, which takes a
-fall of ``core_ready`` for a core reset, could complete a read that the
-host kept up through the reset at reg edge 2 with data 0. The synchronized
-``reg_rst_n`` now only gates ``issue``, and ``core_ready`` is left alone.
-``ready_hold``'s reset lets ``core_ready`` resolve during the reg reset.
+reset while ``reg_rst_n`` was asserted, so ``core_ready`` fell within four
+core cycles of a reg reset, and the reg side takes a fall of ``core_ready``
+for a core reset, which completes an open request with data 0. The change
+to e5562ef was made on the reading that such a completion could reach the
+host at reg edge 2. The ``reset_reg`` run's kept requests (3b84c4c) show
+that it cannot at these clocks: the fall reaches the reg side at edge 2 at
+the earliest, so the completion falls at edge 3, where the port reset
+already holds ``reg_ack`` at 0. Both versions pass that run. The gate stays
+because it leaves ``core_ready`` with one meaning, a core reset. The
+synchronized ``reg_rst_n`` only gates ``issue``, and ``ready_hold``'s reset
+lets ``core_ready`` resolve during the reg reset.
 
 The power-up rule that this needs is in the integration notes: assert all
 three resets before releasing any, and hold ``reg_rst_n`` for at least five
@@ -115,7 +120,9 @@ coverage``) passed with 93.3% of mutants caught (90.0% of control
 mutants). Its survivors:
 
 * 5: ``seg_afull``'s one-more-row compare inverted on channel 1 only, a
-  channel that the ``full`` run used as the XON partner and did not watch;
+  channel that the ``full`` run used as the XON partner and did not watch.
+  The ``full`` run now checks the flag of all 32 channels in every cycle
+  as every queue fills from empty (90ad372), and catches it;
 * 10: ``u_reg_core_reset_sync.sync_delayed`` stuck at 1, which opens the
   power-up gate. The bench starts every flip-flop from a value and cannot
   see it; ``make reset-xcheck-no-reg-gate`` shows the four-state check
