@@ -80,7 +80,7 @@ the packet's arrival is swept over the metaframe (9 cycles). In the other the
 lanes are read at the line rate, in 3,000 trials with one phase shared by
 every lane (10 cycles) or a phase for each lane (11 cycles), every phase
 swept, packets of 1 to 64 bytes and 30 to 96 idle cycles before each
-(bench ``latency`` at df1f7e0). A metaframe collision at the line rate,
+(bench ``latency`` at 6381f18). A metaframe collision at the line rate,
 which has no limit, took 16 cycles in the same run.
 
 

@@ -506,7 +506,9 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
 
 With every lane ready, a metaframe collision brings the latency to 13. At the
 line rate each lane holds at most one word ahead of new data beyond the word
-it presents, which brings it to 13 at most.
+it presents, which brings it to 13 at most. The testbench's ``latency`` run measures 11
+cycles, 9 with every lane ready and at the line rate 10 with one shared
+phase and 11 with a phase for each lane (bench ``latency`` at 6381f18).
 
 The write register costs one cycle of this latency. It takes the grant out of
 the path that carries write data across the macro band: the row to write is

@@ -115,7 +115,8 @@ left the configuration unknown, and 35 ns or more did not.
 Mutants
 -------
 
-The sign-off mutation check at df1f7e0 (``--only lock,design,bench,mutants,
+The sign-off mutation check at df1f7e0, before the register port's gate
+and the later bench checks (``--only lock,design,bench,mutants,
 coverage``) passed with 93.3% of mutants caught (90.0% of control
 mutants). Its survivors:
 
@@ -127,9 +128,13 @@ mutants). Its survivors:
   power-up gate. The bench starts every flip-flop from a value and cannot
   see it; ``make reset-xcheck-no-reg-gate`` shows the four-state check
   failing on a netlist with that gate held open;
-* 100 and 104: the scheduler's ``tag_end_a`` and a lane's ``run_seen``,
+* 100 and 103: the scheduler's ``tag_end_a`` and a lane's ``run_seen``,
   the survivors known before (``make mutant100-proof``,
-  ``make mutant103-proof``; the lane mutant was numbered 103 before).
+  ``make mutant103-proof``).
+
+On the final RTL and bench (6381f18) the check passed with 96.7% of
+mutants caught (90.0% of control mutants) and survivors 10, 100 and 103
+alone. Lines and branches are covered at 100%.
 
 Layout
 ------

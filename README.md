@@ -28,11 +28,11 @@ in `signoff/pending`.
 | Pin edges | lanes and pass-through entry south, segment bus and exit north, the rest west | on their edges, lanes in order | R11, `scripts/check_floorplan.tcl` |
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
-| Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, df1f7e0 |
-| Idle-link latency | 13 cycles or fewer | 11 cycles: 9 with every lane ready, and in 3,000 line-rate trials 10 with one phase shared by every lane and 11 with a phase for each lane | bench `latency`, df1f7e0 |
+| Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
+| Idle-link latency | 13 cycles or fewer | 11 cycles: 9 with every lane ready, and in 3,000 line-rate trials 10 with one phase shared by every lane and 11 with a phase for each lane | bench `latency`, 6381f18 |
 | Withdrawn 256x128 shape | in no netlist | none in R27's synthesized netlist; none in R26's final netlist | R27 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R27's synthesized netlist | R27, `make reset-xcheck`, fcc192e |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff run --only coverage`, df1f7e0 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught | `signoff run --only coverage,mutants`, 6381f18 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
 | Sign-off | SIGNOFF PASS | no verdict on R27, which has not reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
