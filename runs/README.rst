@@ -254,10 +254,10 @@ this table.
      - 53.7% final utilization (22,705 um² cells); the ECO reroutes 498 nets with unchanged cells locked
    * - R27 the mended RTL (striper idle groups, seg_afull, register port), from synthesis
      - e5562ef (RTL), 2e6cb3f (flow)
-     - global route; detailed route running when recorded
+     - detailed route; route ECO and final stage not run
      - -12.7 at the end of global route (flow reading, 20 endpoints)
      - -0.0
      - +16.9 ps at SS, +9.6 ps at FF at global route (flow reading)
      - 0
-     - \-
+     - 52,259 after the first pass, 5,756 after the second, 3,728 after the third, 1 from the tenth to the 64th (M2 spacing at a macro pin edge)
      - \-

@@ -140,7 +140,25 @@ Layout
 ------
 
 R27 started from synthesis, since the build folder was empty and every
-RTL change feeds the netlist. The figures of its stages are given in the
-README as they become known. Timing of the new paths (``seg_valid`` and
+RTL change feeds the netlist (stage times in ``runs/stages/r27.csv``).
+The tree step took 1,505 s and global route 1,866 s at 8 threads, and the
+detailed route 5,334 s at 14 threads (peak 46.1 GB).
+
+.. code-block:: text
+
+   Timing after repair, slow: setup WNS -27.3 ps, TNS -0.5 ns; hold WNS 10.1 ps, TNS 0.0 ns
+   Port clocks after the late leaves: rx_clk 1184 registers at slow: 22.0 ps early, 29.2 ps late of the mean 352.2
+   Timing after global route, slow: setup WNS -12.7 ps, TNS -0.0 ns; hold WNS 16.9 ps, TNS 0.0 ns
+   Timing after global route, fast: setup WNS 209.1 ps, TNS 0.0 ns; hold WNS 9.6 ps, TNS 0.0 ns
+   Timing after global route: 20 setup and 0 hold endpoints violated
+
+Global route had no overflow. The detailed route left 52,259, 5,756 and
+3,728 markers after its first three passes and one from the tenth to the
+64th: M2 spacing between net ``u_buffer/bank_data[1707]`` and the
+obstruction of ``u_buffer/g_bank[3].u_low`` at (155.615, 108.450) um, on
+the macro edge where R26's one marker lay (``bank_data[1735]`` at
+(155.615, 109.026) um). Two layouts with the same marker on one macro edge
+point at that edge's pin access rather than at congestion. The route ECO,
+the final stage and the routed timing were not run. Timing of the new paths (``seg_valid`` and
 ``seg_channel`` into ``seg_afull``, ``reg_req`` into ``reg_ack``) was not
 checked before the layout run.

@@ -65,9 +65,12 @@ its reason in `runs/r27_rtl_mends.rst` (specification, "RTL freeze"):
 R27 is the layout of the mended RTL, built by `make flow-stages` from
 synthesis (`runs/r27_rtl_mends.rst`). It has run through global route,
 with no overflow, setup -12.7 ps at SS on 20 endpoints and hold +16.9 ps
-at SS and +9.6 ps at FF in the global router's estimate. Detailed routing,
-the route ECO and the final stage have not yet run, and no sign-off run has
-judged it. Every layout figure that names R26 comes from the previous RTL
+at SS and +9.6 ps at FF in the global router's estimate. Its detailed
+route took 1 h 29 min at 14 threads and left one marker, M2 spacing between
+net `u_buffer/bank_data[1707]` and the obstruction of buffer macro
+`u_buffer/g_bank[3].u_low` at (155.615, 108.450) um, the same macro edge as
+R26's one marker. The route ECO and the final stage have not yet run, and
+no sign-off run has judged it. Every layout figure that names R26 comes from the previous RTL
 and is kept only as the last routed result.
 
 R26 (`runs/r26_spread_chains.rst`), on the previous RTL, reached the
