@@ -141,7 +141,6 @@ module iltx_framer
 
   row_info_t    in_info;
   row_info_t    head_info;
-  logic [511:0] head_data;
   logic         head_valid;
 
   assign in_info.channel = row_channel;
@@ -154,7 +153,6 @@ module iltx_framer
 
   assign head_valid = row_valid | buffer_used;
   assign head_info = buffer_used ? buffer_info[0] : in_info;
-  assign head_data = buffer_empty ? row_data : buffer_data[0];
 
   // Pipeline handshake
   logic s4_valid;
@@ -223,13 +221,38 @@ module iltx_framer
   assign ends_ctrl = close_only | (take & (fits | data_start[3]));
 
   // Rotate the head row behind the carry and control words
-  logic [511:0] rotate_by_one;
-  logic [511:0] rotate_by_two;
+  //
+  // The head row is rotated by data_start, which is burst_word_start for a
+  // new burst and carry_count otherwise, and comes from the bypass while
+  // the buffer is empty. Both choices rest on late, wide selects: new_burst
+  // waits for the scheduler's row_burst_start and buffer_used, and
+  // buffer_empty steers all 512 bits. Each candidate row is therefore
+  // rotated by each candidate start, from registers alone, and the late
+  // selects pick among the four rotations in front of the CRC terms. The
+  // result is the same rotation of the same row.
+  function automatic logic [511:0] rotate_words(logic [511:0] row, logic [2:0] by);
+    logic [511:0] by_one;
+    logic [511:0] by_two;
+    by_one = by[0] ? {row[63:0], row[511:64]} : row;
+    by_two = by[1] ? {by_one[127:0], by_one[511:128]} : by_one;
+    return by[2] ? {by_two[255:0], by_two[511:256]} : by_two;
+  endfunction
+
+  logic [511:0] bypass_at_burst;
+  logic [511:0] bypass_at_carry;
+  logic [511:0] buffer_at_burst;
+  logic [511:0] buffer_at_carry;
+  logic [511:0] bypass_rotated;
+  logic [511:0] buffer_rotated;
   logic [511:0] rotated;
 
-  assign rotate_by_one = data_start[0] ? {head_data[63:0], head_data[511:64]} : head_data;
-  assign rotate_by_two = data_start[1] ? {rotate_by_one[127:0], rotate_by_one[511:128]} : rotate_by_one;
-  assign rotated = data_start[2] ? {rotate_by_two[255:0], rotate_by_two[511:256]} : rotate_by_two;
+  assign bypass_at_burst = rotate_words(row_data, burst_word_start[2:0]);
+  assign bypass_at_carry = rotate_words(row_data, carry_count[2:0]);
+  assign buffer_at_burst = rotate_words(buffer_data[0], burst_word_start[2:0]);
+  assign buffer_at_carry = rotate_words(buffer_data[0], carry_count[2:0]);
+  assign bypass_rotated = new_burst ? bypass_at_burst : bypass_at_carry;
+  assign buffer_rotated = new_burst ? buffer_at_burst : buffer_at_carry;
+  assign rotated = buffer_empty ? bypass_rotated : buffer_rotated;
 
   // Burst control word CRC when it follows another control word
   logic [63:0] burst_word_alone;

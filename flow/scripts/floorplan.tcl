@@ -11,7 +11,17 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # Macro origins sit on the site grid in x and on a row that is also an M4
 # track in y (every 2.16 um). From the wanted x, the origin moves east one
 # site at a time until the pin edge holds both an M3 and an M5 track, so the
-# fakeram pins can be reached in either orientation.
+# fakeram pins can be reached in either orientation, and until the first M3
+# track outside the pin edge is not a trap. The macros' obstructions cover
+# M1 to M4 up to the edge. An M3 track whose centre lies 27 to 40 nm from
+# it is legal for M3 (9 nm half width, 18 nm spacing), but a VIA23 on it
+# puts its M2 landing (14 nm half length) within 18 nm of the M2
+# obstruction, with the end-of-line keep-out of 25 nm beyond. A pin that
+# the router drops to such a track can leave it only upwards: R26 and R27
+# each kept one M2 spacing marker at 27 nm on u_buffer/g_bank[3].u_low
+# through every pass of the router. A step of one site moves the track
+# 18 nm, so a trapped origin becomes one with the track 9 nm out, which
+# the router leaves alone, and the next at 45 nm.
 set grid_y 2.16
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
@@ -34,7 +44,17 @@ proc place_on_grid {inst x y orient} {
     set high [expr {$x + $pin_high}]
     set m3 [expr {ceil(($low - 0.009) / 0.036 - 1e-6) * 0.036 + 0.009}]
     set m5 [expr {ceil(($low - 0.012) / 0.048 - 1e-6) * 0.048 + 0.012}]
-    if {$m3 <= $high + 1e-6 && $m5 <= $high + 1e-6} {
+    # Distance from the pin edge to the first M3 track outside the macro
+    if {$orient eq "MY"} {
+      set edge [expr {$x + $width}]
+      set outside [expr {ceil(($edge - 0.009) / 0.036 + 1e-6) * 0.036 + 0.009 - $edge}]
+    } else {
+      set outside [expr {$x - (floor(($x - 0.009) / 0.036 - 1e-6) * 0.036 + 0.009)}]
+    }
+    set trapped [expr {$outside > 0.027 - 1e-6 && $outside < 0.040}]
+    if {$m3 <= $high + 1e-6 && $m5 <= $high + 1e-6 && !$trapped} {
+      puts [format "Macro %s at x %.3f (%s): first M3 track %.0f nm outside the pin edge" \
+        [$inst getName] $x $orient [expr {$outside * 1000}]]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
       return [expr {$x + $width}]
     }
