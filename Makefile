@@ -7,6 +7,7 @@ include flow/flow.mk
 include formal/Makefile.model
 include flow/handoff.mk
 include formal/mutants.mk
+include formal/framer_equiv.mk
 
 SIGNOFF_CONFIG = signoff/iltx.toml
 # Extra arguments for the full sign-off run, for example -j 8 --record

@@ -21,13 +21,29 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 # each kept one M2 spacing marker at 27 nm on u_buffer/g_bank[3].u_low
 # through every pass of the router. A step of one site moves the track
 # 18 nm, so a trapped origin becomes one with the track 9 nm out, which
-# the router leaves alone, and the next at 45 nm.
+# the router leaves alone, and the next at 45 nm. Where no origin within
+# reach meets all three (the row store's R0 macro, whose clock pin is 24 nm
+# wide, holds an M3 track only at the trapped phase), the trap stands and
+# the log says so.
 set grid_y 2.16
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
 proc place_on_grid {inst x y orient} {
+  set placed [place_on_grid_try $inst $x $y $orient 1]
+  if {$placed ne ""} {
+    return $placed
+  }
+  puts "Macro [$inst getName]: no origin avoids the M3 trap, which stands"
+  set placed [place_on_grid_try $inst $x $y $orient 0]
+  if {$placed ne ""} {
+    return $placed
+  }
+  utl::error FLW 912 "No pin-aligned origin for [$inst getName] near $x"
+}
+
+proc place_on_grid_try {inst x y orient avoid_trap} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {[$master getWidth] / double($dbu)}]
@@ -51,7 +67,7 @@ proc place_on_grid {inst x y orient} {
     } else {
       set outside [expr {$x - (floor(($x - 0.009) / 0.036 - 1e-6) * 0.036 + 0.009)}]
     }
-    set trapped [expr {$outside > 0.027 - 1e-6 && $outside < 0.040}]
+    set trapped [expr {$avoid_trap && $outside > 0.027 - 1e-6 && $outside < 0.040}]
     if {$m3 <= $high + 1e-6 && $m5 <= $high + 1e-6 && !$trapped} {
       puts [format "Macro %s at x %.3f (%s): first M3 track %.0f nm outside the pin edge" \
         [$inst getName] $x $orient [expr {$outside * 1000}]]
@@ -60,7 +76,7 @@ proc place_on_grid {inst x y orient} {
     }
     set x [expr {$x + $site}]
   }
-  utl::error FLW 912 "No pin-aligned origin for [$inst getName] near $x"
+  return ""
 }
 
 # Find the macros by master and instance name
