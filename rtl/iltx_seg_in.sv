@@ -393,9 +393,13 @@ module iltx_seg_in
 
   // Almost-full flags
   logic [4:0]          afull_limit;
-  logic [CHANNELS-1:0] afull_base;
-  logic [CHANNELS-1:0] afull_one_more;
   logic [CHANNELS-1:0] accept_channel;
+
+  // Keep both outcomes as nets of their own. Without the boundary, synthesis
+  // merged the channel decode into the compares, and seg_channel crossed 11
+  // gates to seg_afull, 20 to 37 ps over its input budget.
+  (* keep *) logic [CHANNELS-1:0] afull_base;
+  (* keep *) logic [CHANNELS-1:0] afull_one_more;
 
   assign afull_limit = 5'd16 - cfg_afull_rows;
 

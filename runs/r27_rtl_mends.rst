@@ -158,7 +158,72 @@ Global route had no overflow. The detailed route left 52,259, 5,756 and
 obstruction of ``u_buffer/g_bank[3].u_low`` at (155.615, 108.450) um, on
 the macro edge where R26's one marker lay (``bank_data[1735]`` at
 (155.615, 109.026) um). Two layouts with the same marker on one macro edge
-point at that edge's pin access rather than at congestion. The route ECO,
-the final stage and the routed timing were not run. Timing of the new paths (``seg_valid`` and
-``seg_channel`` into ``seg_afull``, ``reg_req`` into ``reg_ack``) was not
-checked before the layout run.
+point at that edge's pin access rather than at congestion. Timing of the
+new paths (``seg_valid`` and ``seg_channel`` into ``seg_afull``,
+``reg_req`` into ``reg_ack``) was not checked before the layout run.
+
+Routed timing, and why R27 stopped before its ECO
+-------------------------------------------------
+
+The route ECO stage extracted the routed database and read it at both
+corners before its repair (``route_eco.log``, eco stage key 2373e70ae8d5):
+
+.. code-block:: text
+
+   Timing routed, before the ECO, slow: setup WNS -57.5 ps, TNS -4.6 ns; hold WNS -3.9 ps, TNS -0.0 ns
+   Timing routed, before the ECO, fast: setup WNS 213.4 ps, TNS 0.0 ns; hold WNS -9.3 ps, TNS -0.1 ns
+   Timing routed, before the ECO: 339 setup and 40 hold endpoints violated
+
+A probe of the 340 worst setup endpoints on that database, with the same
+parasitics (``find_timing_paths``, one path an endpoint), grouped by start
+and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+     - Worst (ps)
+   * - ``u_sched/row_burst_start``
+     - ``u_framer/carry_term``, ``u_framer/s4_data_term``
+     - 109
+     - -57.5
+   * - ``u_framer/buffer_empty``
+     - ``u_framer/s4_data_term``, ``u_framer/carry_term``
+     - 131
+     - -49.9
+   * - ``u_framer/buffer_used``, ``carry_count``
+     - ``u_framer/s4_word``
+     - 11
+     - -17.3
+   * - ``u_buffer/read_bank``
+     - ``u_buffer/row_data``
+     - 7
+     - -15.1
+   * - ``u_seg_in/commit_channel``
+     - scheduler channel state
+     - 70
+     - -13.4
+
+Every endpoint worse than -17.3 ps lies behind the framer's rotate. Both
+starts are late, wide selects: ``row_burst_start`` picks the rotate's
+start through ``new_burst`` and ``data_start``, and ``buffer_empty``
+picks the head row for all 512 bits; three rotate levels and the CRC term
+trees follow. On the worst path the select's fanout ends in a BUFx24 on
+81 loads (69.7 fF), whose far load takes 202 ps, most of it routed M2 and
+M3 wire. The new input paths are not among the failing endpoints.
+
+The clock report on the same database (``make clock-report
+CLOCK_STAGE=5_2_route_routed``, with the ECO stage's extraction of that
+database linked in as its parasitics) put the rx_clk port registers at most
+32.2 ps from their mean at SS and 42.2 ps at FF (limit 50 ps), and the
+core_clk port registers at 22.3 ps (limit 47 ps). The rx window that R26
+failed at 57.8 ps is met before the ECO.
+
+R26's ECO had read its own repair 48 ps too kindly on the framer's nets
+and ended worse than it began (runs/r26_spread_chains.rst). With the
+failing paths in one place, the ECO was stopped after 693 s, in its
+repair, and the framer's rotate was rewritten so that the late selects
+come last (R28, ``runs/r28_framer_rotate.rst``). R27 has no final
+database and no sign-off run.
