@@ -395,20 +395,21 @@ module iltx_seg_in
   logic [4:0]          afull_limit;
   logic [CHANNELS-1:0] accept_channel;
 
-  // Keep both outcomes as nets of their own. Without the boundary, synthesis
-  // merged the channel decode into the compares, and seg_channel crossed 11
-  // gates to seg_afull, 20 to 37 ps over its input budget.
+  // Keep both compares as nets of their own, and write the accepted case as
+  // an OR rather than a mux between two compares. Synthesis otherwise merged
+  // the mux into one compare with the channel decode on its carry, and
+  // seg_channel crossed 13 gates to seg_afull, over its input budget.
   (* keep *) logic [CHANNELS-1:0] afull_base;
-  (* keep *) logic [CHANNELS-1:0] afull_one_more;
+  (* keep *) logic [CHANNELS-1:0] afull_at_limit;
 
   assign afull_limit = 5'd16 - cfg_afull_rows;
 
   // Count a segment accepted at this edge in the flag at once, because the
   // switch core decides its next offer on the flag in the next cycle. Both
-  // outcomes come from registered state, so the late bus only selects.
+  // compares use registered state, so the late bus only gates the second.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_afull
     assign afull_base[c] = (cfg_afull_rows != 5'd0) & (next_allocated[c] > afull_limit);
-    assign afull_one_more[c] = (cfg_afull_rows != 5'd0) & (next_allocated[c] >= afull_limit);
+    assign afull_at_limit[c] = (cfg_afull_rows != 5'd0) & (next_allocated[c] == afull_limit);
     assign accept_channel[c] = seg_valid & seg_ready & (seg_channel == 5'(c));
   end
 
@@ -417,7 +418,7 @@ module iltx_seg_in
       seg_afull <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        seg_afull[c] <= accept_channel[c] ? afull_one_more[c] : afull_base[c];
+        seg_afull[c] <= afull_base[c] | accept_channel[c] & afull_at_limit[c];
       end
     end
   end
