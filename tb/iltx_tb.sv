@@ -891,7 +891,7 @@ module iltx_tb;
     return 1'b1;
   endfunction
 
-  // Bubbles: a started lane ready with no word while packets are queued
+  // Bubbles: a started lane ready with no word
   longint bubble_count = 0;
 
   function automatic void watch_bubbles(logic [LANES-1:0] ready, logic [LANES-1:0] valid);
@@ -899,7 +899,7 @@ module iltx_tb;
       if (lane_payload_words[lane] != 0 && ready[lane] && !valid[lane]) begin
         bubble_count++;
         if (bubble_count <= 3)
-          fail($sformatf("lane %0d ready with no word while packets are queued (bubble %0d)", lane, bubble_count));
+          fail($sformatf("lane %0d ready with no word (bubble %0d)", lane, bubble_count));
       end
   endfunction
 
@@ -2698,6 +2698,44 @@ module iltx_tb;
     stop_fill();
     drain(8000);
     check_counters();
+    count_idle_bubbles();
+  endtask
+
+  // Count bubbles on an idle link at the line rate, with the lanes of each group read in the same cycles.
+  // Only a lane read ahead of its group may wait for an idle word, and none is here.
+  task automatic count_idle_bubbles();
+    int unsigned group_phase [4][3] = '{'{0, 0, 0}, '{0, 92, 184}, '{0, 184, 92}, '{138, 0, 46}};
+    longint start_words;
+    longint line_words;
+    longint total;
+    if (!driver_idle() || !receiver_idle())
+      fail("bench: the idle-link bubble count started with packets still queued");
+    total = 0;
+    for (int setting = 0; setting < 4; setting++) begin
+
+      // Let the lanes settle at the new phases, then count
+      for (int lane = 0; lane < LANES; lane++)
+        ready_phase[lane] = group_phase[setting][(lane / 4) % 3];
+      wait_core(50);
+      start_words = stream_words;
+      bubble_count = 0;
+      bubble_watch = 1'b1;
+      wait_core(500);
+      bubble_watch = 1'b0;
+      total += bubble_count;
+      line_words = stream_words - start_words;
+      $display("%s: idle link, %0d lanes at the line rate, group phases %0d %0d %0d, 500 cycles: %0d words, %0d bubbles",
+               test_name, LANES, group_phase[setting][0], group_phase[setting][1], group_phase[setting][2], line_words,
+               bubble_count);
+
+      // Allow four metaframe words and two words not yet destriped on each lane
+      if (line_words < 500 * LANES * 100 / 276 - 6 * LANES)
+        fail($sformatf("idle link carried %0d words in 500 cycles, under the line rate of %0d", line_words,
+                       500 * LANES * 100 / 276));
+    end
+    if (total != 0)
+      fail($sformatf("%0d bubbles on an idle link at the line rate with each group read in step (Word stream and control words)",
+                     total));
   endtask
 
   // Count the cycles in which a started lane is ready and presents no word
