@@ -282,7 +282,8 @@ in groups of ``gcd(4, LANES)`` lanes (four at 12 and 16 lanes), from the
 stripe position on, and only to a group in which every lane holds no word
 beyond the one it presents. A lane therefore never holds an added idle word
 ahead of new data beyond the word it presents. On an idle link, a lane read
-ahead of the others in its group presents a bubble while it waits for them.
+ahead of the others in its group presents a bubble while it waits for them,
+and a group whose four lanes are read in step presents none.
 A framer row starts at a lane that is a multiple of the group size.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
@@ -533,8 +534,10 @@ testbench's line-rate run (``linerate``) checks this with every channel
 backlogged and every lane read at the line rate. It counts the cycles in which
 a lane that has started is ready and presents no word, over 3,000 cycles of
 65-byte packets at ``BURST_SHORT`` 64 and 2,000 cycles of 8-byte packets at
-``BURST_SHORT`` 32, and fails on any. ``make bench16`` runs the same count at
-16 lanes.
+``BURST_SHORT`` 32, and fails on any. It then holds the link idle for four
+windows of 500 cycles, with each group's lanes read in step and the groups at
+four phase settings, and fails on any bubble or on fewer words than the line
+rate allows. ``make bench16`` runs the packet count at 16 lanes.
 
 
 Size
