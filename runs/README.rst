@@ -254,10 +254,28 @@ this table.
      - 53.7% final utilization (22,705 um² cells); the ECO reroutes 498 nets with unchanged cells locked
    * - R27 the mended RTL (striper idle groups, seg_afull, register port), from synthesis
      - e5562ef (RTL), 2e6cb3f (flow)
-     - detailed route; route ECO and final stage not run
-     - -12.7 at the end of global route (flow reading, 20 endpoints)
-     - -0.0
-     - +16.9 ps at SS, +9.6 ps at FF at global route (flow reading)
+     - detailed route; route ECO stopped in its repair, final stage not run
+     - -12.7 at the end of global route (flow reading, 20 endpoints); -57.5 routed and extracted before the ECO (339 endpoints)
+     - -0.0 at global route; -4.6 before the ECO
+     - +16.9 ps at SS, +9.6 ps at FF at global route (flow reading); -3.9 ps at SS, -9.3 ps at FF before the ECO
      - 0
      - 52,259 after the first pass, 5,756 after the second, 3,728 after the third, 1 from the tenth to the 64th (M2 spacing at a macro pin edge)
+     - \-
+   * - R28 framer rotate rewrite and macro pin-edge rule, from synthesis
+     - ba3899e
+     - global route, stopped in its repair
+     - -22.2 after the tree step's repair; -37.5 in global route's repair, held by ``seg_afull``
+     - -0.3 after the tree step
+     - +12.7 ps at SS, +9.9 ps at FF after the tree step
+     - 0
+     - \-
+     - \-
+   * - R29 ``seg_afull`` written as compare OR gated compare, from synthesis
+     - 17da9b6
+     - detailed route
+     - -57.6 after the tree step's repair; -16.4 at the end of global route (flow reading, 13 endpoints)
+     - -7.2 after the tree step; -0.1 at global route
+     - +10.9 ps at SS, +6.8 ps at FF at global route (flow reading)
+     - 0
+     - see runs/r28_framer_rotate.rst
      - \-

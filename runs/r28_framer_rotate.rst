@@ -121,6 +121,35 @@ spare. A Yosys equivalence run of the new ``iltx_seg_in`` against ba270d8's,
 in the manner of ``make framer-equiv``, proved all 4,724 points; it is not a
 make target.
 
+R29
+---
+
+R29 ran ``make flow-stages FLOW_THROUGH=grt FLOW_THREADS=14`` from
+synthesis at 17da9b6, then the detailed route at 11 threads:
+
+.. code-block:: text
+
+   Timing after the tree, slow: setup WNS -194.4 ps, TNS -195.1 ns; hold WNS -73.6 ps, TNS -17.9 ns
+   Timing after repair, slow: setup WNS -57.6 ps, TNS -7.2 ns; hold WNS 10.0 ps, TNS 0.0 ns
+   Timing after repair, fast: setup WNS 223.1 ps, TNS 0.0 ns; hold WNS 9.9 ps, TNS 0.0 ns
+   Port clocks after: rx_clk 1184 registers at slow: 30.9 ps early, 42.3 ps late of the mean 357.5
+   Timing after global route, slow: setup WNS -16.4 ps, TNS -0.1 ns; hold WNS 10.9 ps, TNS 0.0 ns
+   Timing after global route, fast: setup WNS 221.6 ps, TNS 0.0 ns; hold WNS 6.8 ps, TNS 0.0 ns
+   Timing after global route: 13 setup and 0 hold endpoints violated
+
+Global route had no overflow (M2 at 47.2% of its capacity), and its repair
+began at -56.7 ps, where R28's began at -112.0 ps and R27's at -115.0 ps.
+The ``seg_afull`` path is 4.9 ps short at the tree step and no longer
+among the worst. The tree step itself came out 35 ps worse than R28's on
+nearly the same netlist (the thread count changed from 12 to 14, and with
+it the placement). Its worst paths, ``row_burst_start`` into the framer's
+terms (-57.6 ps) and ``cfg_diag_status`` into the lanes' ``scrambled_ones``
+(-52.0 ps), both launch late: ``row_burst_start`` is clocked 74 ps after
+``u_framer/carry_term[162]``. After the select's own buffer tree, the
+framer path now passes the last mux and goes straight into the term tree.
+
+The detailed route ran at 11 threads from the global route database.
+
 Clock tree
 ----------
 

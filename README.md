@@ -17,11 +17,11 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R27 after global route (estimate): setup -12.7 ps at SS on 20 endpoints, TNS -0.0 ns; hold +16.9 ps at SS and +9.6 ps at FF. Last routed and extracted, R26 on the RTL before the mends: setup -42.4 ps at SS (290 endpoints, TNS -4.6 ns), hold +10.5 ps at SS and +5.1 ps at FF | R27 global route stage; R26 final report |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R29 after global route (estimate): setup -16.4 ps at SS on 13 endpoints, TNS -0.1 ns; hold +10.9 ps at SS and +6.8 ps at FF. R27 routed and extracted, before its ECO: setup -57.5 ps at SS (339 endpoints, TNS -4.6 ns), hold -3.9 ps at SS and -9.3 ps at FF. Last final database, R26 on the RTL before the mends: setup -42.4 ps at SS (290 endpoints), hold +10.5 ps at SS and +5.1 ps at FF | R29 global route stage; R27 route ECO log; R26 final report |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
-| Port register skew | within 5% of the period of the mean arrival | R26 final database, extracted: core_clk port registers at most 34.8 ps from the mean at SS (limit 47 ps); rx_clk port registers reach 57.8 ps at SS and 56.9 ps at FF (limit 50 ps); reg_clk's 4.7 ps. All 18 macros lead the core_clk registers by 31.4 to 64.5 ps at SS (50 +/- 20 ps) | R26, `make clock-report CLOCK_STAGE=6_final` |
+| Port register skew | within 5% of the period of the mean arrival | R27 routed and extracted, before its ECO: rx_clk port registers within 32.2 ps of their mean at SS and 42.2 ps at FF (limit 50 ps), core_clk's within 22.3 ps (limit 47 ps), reg_clk's 4.4 ps; macro `u_buffer/g_bank[1].u_high` leads by 70.9 ps at SS (50 +/- 20 ps). R26 final database, extracted: core_clk port registers at most 34.8 ps from the mean at SS (limit 47 ps); rx_clk port registers reach 57.8 ps at SS and 56.9 ps at FF (limit 50 ps); reg_clk's 4.7 ps. All 18 macros lead the core_clk registers by 31.4 to 64.5 ps at SS (50 +/- 20 ps) | R27, `make clock-report CLOCK_STAGE=5_2_route_routed` with the ECO's extraction; R26, `make clock-report CLOCK_STAGE=6_final` |
 | Modes | function and scan shift at 100 MHz | both constrained; 24 chains of one clock each, 20,363 scan flip-flops, shift simulation passes on every chain | R11, `make scan-shift` |
 | Vt mix | SLVT at most 32% of instances | 16.7% in the final netlist (27,129 of 162,695) | R26, `scripts/check_vt.py` |
 | Outline | 1.6 to 1, 50% starting utilization; die at most 92,700 um² | 378.86 x 237.60 um core, 383.18 x 241.92 um die (92,700 um²); 53.7% utilization in the final database | specification "Floorplan"; R26, `scripts/check_utilization.tcl` |
@@ -30,11 +30,11 @@ in `signoff/pending`.
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
 | Idle-link latency | 13 cycles or fewer | 11 cycles: 9 with every lane ready, and in 3,000 line-rate trials 10 with one phase shared by every lane and 11 with a phase for each lane | bench `latency`, 6381f18 |
-| Withdrawn 256x128 shape | in no netlist | none in R27's synthesized netlist; none in R26's final netlist | R27 and R26, `scripts/check_no_256x128.py` |
-| Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R27's synthesized netlist | R27, `make reset-xcheck`, fcc192e |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught | `signoff run --only coverage,mutants`, 6381f18 |
+| Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
+| Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (90.0% of control mutants), survivors 10, 100 and 103 | `signoff run --only coverage,mutants`, f3bcd6c |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
-| Sign-off | SIGNOFF PASS | no verdict on R27, which has not reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
+| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -62,16 +62,29 @@ its reason in `runs/r27_rtl_mends.rst` (specification, "RTL freeze"):
   the port's core side from issuing requests, so that at power-up no
   unknown request reaches the registers.
 
-R27 is the layout of the mended RTL, built by `make flow-stages` from
-synthesis (`runs/r27_rtl_mends.rst`). It has run through global route,
-with no overflow, setup -12.7 ps at SS on 20 endpoints and hold +16.9 ps
-at SS and +9.6 ps at FF in the global router's estimate. Its detailed
-route took 1 h 29 min at 14 threads and left one marker, M2 spacing between
-net `u_buffer/bank_data[1707]` and the obstruction of buffer macro
-`u_buffer/g_bank[3].u_low` at (155.615, 108.450) um, the same macro edge as
-R26's one marker. The route ECO and the final stage have not yet run, and
-no sign-off run has judged it. Every layout figure that names R26 comes from the previous RTL
-and is kept only as the last routed result.
+Two rewrites for timing followed, each proven equivalent to the RTL
+before it with Yosys (`runs/r28_framer_rotate.rst`):
+
+- the framer rotates each candidate head row by each candidate start and
+  lets the late selects (`buffer_empty`, `new_burst`) pick last
+  (`make framer-equiv`);
+- `seg_afull` is written as the base compare OR the accepted segment at the
+  limit, with both compares kept as nets, so that `seg_channel` only
+  decodes and gates.
+
+R27, the layout of the four mends, was routed (`runs/r27_rtl_mends.rst`).
+Extracted before its route ECO it read setup -57.5 ps at SS on 339
+endpoints, all of the worst behind the framer's rotate, hold -3.9 ps at SS
+and -9.3 ps at FF, and rx port registers within 32.2 ps of their mean at SS
+and 42.2 ps at FF. Its ECO was stopped in favour of the framer rewrite, so
+it has no final database. R28 added the framer rewrite and a floorplan rule
+that keeps the first M3 track outside a macro's pin edge out of the 27 to
+40 nm range where R26's and R27's one router marker lay; it stopped in
+global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
+`seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ran at 11 threads (`runs/r28_framer_rotate.rst`).
+
+Every layout figure that names R26 comes from the RTL before the mends and
+is kept only as the last final database.
 
 R26 (`runs/r26_spread_chains.rst`), on the previous RTL, reached the
 final stage with one M2 spacing marker at the pin edge of buffer macro
@@ -84,15 +97,18 @@ after about 4 h 10 min with routing, goals and record not ended: slack
 open, clocks failing on the rx port skew, every other ended check passing.
 The route ECO's three pins that stopped R26's router are kept in
 `flow/eco/r26_route_eco_pins.txt`, outside the build; at f66c047 they were
-`flow/route_eco_pins.txt`, and R27 starts with an empty list.
+`flow/route_eco_pins.txt`, and R27 started with an empty list.
 
 The hand-off views (`make handoff`) and `doc/pin_order.csv` come from
-R26's final database and describe the previous RTL until R27 reaches its
-final stage.
+R26's final database and describe the previous RTL until a layout of the
+current RTL reaches its final stage.
 
-Open, each in `signoff/pending`: setup at SS, the rx port-register window
-and the routing marker as last seen on R26, and a whole `make signoff` to
-its verdict on R27. The pass-through's stage A and stage B registers are
+Open, each in `signoff/pending`: setup at SS, the rx port-register window,
+the routing marker, and a whole `make signoff` to its verdict on a layout of
+the current RTL. The core_clk tree's spread of arrival (134 ps across all
+core_clk registers in R27's extraction) is the next limit on setup: the
+worst paths of R27, R28 and R29 launch from late leaves into early ones
+(`runs/r28_framer_rotate.rst`, "Clock tree"). The pass-through's stage A and stage B registers are
 split between the south and north bands, where the specification's
 floorplan puts A in the south band and B in the north; two attempts are
 recorded in `runs/r25_pass_regions.rst`, and neither is in the flow yet.
@@ -127,6 +143,7 @@ for `make model` only, rumur (Debian package).
 | `make routed-image` | the routed picture from the final database, `build/flow/routed.png` |
 | `make handoff` | the hand-off views from the final database into `build/handoff`, without running the flow: GDS, LEF abstract, SS and FF timing models, netlists with and without physical cells, SPEF at SS, TT and FF, the standalone SDC of each mode and the pin order; `make handoff-check` reads them back |
 | `make pin-order` | the pin order of the final database in `doc/pin_order.csv`, failing on lanes out of order or a pass-through bit off its track (`make pin-order-bad` shows both failing) |
+| `make framer-equiv` | the Yosys proof that the framer's rotate rewrite is equivalent to the framer of ba270d8 (`make framer-equiv-bad` must fail on a copy with two rotations swapped) |
 | `make mutant100-proof`, `make mutant103-proof` | the k-induction proofs that control mutants 100 and 103 change no output (103: none where `lane_valid` is 1); the `-bad` targets must fail on a variant that does |
 | `python3 model/iltx_model.py vectors` | the reference model's test vectors in `tests/cases` |
 | `make reset-xcheck` | the four-state reset check of the synthesized netlist |
