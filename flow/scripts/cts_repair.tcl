@@ -9,6 +9,9 @@ source [file join $script_dir timing_summary.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(ILTX_SDC)
 
+# Bring the clock gates' and register subtrees' means together
+source [file join $script_dir clock_balance.tcl]
+
 # Hang the macros on the register tree
 source [file join $script_dir macro_clock_taps.tcl]
 

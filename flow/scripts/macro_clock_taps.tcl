@@ -12,40 +12,11 @@ set macro_hold 50.0
 set lead_corner [lindex [sta::scenes] 0]
 set tap_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::find_timing
-
-# Arrival of a rising clock at a pin, midway between early and late, in ps,
-# once the timing is updated
-proc rise_arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] == 0} {
-    return ""
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-  return [sta::time_sta_ui $middle]
-}
-
-proc iterm_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Tree nets below the macros' old clock net, through buffers only, so that
 # no gated branch feeds a tap
@@ -92,21 +63,6 @@ while {[llength $frontier] > 0} {
 puts "Macro taps: $clock_name tree has [llength $tree] buffered nets"
 
 # Registers' mean arrival at each corner
-proc register_mean {clock corner} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    set arrival [rise_arrival $pin $corner]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 942 "No $clock register has a propagated arrival at $corner"
-  }
-  return [expr {$sum / $count}]
-}
 set means {}
 foreach corner [sta::scenes] {
   dict set means $corner [register_mean $clock_name $corner]

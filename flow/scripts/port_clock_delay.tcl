@@ -8,7 +8,7 @@
 # pins, beside them. Leaves of port registers later than the window are fed
 # again from earlier in the tree (below). Sourced after the macro taps,
 # ahead of timing repair, with rise_arrival, register_mean, iterm_pin and
-# iterm_xy from macro_clock_taps.tcl.
+# iterm_xy from clock_arrival.tcl.
 
 set port_delay_cell BUFx2_ASAP7_75t_L
 # Fraction of the 5% window to aim inside, so that routing can move them

@@ -74,7 +74,7 @@ proc source_procs {file names} {
 }
 
 set pc_dir [file dirname [info script]]
-source_procs [file join $pc_dir macro_clock_taps.tcl] {rise_arrival iterm_pin iterm_xy register_mean}
+source [file join $pc_dir clock_arrival.tcl]
 source_procs [file join $pc_dir port_clock_delay.tcl] \
   {port_data_port port_register_names port_clock_pins port_offsets}
 
