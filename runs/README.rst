@@ -261,3 +261,12 @@ this table.
      - 0
      - 52,259 after the first pass, 5,756 after the second, 3,728 after the third, 1 from the tenth to the 64th (M2 spacing at a macro pin edge)
      - \-
+   * - R29 tree step again on R29's placement, core_clk balanced by measurement
+     - 5bb786e
+     - tree step and its repair
+     - -41.6 after the tree's repair (flow reading, 430 endpoints; R29 -57.6, 422)
+     - -3.2 (R29 -7.2)
+     - +10.0 ps at SS, +9.7 ps at FF after the tree's repair
+     - \-
+     - \-
+     - 3,538 hold buffers at the tree step (R29 3,646)
