@@ -89,8 +89,10 @@ whole tree step.
 
 Keep-outs for the tree builder. Each group of macros whose row halos meet
 was covered by one hard placement blockage while the tree was built (seven
-in all), and the blockages were taken off again after it. No tree buffer
-then moved more than 2 um, and the trunk came out balanced and 31 ps faster.
+in all), and the blockages were taken off again after it. No buffer of the
+register tree's levels then moved more than 2 um (the long-wire buffers of
+the builder's net repair and ``clkbuf_regs_0`` still moved 8 to 29 um), and
+the trunk came out balanced and 31 ps faster.
 The builder's obstruction handling, however, keeps each branch point at its
 target distance from a parent that it has already moved, and with the whole
 band blocked it walked the north-west branch points down the channel at
