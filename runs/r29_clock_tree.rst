@@ -74,10 +74,12 @@ of each other, but the gates' means lie 8 to 54 ps ahead
 of the register tree's mean (lanes 1 and 4 the earliest).
 
 Of the 422 failing endpoints after repair, 418 were traced to their leaves.
-71 ran from ``clkbuf_4_4_0`` (late)
-into the lanes' gated registers with 33 to 51 ps of skew against them, and
-the framer's paths ran from ``clkbuf_4_7_0`` into ``4_8_0``, ``4_9_0`` and
-``4_10_0`` with 8 to 21 ps. 111 of the 418 failed by less than their skew.
+71 ran from ``clkbuf_4_4_0`` (late) into the lanes' gated registers with 27
+to 82 ps of skew against them. The framer's paths all launch from
+``u_sched/row_burst_start`` in ``clkbuf_4_7_0``: into ``4_8_0`` (118) and
+``4_9_0`` (13) they had 6 to 21 ps against them, and into ``4_10_0`` (172)
+the skew was in their favour by 4 to 13 ps. 111 of the 418 failed by less
+than their skew.
 
 Changes tried
 -------------
@@ -174,10 +176,20 @@ Results
      - 39 min 0 s at 4 threads, 3.74 GB (repair 1,066 s against 521 s)
 
 ``make clock-report CLOCK_STAGE=4_cts`` fails on one macro lead in both
-databases. After the balance, the worst path is still
-``u_sched/row_burst_start`` into ``u_framer/carry_term[189]``, with 19.4 ps
-of skew against it (launch in ``clkbuf_4_7_0``, capture in ``4_8_0``), and
-226 of the 429 failing paths fail by less than their skew. The balance stops
+databases.
+
+The balance removed the skew on the lanes' paths (71 paths at 27 to 82 ps
+against them before, 31 at -10 to +3 ps after), but it also removed the
+skew that had favoured the framer. ``clkbuf_4_7_0``, which launches them,
+was delayed by about 20 ps, while ``4_10_0``, already among the latest
+groups, was not. The framer's paths now have 9 to 18 ps against them into
+``4_10_0`` (117), 18 to 24 ps into ``4_8_0`` (60) and 23 to 31 ps into
+``4_9_0`` (12). The worst path is still ``u_sched/row_burst_start`` into
+``u_framer/carry_term[189]``, and 226 of the 429 failing paths fail by less
+than their skew. The balance aims every group at one mean and knows nothing
+of the paths between them, so the next step is to give the framer's capture
+subtrees their delay deliberately, after the balance and ahead of repair,
+or to keep ``u_sched/row_burst_start`` on an early leaf. The balance stops
 at groups of up to 1,000 registers and at steps of about 18 ps, so the
 spread inside a group (up to 21 ps in ``clkbuf_4_12_0`` and ``4_14_0``) and
 half a step stay.
