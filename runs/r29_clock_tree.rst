@@ -179,18 +179,24 @@ Results
 databases.
 
 The balance removed the skew on the lanes' paths (71 paths at 27 to 82 ps
-against them before, 31 at -10 to +3 ps after), but it also removed the
-skew that had favoured the framer. ``clkbuf_4_7_0``, which launches them,
-was delayed by about 20 ps, while ``4_10_0``, already among the latest
-groups, was not. The framer's paths now have 9 to 18 ps against them into
-``4_10_0`` (117), 18 to 24 ps into ``4_8_0`` (60) and 23 to 31 ps into
-``4_9_0`` (12). The worst path is still ``u_sched/row_burst_start`` into
-``u_framer/carry_term[189]``, and 226 of the 429 failing paths fail by less
-than their skew. The balance aims every group at one mean and knows nothing
-of the paths between them, so the next step is to give the framer's capture
-subtrees their delay deliberately, after the balance and ahead of repair,
-or to keep ``u_sched/row_burst_start`` on an early leaf. The balance stops
-at groups of up to 1,000 registers and at steps of about 18 ps, so the
+against them before, 31 at -10 to +3 ps after), but the framer's paths lost
+the skew that had favoured them. The launch subtree ``clkbuf_4_7_0`` moved
+from 460.9 to 492.1 ps, while its capture subtrees moved less:
+``4_8_0`` from 455.9 to 475.7 ps, ``4_9_0`` from 442.8 to 464.6 ps and
+``4_10_0`` from 471.8 to 474.9 ps. At the balance, ``clkbuf_3_3_0`` (which
+holds ``4_7_0``) was the latest group and took one buffer, as did each
+capture group. The taps then hung ``u_row_store/g_macro[0]`` on
+``clknet_3_3_0_core_clk_regs``, 59 um away, which delayed ``4_7_0`` further.
+Why ``4_10_0`` gained only 3 ps has not been traced. The framer's
+paths now have 9 to 18 ps against them into ``4_10_0`` (117), 18 to 24 ps
+into ``4_8_0`` (60) and 23 to 31 ps into ``4_9_0`` (12). The worst path is
+still ``u_sched/row_burst_start`` into ``u_framer/carry_term[189]``, and 226
+of the 429 failing paths fail by less than their skew. The balance aims
+every group at one mean and knows nothing of the paths between them, so the
+next step is to measure again after the taps and then give the framer's
+capture subtrees their delay deliberately, ahead of repair.
+
+The balance stops at groups of up to 1,000 registers and at steps of about 18 ps, so the
 spread inside a group (up to 21 ps in ``clkbuf_4_12_0`` and ``4_14_0``) and
 half a step stay.
 
