@@ -4,7 +4,7 @@ R29 tree step: clock gates and register subtrees balanced by measurement
 R29's tree step left setup at -57.6 ps at SS after its repair (422
 endpoints, -7.2 ns), and the worst paths launched from late core_clk leaves
 into early ones. The tree step was run again alone on R29's placement
-(``3_place.odb`` and ``.sdc`` of ``build/r29_flow.log``), with the ORFS
+(the placed database and constraints of that run), with the ORFS
 target ``do-cts`` at 4 threads and the flow's other variables, because
 ``make flow-stages`` had no stamps for the copied stages and would have
 started from synthesis. The arrivals below are the late rising arrival at SS
@@ -196,8 +196,8 @@ every group at one mean and knows nothing of the paths between them, so the
 next step is to measure again after the taps and then give the framer's
 capture subtrees their delay deliberately, ahead of repair.
 
-The balance stops at groups of up to 1,000 registers and at steps of about 18 ps, so the
-spread inside a group (up to 21 ps in ``clkbuf_4_12_0`` and ``4_14_0``) and
+The balance stops at groups of up to 1,000 registers and at steps of about
+18 ps, so the spread inside a group (up to 21 ps in ``clkbuf_4_12_0``) and
 half a step stay.
 
 One gate came out late. The macro taps, which run after the balance, hung
