@@ -108,7 +108,13 @@ the routing marker, and a whole `make signoff` to its verdict on a layout of
 the current RTL. The core_clk tree's spread of arrival (134 ps across all
 core_clk registers in R27's extraction) is the next limit on setup: the
 worst paths of R27, R28 and R29 launch from late leaves into early ones
-(`runs/r28_framer_rotate.rst`, "Clock tree"). The pass-through's stage A and stage B registers are
+(`runs/r28_framer_rotate.rst`, "Clock tree"). The tree step now ends with
+a balance by measurement, which delays each clock gate and register subtree
+toward the latest group's mean: on R29's placement it took the core_clk
+spread from 102.8 to 55.1 ps and setup after the tree's repair from -57.6 to
+-41.6 ps at SS, with the framer's paths worse and one macro lead 1.6 ps
+outside its window (`runs/r29_clock_tree.rst`). It has not yet been routed.
+The pass-through's stage A and stage B registers are
 split between the south and north bands, where the specification's
 floorplan puts A in the south band and B in the north; two attempts are
 recorded in `runs/r25_pass_regions.rst`, and neither is in the flow yet.
