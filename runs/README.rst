@@ -272,12 +272,12 @@ this table.
      - \-
    * - R29 ``seg_afull`` written as compare OR gated compare, from synthesis
      - 17da9b6
-     - detailed route
+     - detailed route, clean; not extracted, ECO and final stage not run
      - -57.6 after the tree step's repair; -16.4 at the end of global route (flow reading, 13 endpoints)
      - -7.2 after the tree step; -0.1 at global route
      - +10.9 ps at SS, +6.8 ps at FF at global route (flow reading)
      - 0
-     - see runs/r28_framer_rotate.rst
+     - 54,174 after the first pass, 7,049, 4,699, 116 and 4 after the next four, 0 at the end; no antenna violation
      - \-
    * - R29 tree step again on R29's placement, core_clk balanced by measurement
      - 5bb786e

@@ -148,7 +148,29 @@ terms (-57.6 ps) and ``cfg_diag_status`` into the lanes' ``scrambled_ones``
 ``u_framer/carry_term[162]``. After the select's own buffer tree, the
 framer path now passes the last mux and goes straight into the term tree.
 
-The detailed route ran at 11 threads from the global route database.
+The detailed route ran at 11 threads from the global route database and
+routed clean in 5,941 s (peak 46.3 GB, from the flow's log):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54174.
+   [INFO DRT-0199]   Number of violations = 7049.
+   [INFO DRT-0199]   Number of violations = 4699.
+   [INFO DRT-0199]   Number of violations = 116.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+R26 and R27 each kept one marker on ``u_buffer/g_bank[3].u_low``'s pin
+edge through 64 passes; with the banks' first outside M3 track at 9 nm,
+R29's router ended after its fifth pass with none, at 55% utilization. The
+flow wrote ``5_2_route.odb`` but no stage stamp, because the tree step's
+inputs had changed during the run (the balance step of
+``runs/r29_clock_tree.rst`` was merged), so the next ``make flow-stages``
+starts again from the tree step. R29's routed database was not extracted,
+its route ECO and final stage were not run, and sign-off's routing check
+has not judged it. Its step times through global route are in
+``runs/stages/r29.csv``.
 
 Clock tree
 ----------

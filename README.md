@@ -81,7 +81,7 @@ it has no final database. R28 added the framer rewrite and a floorplan rule
 that keeps the first M3 track outside a macro's pin edge out of the 27 to
 40 nm range where R26's and R27's one router marker lay; it stopped in
 global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
-`seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ran at 11 threads (`runs/r28_framer_rotate.rst`).
+`seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ended clean after five passes in 1 h 39 min at 11 threads, where R26 and R27 each kept one marker on a bank's pin edge (`runs/r28_framer_rotate.rst`). It was not extracted, and its route ECO and final stage have not run.
 
 Every layout figure that names R26 comes from the RTL before the mends and
 is kept only as the last final database.
