@@ -1,4 +1,4 @@
-# Clock arrival helpers
+# Clock arrival procedures
 
 # Arrival of a rising clock at a pin, midway between early and late, in ps,
 # once the timing is updated
