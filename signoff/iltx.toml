@@ -99,7 +99,7 @@ reason = "BURST_SHORT refuses every value outside 32 to 64 bytes (4 to 8 words) 
 scheme = "other"
 from = ["core_rst_n", "rx_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset port clears only its domain's capture flip-flop asynchronously; the flip-flop holds 0 until sync_stage2 has taken it and feeds only itself and the two-flop synchronizer (iltx_reset_sync); covered by the reset_core, reset_rx and reset_reg runs and the 4 ns core reset sweep"
+reason = "each reset port clears the capture flip-flop of its domain's reset synchronizer asynchronously, and reg_rst_n also that of its core_clk copy; each capture flip-flop holds 0 until sync_stage2 has taken it and feeds only itself and its two-flop synchronizer (iltx_reset_sync); covered by the reset_core, reset_rx and reset_reg runs and the 4 ns core reset sweep"
 
 [[crossing]]
 scheme = "synchroniser"
