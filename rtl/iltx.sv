@@ -166,6 +166,7 @@ module iltx
   logic [LANES-1:0]       lane_wr_ctrl;
   logic [LANES-1:0][2:0]  lane_queue_count;
   logic [LANES-1:0]       lane_need;
+  logic [LANES-1:0]       lane_room;
   logic [LANES-1:0]       lane_drained;
   logic                   lane_run;
   logic                   lane_drain;
@@ -314,6 +315,7 @@ module iltx
     .lane_wr_ctrl     (lane_wr_ctrl),
     .lane_queue_count (lane_queue_count),
     .lane_need        (lane_need),
+    .lane_room        (lane_room),
     .lane_drained     (lane_drained),
     .lane_run         (lane_run),
     .lane_drain       (lane_drain),
@@ -338,6 +340,7 @@ module iltx
       .wr_ctrl           (lane_wr_ctrl[lane]),
       .queue_count       (lane_queue_count[lane]),
       .need              (lane_need[lane]),
+      .room              (lane_room[lane]),
       .drained           (lane_drained[lane]),
       .lane_data         (lane_data[lane]),
       .lane_valid        (lane_valid[lane]),

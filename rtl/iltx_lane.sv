@@ -19,6 +19,7 @@ module iltx_lane
   input  logic        wr_ctrl,
   output logic [2:0]  queue_count,
   output logic        need,
+  output logic        room,
   output logic        drained,
 
   output logic [66:0] lane_data,
@@ -394,13 +395,15 @@ module iltx_lane
     end
   end
 
-  // Need a word when none is held beyond the one presented
+  // Need a word when none is held beyond the one presented, and take one
+  // more idle word only while at most one is held beyond it
   logic [2:0] unread;
   logic [1:0] staged;
 
   assign unread = write_pointer - read_pointer;
   assign staged = 2'(scrambled_valid) + 2'(out_valid) + 2'(skid_valid);
   assign need = (unread == 3'd0 && staged <= 2'd1) || (unread == 3'd1 && staged == 2'd0);
+  assign room = (unread == 3'd0) || (unread == 3'd1 && staged <= 2'd1) || (unread == 3'd2 && staged == 2'd0);
   assign drained = (queue_count == 3'd0) && (staged == 2'd0);
 
 endmodule

@@ -20,6 +20,7 @@ module iltx_striper
   output logic [LANES-1:0]       lane_wr_ctrl,
   input  logic [LANES-1:0][2:0]  lane_queue_count,
   input  logic [LANES-1:0]       lane_need,
+  input  logic [LANES-1:0]       lane_room,
   input  logic [LANES-1:0]       lane_drained,
   output logic                   lane_run,
   output logic                   lane_drain,
@@ -29,9 +30,8 @@ module iltx_striper
   // Stripe geometry
   //
   // The stripe advances in groups of STEP lanes. A framer row fills 8 / STEP
-  // groups, and constant idle words fill a group only once each of its lanes
-  // needs a word. A row therefore starts at a multiple of STEP, and the phase
-  // counts groups.
+  // groups, and constant idle words fill whole groups, so a row starts at a
+  // multiple of STEP and the phase counts groups.
   function automatic int common_divisor(int first, int second);
     int a;
     int b;
@@ -111,36 +111,52 @@ module iltx_striper
     end
   end
 
-  // Find the groups in which every lane needs a word, counted from the
-  // stripe position
-  logic [PHASES-1:0]  group_need;
-  logic [ADVANCE-1:0] ahead_need;
+  // Track lanes that have waited a cycle for a word
+  logic [LANES-1:0] need_held;
+  logic [LANES-1:0] lane_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_held <= '0;
+    end else begin
+      need_held <= lane_need;
+    end
+  end
+
+  assign lane_waiting = lane_need & need_held;
+
+  // Find the groups to fill, counted from the stripe position. A group is
+  // filled once every lane of it needs a word. It is filled earlier, while
+  // every lane of it has room, when one of its lanes has waited a cycle,
+  // because a lane read in a phase of its own would otherwise wait for the
+  // rest of its group and for the groups ahead of it, and be read empty.
+  logic [PHASES-1:0]  group_fill;
+  logic [ADVANCE-1:0] ahead_fill;
   logic [ADVANCE-1:0] fill_need;
   logic [ADVANCE-1:0] fill_drain;
 
   always_comb begin
     for (int group = 0; group < PHASES; group++) begin
-      group_need[group] = &lane_need[group * STEP +: STEP];
+      group_fill[group] = &lane_room[group * STEP +: STEP]
+                        & (&lane_need[group * STEP +: STEP] | (|lane_waiting[group * STEP +: STEP]));
     end
-    ahead_need = '0;
+    ahead_fill = '0;
     fill_drain = '0;
     for (int start = 0; start < PHASES; start++) begin
       if (int'(phase) == start) begin
         for (int offset = 0; offset < ADVANCE; offset++) begin
-          ahead_need[offset] = group_need[(start + offset) % PHASES];
+          ahead_fill[offset] = group_fill[(start + offset) % PHASES];
           fill_drain[offset] = (start + offset < PHASES);
         end
       end
     end
   end
 
-  // Fill the leading groups whose lanes all need a word. A lane that holds a
-  // word beyond the one it presents gets no idle word, even if others run dry
-  // meanwhile, so that it never holds two words ahead of new data.
+  // Fill the leading groups in stripe order
   always_comb begin
-    fill_need[0] = ahead_need[0];
+    fill_need[0] = ahead_fill[0];
     for (int offset = 1; offset < ADVANCE; offset++) begin
-      fill_need[offset] = fill_need[offset - 1] & ahead_need[offset];
+      fill_need[offset] = fill_need[offset - 1] & ahead_fill[offset];
     end
   end
 

@@ -24,6 +24,7 @@ module lane_miter
   typedef struct packed {
     logic [2:0]  queue_count;
     logic        need;
+    logic        room;
     logic        drained;
     logic [66:0] lane_data;
     logic        lane_valid;
@@ -48,6 +49,7 @@ module lane_miter
     .wr_ctrl           (wr_ctrl),
     .queue_count       (original_out.queue_count),
     .need              (original_out.need),
+    .room              (original_out.room),
     .drained           (original_out.drained),
     .lane_data         (original_out.lane_data),
     .lane_valid        (original_out.lane_valid),
@@ -70,6 +72,7 @@ module lane_miter
     .wr_ctrl           (wr_ctrl),
     .queue_count       (mutant_out.queue_count),
     .need              (mutant_out.need),
+    .room              (mutant_out.room),
     .drained           (mutant_out.drained),
     .lane_data         (mutant_out.lane_data),
     .lane_valid        (mutant_out.lane_valid),
@@ -106,6 +109,7 @@ module lane_miter
     if (started) begin
       assert (original_out.queue_count == mutant_out.queue_count);
       assert (original_out.need == mutant_out.need);
+      assert (original_out.room == mutant_out.room);
       assert (original_out.drained == mutant_out.drained);
       assert (original_out.lane_valid == mutant_out.lane_valid);
       if (original_out.lane_valid) begin
