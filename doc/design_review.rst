@@ -24,9 +24,11 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - high
      - The path to the port is eight edges: the pick sees the write at edge
        1, the framer has two stages, the popcount sits in the scramble stage.
-       The striper writes idle words to a group of four lanes only once every
-       lane of the group holds no word beyond the one it presents, so at most
-       one word waits ahead of new data. The limit is measured with every
+       The striper writes idle words to a group of four lanes once every lane
+       of the group holds no word beyond the one it presents, or earlier when
+       one of its lanes has waited a cycle and none holds more than one, so
+       at most two words wait ahead of new data and no lane read at the line
+       rate in a phase of its own is read empty. The limit is measured with every
        lane ready and the metaframe position swept, and at the line rate
        with one ready phase shared by every lane and with a phase for each
        lane, every phase swept, over packets of 1 to 64 bytes. A metaframe

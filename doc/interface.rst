@@ -197,11 +197,10 @@ sent its last word (see "Registers").
 Lanes are meant to be read at the line rate, one word every 2.76 core cycles
 (25.78125 Gb/s a lane against 67 bits at 1.0625 GHz). The stream supplies at
 most eight words a cycle, so with every ``lane_ready`` held at 1 each of 12
-lanes presents a word in two cycles of three while packets are queued. On an
-idle link a lane is given an idle control word only once every lane of its
-group (lanes 4g to 4g + 3) holds no word beyond the one it presents, so a lane read
-ahead of the others in its group can present bubbles. A group whose lanes are
-read in step presents none at the line rate.
+lanes presents a word in two cycles of three while packets are queued. While the
+link is idle, the block fills the lanes with idle control words, and every
+lane read at the line rate presents a word at every ready, whatever its ready
+phase and those of the other lanes.
 
 
 Flow-control calendar

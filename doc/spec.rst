@@ -278,12 +278,14 @@ Whenever the framer has words to send it sends a full row of eight, completing
 it with idle control words. The striper adds constant idle control words only
 after a row whose last word is a control word or before the first row after a
 start, so no idle word it adds ever falls inside a CRC24 span. It adds them
-in groups of ``gcd(4, LANES)`` lanes (four at 12 and 16 lanes), from the
-stripe position on, and only to a group in which every lane holds no word
-beyond the one it presents. A lane therefore never holds an added idle word
-ahead of new data beyond the word it presents. On an idle link, a lane read
-ahead of the others in its group presents a bubble while it waits for them,
-and a group whose four lanes are read in step presents none.
+in groups of ``gcd(4, LANES)`` lanes (four at 12 and 16 lanes), in stripe
+order from the stripe position. A group is given idle words once every lane
+in it holds no word beyond the one it presents. When a lane of the group has
+waited a cycle in that state, the group is given them earlier, as long as
+none of its lanes holds more than one word beyond the one it presents. A lane
+read in a ready phase of its own therefore gets its next word before its
+next read at the line rate, whatever the phases of the other lanes, and
+holds at most two words ahead of new data beyond the word it presents.
 A framer row starts at a lane that is a multiple of the group size.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
@@ -506,10 +508,12 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
      - lane: disparity, encode, presented at the port
 
 With every lane ready, a metaframe collision brings the latency to 13. At the
-line rate each lane holds at most one word ahead of new data beyond the word
-it presents, which brings it to 13 at most. The testbench's ``latency`` run measures 11
-cycles, 9 with every lane ready and at the line rate 10 with one shared
-phase and 11 with a phase for each lane (bench ``latency`` at 6381f18).
+line rate a lane holds one word ahead of new data beyond the word it presents
+while its group is read in step, and two while a lane of its group is read in
+a phase of its own and the group was given idle words early. The testbench's
+``latency`` run measures 13 cycles, 9 with every lane ready and at the line
+rate 11 with one shared phase and 13 with a phase for each lane (bench
+``latency`` at e09da6b, 3 of 1,500 per-lane trials at 13).
 
 The write register costs one cycle of this latency. It takes the grant out of
 the path that carries write data across the macro band: the row to write is

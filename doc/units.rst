@@ -179,10 +179,12 @@ The striper writes at most one word a cycle into each lane queue
 whose ``queue_count`` is below ``LANE_QUEUE_DEPTH`` (4). A lane updates
 ``queue_count`` at every edge, so the value that the striper reads includes
 all writes and reads up to the last edge. A lane raises ``need`` when it holds
-no word beyond the one that it presents. The striper writes a row of eight
-constant idle control words, in stripe order, only when it has no framer row,
-the last row it wrote ended in a control word, one of the next eight lanes in
-stripe order has ``need`` set, and all eight have room.
+no word beyond the one that it presents, and ``room`` when it holds at most
+one. The striper writes constant idle control words only when it has no
+framer row and the last row it wrote ended in a control word. It writes them
+to whole groups of four lanes in stripe order, up to two groups a cycle. A
+group is written when every lane in it has ``need`` set, or when every lane
+has ``room`` set and one lane has had ``need`` set for two cycles running.
 
 The striper also runs the lane stage. ``lane_run`` is 1 from the start of the
 stage until it has stopped, and ``lane_drain`` is 1 from the cycle after

@@ -29,7 +29,7 @@ in `signoff/pending`.
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
-| Idle-link latency | 13 cycles or fewer | 11 cycles: 9 with every lane ready, and in 3,000 line-rate trials 10 with one phase shared by every lane and 11 with a phase for each lane | bench `latency`, 6381f18 |
+| Idle-link latency | 13 cycles or fewer | 13 cycles: 9 with every lane ready, and in 3,000 line-rate trials 11 with one phase shared by every lane and 13 with a phase for each lane | bench `latency`, e09da6b |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (90.0% of control mutants), survivors 10, 100 and 103 | `signoff run --only coverage,mutants`, f3bcd6c |
@@ -50,10 +50,12 @@ The block is not signed off, and release 1.0 is not yet marked.
 The RTL changed after the freeze for four failing tests, each listed with
 its reason in `runs/r27_rtl_mends.rst` (specification, "RTL freeze"):
 
-- the striper gives a group of four lanes idle words only once every lane
-  of the group holds no word beyond the one it presents, so the idle-link
-  latency at the line rate is at most 11 cycles, where lanes read in
-  phases of their own reached 15;
+- the striper gives a group of four lanes idle words once every lane of
+  the group holds no word beyond the one it presents, or earlier when one
+  of its lanes has waited a cycle and none holds more than one, so the
+  idle-link latency at the line rate is at most 13 cycles, where lanes read
+  in phases of their own reached 15, and no lane read at the line rate in a
+  phase of its own is read empty on an idle link;
 - `seg_afull` counts a segment at the edge that accepts it, so at
   `AFULL_ROWS` 1 an XOFF channel no longer blocks the bus;
 - the register port acknowledges no request that the host dropped in a
