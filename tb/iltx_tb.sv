@@ -893,13 +893,17 @@ module iltx_tb;
 
   // Bubbles: a started lane ready with no word
   longint bubble_count = 0;
+  longint ready_count = 0;
 
   function automatic void watch_bubbles(logic [LANES-1:0] ready, logic [LANES-1:0] valid);
     for (int lane = 0; lane < LANES; lane++)
-      if (lane_payload_words[lane] != 0 && ready[lane] && !valid[lane]) begin
-        bubble_count++;
-        if (bubble_count <= 3)
-          fail($sformatf("lane %0d ready with no word (bubble %0d)", lane, bubble_count));
+      if (lane_payload_words[lane] != 0 && ready[lane]) begin
+        ready_count++;
+        if (!valid[lane]) begin
+          bubble_count++;
+          if (bubble_count <= 3)
+            fail($sformatf("lane %0d ready with no word (bubble %0d)", lane, bubble_count));
+        end
       end
   endfunction
 
@@ -2701,41 +2705,137 @@ module iltx_tb;
     count_idle_bubbles();
   endtask
 
-  // Count bubbles on an idle link at the line rate, with the lanes of each group read in the same cycles.
-  // Only a lane read ahead of its group may wait for an idle word, and none is here.
+  // Idle-link windows at the line rate
+  function automatic string phase_list();
+    string text;
+    text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, lane == 0 ? "" : " ", $sformatf("%0d", ready_phase[lane])};
+    return text;
+  endfunction
+
+  // The words that the line rate allows in a window, less four metaframe words and two words not yet
+  // destriped on each lane. A window is shorter than a metaframe, so a lane crosses at most one metaframe
+  // boundary, whose diagnostic, synchronization, scrambler state and skip words the stream count leaves out.
+  // Lanes read at one rate stay within a word of each other, so fewer than two words a lane are taken and
+  // not yet destriped when a window ends.
+  function automatic longint words_allowed(int cycles);
+    return longint'(cycles) * LANES * ready_step / ready_period - 6 * LANES;
+  endfunction
+
+  function automatic void judge_window(string label, int cycles, longint words, longint bubbles,
+                                       longint ready_cycles, bit count_words);
+    if (bubbles != 0)
+      fail($sformatf("%s: %0d bubbles in %0d ready lane-cycles, every lane must present a word at every line-rate ready (Lane port)",
+                     label, bubbles, ready_cycles));
+    if (count_words && words < words_allowed(cycles))
+      fail($sformatf("%s: %0d words in %0d cycles, under the %0d that the line rate allows (Lane port)", label, words,
+                     cycles, words_allowed(cycles)));
+  endfunction
+
+  // Let the lanes settle at the phases set, then count. With packets, a one-segment packet of 1 to 64
+  // bytes arrives every 30 to 70 cycles from the start of the settling time, and only bubbles count.
+  task automatic idle_window(string label, int cycles, bit packets);
+    string phases;
+    longint start_words;
+    longint words;
+    longint next_send;
+    longint settled;
+    longint window_end;
+    phases = phase_list();
+    next_send = cycle;
+    settled = cycle + 50;
+    window_end = settled + cycles;
+    while (cycle < window_end) begin
+      if (packets && cycle >= next_send) begin
+        send_packet(random_below(CHANNELS), 1 + random_below(64));
+        next_send = cycle + 30 + random_below(41);
+      end
+      if (cycle == settled) begin
+        start_words = stream_words;
+        bubble_count = 0;
+        ready_count = 0;
+        bubble_watch = 1'b1;
+      end
+      wait_core(1);
+    end
+    bubble_watch = 1'b0;
+    words = stream_words - start_words;
+    $display("%s: %s, %0d lanes at the line rate, phases %s, %0d cycles: %0d words, %0d bubbles in %0d ready lane-cycles",
+             test_name, label, LANES, phases, cycles, words, bubble_count, ready_count);
+    judge_window(label, cycles, words, bubble_count, ready_count, !packets);
+  endtask
+
+  // Put lanes 4 and 5 ahead of the others. A lane set ready_step higher, modulo ready_period, reaches
+  // ready_period one cycle sooner, so lane 5 is ready one cycle before the shared phase and lane 4 two.
+  function automatic void lanes_ahead(int unsigned shared);
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = shared;
+    ready_phase[5] = (shared + ready_step) % ready_period;
+    ready_phase[4] = (shared + 2 * ready_step) % ready_period;
+  endfunction
+
+  function automatic void random_phases();
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = random_below(ready_period);
+  endfunction
+
   task automatic count_idle_bubbles();
     int unsigned group_phase [4][3] = '{'{0, 0, 0}, '{0, 92, 184}, '{0, 184, 92}, '{138, 0, 46}};
-    longint start_words;
-    longint line_words;
-    longint total;
+    int first_count;
+    int short_count;
+    string short_message;
     if (!driver_idle() || !receiver_idle())
       fail("bench: the idle-link bubble count started with packets still queued");
-    total = 0;
-    for (int setting = 0; setting < 4; setting++) begin
 
-      // Let the lanes settle at the new phases, then count
+    // Give the windows a watchdog of their own, whichever run calls them
+    watchdog_cycles = cycle + 16000;
+
+    // Feed the window check a clean window, one word short, then one bubble
+    capture_failures = 1'b1;
+    captured_count = 0;
+    judge_window("self-check", 500, words_allowed(500), 0, 2000, 1'b1);
+    first_count = captured_count;
+    judge_window("self-check", 500, words_allowed(500) - 1, 0, 2000, 1'b1);
+    short_count = captured_count;
+    short_message = captured_message;
+    judge_window("self-check", 500, words_allowed(500), 1, 2000, 1'b0);
+    capture_failures = 1'b0;
+    if (first_count != 0 || short_count != 1 || captured_count != 2 || !has_text(short_message, "under")
+        || !has_text(captured_message, "bubbles"))
+      fail($sformatf("bench: the idle window check took %0d, %0d and %0d failures for a clean window, a short one and a bubble",
+                     first_count, short_count - first_count, captured_count - short_count));
+    else
+      $display("%s: bench self-check, the idle window check flags a short window: %s", test_name, short_message);
+
+    // Groups of four lanes read in step
+    for (int setting = 0; setting < 4; setting++) begin
       for (int lane = 0; lane < LANES; lane++)
         ready_phase[lane] = group_phase[setting][(lane / 4) % 3];
-      wait_core(50);
-      start_words = stream_words;
-      bubble_count = 0;
-      bubble_watch = 1'b1;
-      wait_core(500);
-      bubble_watch = 1'b0;
-      total += bubble_count;
-      line_words = stream_words - start_words;
-      $display("%s: idle link, %0d lanes at the line rate, group phases %0d %0d %0d, 500 cycles: %0d words, %0d bubbles",
-               test_name, LANES, group_phase[setting][0], group_phase[setting][1], group_phase[setting][2], line_words,
-               bubble_count);
-
-      // Allow four metaframe words and two words not yet destriped on each lane
-      if (line_words < 500 * LANES * 100 / 276 - 6 * LANES)
-        fail($sformatf("idle link carried %0d words in 500 cycles, under the line rate of %0d", line_words,
-                       500 * LANES * 100 / 276));
+      idle_window("idle link, groups in step", 500, 1'b0);
     end
-    if (total != 0)
-      fail($sformatf("%0d bubbles on an idle link at the line rate with each group read in step (Word stream and control words)",
-                     total));
+
+    // A phase for each lane
+    for (int setting = 0; setting < 4; setting++) begin
+      random_phases();
+      idle_window("idle link, a phase for each lane", 500, 1'b0);
+    end
+
+    // Lanes 4 and 5 ahead
+    lanes_ahead(0);
+    idle_window("idle link, lanes 4 and 5 ahead", 500, 1'b0);
+
+    // Repeat with both leading phases wrapped past ready_period
+    lanes_ahead(176);
+    idle_window("idle link, lanes 4 and 5 ahead", 500, 1'b0);
+
+    // One-segment packets
+    random_phases();
+    idle_window("one-segment packets", 1000, 1'b1);
+    lanes_ahead(0);
+    idle_window("one-segment packets, lanes 4 and 5 ahead", 1000, 1'b1);
+    drain(3000);
+    check_counters();
   endtask
 
   // Count the cycles in which a started lane is ready and presents no word
@@ -3106,7 +3206,10 @@ module iltx_tb;
       "regs": run_regs();
       "bursts": run_bursts();
       "review": run_review();
-      "bubbles": run_bubbles();
+      "bubbles": begin
+        run_bubbles();
+        count_idle_bubbles();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
