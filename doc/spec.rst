@@ -534,10 +534,15 @@ testbench's line-rate run (``linerate``) checks this with every channel
 backlogged and every lane read at the line rate. It counts the cycles in which
 a lane that has started is ready and presents no word, over 3,000 cycles of
 65-byte packets at ``BURST_SHORT`` 64 and 2,000 cycles of 8-byte packets at
-``BURST_SHORT`` 32, and fails on any. It then holds the link idle for four
-windows of 500 cycles, with each group's lanes read in step and the groups at
-four phase settings, and fails on any bubble or on fewer words than the line
-rate allows. ``make bench16`` runs the packet count at 16 lanes.
+``BURST_SHORT`` 32, and fails on any. It then holds the link idle for windows
+of 500 cycles at the line rate: four with each group's lanes read in step and
+the groups at four phase settings, four with a random phase for each lane, and
+two with lanes 4 and 5 ready two and one cycles before the others. A window
+fails on any bubble, or on fewer words than the line rate allows less four
+metaframe words and two words not yet destriped on each lane. Two windows of
+1,000 cycles follow with a one-segment packet of 1 to 64 bytes every 30 to 70
+cycles, and fail on any bubble. ``make bench16`` runs the packet count and the
+idle windows at 16 lanes.
 
 
 Size
