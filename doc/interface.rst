@@ -200,7 +200,10 @@ most eight words a cycle, so with every ``lane_ready`` held at 1 each of 12
 lanes presents a word in two cycles of three while packets are queued. While the
 link is idle, the block fills the lanes with idle control words, and every
 lane read at the line rate presents a word at every ready, whatever its ready
-phase and those of the other lanes.
+phase and those of the other lanes. After the phases change, a bubble can
+occur on a lane within the next 276 cycles while the stripe settles, and with
+packets arriving while lanes are read in phases of their own a lane can,
+rarely, present a bubble.
 
 
 Flow-control calendar

@@ -285,7 +285,11 @@ waited a cycle in that state, the group is given them earlier, as long as
 none of its lanes holds more than one word beyond the one it presents. A lane
 read in a ready phase of its own therefore gets its next word before its
 next read at the line rate, whatever the phases of the other lanes, and
-holds at most two words ahead of new data beyond the word it presents.
+holds at most two words ahead of new data beyond the word it presents. When
+the lanes' ready phases change, the stripe can take up to one period of the
+ready pattern (276 cycles) to settle, and a lane can present a bubble
+meanwhile. With packets arriving while lanes are read in phases of their
+own, a lane can also, rarely, present a bubble.
 A framer row starts at a lane that is a multiple of the group size.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.
@@ -545,8 +549,9 @@ two with lanes 4 and 5 ready two and one cycles before the others. A window
 fails on any bubble, or on fewer words than the line rate allows less four
 metaframe words and two words not yet destriped on each lane. Two windows of
 1,000 cycles follow with a one-segment packet of 1 to 64 bytes every 30 to 70
-cycles, and fail on any bubble. ``make bench16`` runs the packet count and the
-idle windows at 16 lanes.
+cycles, and fail on any bubble. Each window is counted from 50 cycles after
+its phases are set. ``make bench16`` runs the packet count and the idle
+windows at 16 lanes.
 
 
 Size

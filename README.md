@@ -29,10 +29,10 @@ in `signoff/pending`.
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
-| Idle-link latency | 13 cycles or fewer | 13 cycles: 9 with every lane ready, and in 3,000 line-rate trials 11 with one phase shared by every lane and 13 with a phase for each lane | bench `latency`, e09da6b |
+| Idle-link latency | 13 cycles or fewer | 13 cycles: 9 with every lane ready, and in 3,000 line-rate trials 11 with one phase shared by every lane and 13 with a phase for each lane. A longer probe sweep went over 13 in a few trials (14 in 3 of 600 with random phases), listed as `idle_latency` in `signoff/pending` | bench `latency`, e09da6b |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (90.0% of control mutants), survivors 10, 100 and 103 | `signoff run --only coverage,mutants`, f3bcd6c |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 93.3% of mutants caught (90.0% of control mutants), survivors 10, 21, 100 and 103 | `signoff run --only coverage,mutants`, 41e66c8 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
 | Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
@@ -47,8 +47,9 @@ it is the project's sign-off, and only its SIGNOFF PASS signs the block off.
 
 The block is not signed off, and release 1.0 is not yet marked.
 
-The RTL changed after the freeze for four failing tests, each listed with
-its reason in `runs/r27_rtl_mends.rst` (specification, "RTL freeze"):
+The RTL changed after the freeze for five failing tests, each listed with
+its reason in `runs/r27_rtl_mends.rst` and, for the striper's early fill,
+`runs/r30_striper_fill.rst` (specification, "RTL freeze"):
 
 - the striper gives a group of four lanes idle words once every lane of
   the group holds no word beyond the one it presents, or earlier when one
