@@ -288,3 +288,12 @@ this table.
      - \-
      - \-
      - 3,538 hold buffers at the tree step (R29 3,646)
+   * - R30 striper's early group fill, from synthesis
+     - e09da6b
+     - tree step's setup repair, still running when recorded
+     - +2.8 after placement's repair; -244.9 at the start of the tree's repair (6,604 endpoints), -93.4 after 2,680 of its iterations
+     - -418.5 at the start of the tree's repair, -79.3 after 2,680 iterations
+     - \-
+     - \-
+     - \-
+     - 158,302 cells after synthesis

@@ -81,14 +81,24 @@ every case:
      - 50 cycles
      - 89 of 100
      - 50 of 60
+   * - e09da6b's rule with idle words written while ``frame_ready`` is 0,
+       bench copy
+     - 300 cycles
+     - 94 of 100 (95 of 100 at 16 lanes)
+     - 55 of 60
 
 The cycle model puts every bubble of its own runs within about 130 cycles of
 a phase change. A change reads some lanes sooner than the line rate, and the
 stripe settles within one period of the ready pattern (276 cycles). The
 bench copy that counts from 300 cycles still shows one bubble at its default
 seed, on lane 3 in the loaded window with random phases (4,349 ready
-lane-cycles, 689 cycles after the change). Its cause has not been found. Both
-cases are listed as ``lane_stream`` in ``signoff/pending``.
+lane-cycles, 689 cycles after the change). A trace of that window shows
+``frame_ready`` falling for single cycles on an idle link and for two after
+the packet, which holds back every idle write. Letting idle words be written
+while ``frame_ready`` is 0 (last row of the table) passes that seed but fails
+more of the others, all in the loaded windows, so it was not taken. The
+cause of the loaded-window bubbles has not been found. Both cases are listed
+as ``lane_stream`` in ``signoff/pending``.
 
 At 16 lanes the windows gave 114 to 231 bubbles in about 2,900 ready
 lane-cycles before the fix, and 0 after. Before the fix each idle window
@@ -137,12 +147,43 @@ against 16), which has no limit. It is listed as ``mutant_21``.
 Layout
 ------
 
-R30 runs the flow from synthesis on e09da6b's RTL at 12 threads.
+R30 runs the flow from synthesis on e09da6b's RTL at 12 threads
+(``runs/stages/r30.csv``). Synthesis, floorplan and placement took 22 min.
+Placement's repair ended at +2.8 ps setup at SS (from -35.6 ps, TNS
+-676 ps). At the tree step:
 
-LAYOUT_FIGURES
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step, slow corner
+     - Before its own step
+     - After
+   * - core_clk registers, spread of arrival (balance step)
+     - 368.5 to 535.1 ps (166.6 ps)
+     - 478.2 to 547.7 ps (69.5 ps)
+   * - core_clk port registers from their mean (window 47 ps)
+     - 59.5 ps early, 72.8 ps late
+     - 32.3 ps early, 70.9 ps late
+   * - rx_clk port registers from their mean (window 50 ps)
+     - 31.5 ps early, 71.1 ps late
+     - 27.4 ps early, 70.8 ps late
+   * - macro leads (window 30 to 70 ps)
+     - \-
+     - 45.7 to 60.0 ps
+
+The port clock step then fed late leaves again one by one for about an hour,
+against about 22 min for R29's whole tree step. The tree's setup repair
+started from -244.9 ps at SS on 6,604 endpoints (TNS -418.5 ns), the worst at
+the enable of the clock gate ``u_sched/g_channel[22].u_gate.u_icg``, and
+stood at -93.4 ps (TNS -79.3 ns, worst at
+``g_lane[11].u_lane/scrambled_ones``) after 2,680 iterations, when this
+record was written. R29's ended at -57.6 ps. The paths behind these figures
+have not been read yet.
 
 Not done
 --------
 
-R30 has not been routed, extracted or taken through its route ECO, final
-stage or ``make signoff`` in this record.
+R30 has not reached global route in this record, and has not been routed,
+extracted or taken through its route ECO, final stage or ``make signoff``.
+Since the stream on a loaded link is not yet continuous (``lane_stream``), the
+striper may change again before the next layout.
