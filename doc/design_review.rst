@@ -27,8 +27,9 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
        The striper writes idle words to a group of four lanes once every lane
        of the group holds no word beyond the one it presents, or earlier when
        one of its lanes has waited a cycle and none holds more than one, so
-       at most two words wait ahead of new data and no lane read at the line
-       rate in a phase of its own is read empty. The limit is measured with every
+       at most two words wait ahead of new data, and a lane read at the line
+       rate in a phase of its own is read empty only after a change of phase
+       or, rarely, with packets arriving. The limit is measured with every
        lane ready and the metaframe position swept, and at the line rate
        with one ready phase shared by every lane and with a phase for each
        lane, every phase swept, over packets of 1 to 64 bytes. A metaframe

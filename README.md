@@ -55,8 +55,10 @@ its reason in `runs/r27_rtl_mends.rst` and, for the striper's early fill,
   the group holds no word beyond the one it presents, or earlier when one
   of its lanes has waited a cycle and none holds more than one, so the
   idle-link latency at the line rate is at most 13 cycles, where lanes read
-  in phases of their own reached 15, and no lane read at the line rate in a
-  phase of its own is read empty on an idle link;
+  in phases of their own reached 15, and a lane read at the line rate in a
+  phase of its own is no longer read empty while it waits for its group,
+  though it still can be after a change of phase or, rarely, with packets
+  arriving (`lane_stream` in `signoff/pending`);
 - `seg_afull` counts a segment at the edge that accepts it, so at
   `AFULL_ROWS` 1 an XOFF channel no longer blocks the bus;
 - the register port acknowledges no request that the host dropped in a
