@@ -290,10 +290,10 @@ this table.
      - 3,538 hold buffers at the tree step (R29 3,646)
    * - R30 striper's early group fill, from synthesis
      - e09da6b
-     - tree step's setup repair, still running when recorded
-     - +2.8 after placement's repair; -244.9 at the start of the tree's repair (6,604 endpoints), -93.4 after 2,680 of its iterations
-     - -418.5 at the start of the tree's repair, -79.3 after 2,680 iterations
-     - \-
+     - tree step; global route running when recorded
+     - +2.8 after placement's repair; -244.9 before the tree's repair (6,604 endpoints), -91.0 after it (2,750 endpoints)
+     - -418.5 before the tree's repair, -72.1 after it
+     - +9.4 ps at SS, +7.1 ps at FF after the tree's repair
      - \-
      - \-
      - 158,302 cells after synthesis

@@ -175,15 +175,15 @@ The port clock step then fed late leaves again one by one for about an hour,
 against about 22 min for R29's whole tree step. The tree's setup repair
 started from -244.9 ps at SS on 6,604 endpoints (TNS -418.5 ns), the worst at
 the enable of the clock gate ``u_sched/g_channel[22].u_gate.u_icg``, and
-stood at -93.4 ps (TNS -79.3 ns, worst at
-``g_lane[11].u_lane/scrambled_ones``) after 2,680 iterations, when this
-record was written. R29's ended at -57.6 ps. The paths behind these figures
-have not been read yet.
+ended at -91.0 ps on 2,750 endpoints (TNS -72.1 ns), with hold at +9.4 ps at
+SS and +7.1 ps at FF after 4,424 hold buffers. R29's ended at -57.6 ps. The
+tree step took 6,947 s. The paths behind these figures have not been read
+yet.
 
 Not done
 --------
 
-R30 has not reached global route in this record, and has not been routed,
+R30 was in global route when this record was written. It has not been routed,
 extracted or taken through its route ECO, final stage or ``make signoff``.
 Since the stream on a loaded link is not yet continuous (``lane_stream``), the
 striper may change again before the next layout.

@@ -34,7 +34,7 @@ in `signoff/pending`.
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 93.3% of mutants caught (90.0% of control mutants), survivors 10, 21, 100 and 103 | `signoff run --only coverage,mutants`, 41e66c8 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
-| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R30, at the tree step when recorded) or of the RTL before the striper's early fill (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
+| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R30, in global route when recorded) or of the RTL before the striper's early fill (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -90,8 +90,7 @@ global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
 R30 (`runs/r30_striper_fill.rst`) takes the striper's early group fill from
 synthesis. It reached the tree step, where the balance took the core_clk
 spread from 166.6 to 69.5 ps, the port clock step fed late leaves again for
-about an hour, and the tree's setup repair, which started from -244.9 ps at SS, stood at
--93.4 ps when recorded. A lane read in a phase of its own can still present a bubble after
+about an hour, and the tree's setup repair took setup at SS from -244.9 to -91.0 ps. A lane read in a phase of its own can still present a bubble after
 a change of phase and, rarely, with packets arriving (`lane_stream` in
 `signoff/pending`), so the striper may change again before the next layout.
 
