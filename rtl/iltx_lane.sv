@@ -158,7 +158,6 @@ module iltx_lane
   logic        queue_ctrl [LANE_QUEUE_DEPTH];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
-  logic        retire;
 
   // Check that the striper writes only into a queue with room
   always_ff @(posedge clk) begin
@@ -175,14 +174,12 @@ module iltx_lane
     end
   end
 
-  // Count words from their write until the port takes them
+  // Advance the write pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      queue_count <= '0;
     end else begin
       write_pointer <= write_pointer + 3'(wr_valid);
-      queue_count <= queue_count + 3'(wr_valid) - 3'(retire);
     end
   end
 
@@ -200,7 +197,6 @@ module iltx_lane
   logic        advance;
 
   logic        scrambled_valid;
-  logic        scrambled_from_queue;
   logic        scrambled_control;
   logic [63:0] scrambled_data;
   logic [4:0]  scrambled_ones [4];
@@ -310,7 +306,6 @@ module iltx_lane
 
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      scrambled_from_queue <= slot_payload;
       scrambled_control <= ~slot_payload | queue_head_ctrl;
       scrambled_data <= scrambled_next;
       for (int quarter = 0; quarter < 4; quarter++) begin
@@ -353,11 +348,9 @@ module iltx_lane
     end
   end
 
-  // Output stage with a skid entry. lane_ready reaches only this stage and
-  // the queue count, so every earlier stage advances on registered state.
+  // Output stage with a skid entry. lane_ready reaches only this stage, so
+  // every earlier stage advances on registered state.
   logic        out_valid;
-  logic        out_from_queue;
-  logic        skid_from_queue;
   logic [66:0] skid_data;
   logic        take;
   logic        out_free;
@@ -365,7 +358,6 @@ module iltx_lane
   assign lane_valid = out_valid;
   assign take = lane_valid & lane_ready;
   assign out_free = ~out_valid | take;
-  assign retire = take & out_from_queue;
 
   always_ff @(posedge gated_clk) begin
     if (!running) begin
@@ -387,23 +379,35 @@ module iltx_lane
   always_ff @(posedge gated_clk) begin
     if (out_free) begin
       lane_data <= skid_valid ? skid_data : encoded;
-      out_from_queue <= skid_valid ? skid_from_queue : scrambled_from_queue;
     end
     if (advance && !out_free) begin
       skid_data <= encoded;
-      skid_from_queue <= scrambled_from_queue;
     end
   end
 
-  // Need a word when none is held beyond the one presented, and take one
-  // more idle word only while at most one is held beyond it
-  logic [2:0] unread;
-  logic [1:0] staged;
+  // Note the take at each edge
+  logic took;
 
-  assign unread = write_pointer - read_pointer;
+  always_ff @(posedge gated_clk) begin
+    if (!running) begin
+      took <= 1'b0;
+    end else begin
+      took <= take;
+    end
+  end
+
+  // Ask for a word at the last edge that still feeds the line rate. A word
+  // written at edge e can be taken at e + 3 at the earliest, and two reads at
+  // the line rate are at least five cycles apart, so a lane that holds one
+  // word must be written within two edges of the take that left it there.
+  logic [1:0] staged;
+  logic [2:0] held;
+
+  assign queue_count = write_pointer - read_pointer;
   assign staged = 2'(scrambled_valid) + 2'(out_valid) + 2'(skid_valid);
-  assign need = (unread == 3'd0 && staged <= 2'd1) || (unread == 3'd1 && staged == 2'd0);
-  assign room = (unread == 3'd0) || (unread == 3'd1 && staged <= 2'd1) || (unread == 3'd2 && staged == 2'd0);
+  assign held = queue_count + 3'(staged);
+  assign need = (held == 3'd0) || (held == 3'd1 && !took);
+  assign room = queue_count < 3'(LANE_QUEUE_DEPTH);
   assign drained = (queue_count == 3'd0) && (staged == 2'd0);
 
 endmodule

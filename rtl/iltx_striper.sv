@@ -100,95 +100,140 @@ module iltx_striper
   assign stripe_done = (phase == '0);
   assign stop = draining & framer_idle & stripe_done & (&lane_drained);
 
-  // Choose the row: the framer's, or constant idle words when it has none
-  logic [0:7][63:0] row_word;
-  logic [7:0]       row_ctrl;
+  // Map the groups to their offsets from the stripe position
+  logic [PHASES-1:0] ahead_need;
+  logic [PHASES-1:0] ahead_room;
 
   always_comb begin
-    for (int position = 0; position < 8; position++) begin
-      row_word[position] = frame_valid ? frame_data[511 - 64 * position -: 64] : IDLE_WORD;
-      row_ctrl[position] = frame_valid ? frame_ctrl[7 - position] : 1'b1;
-    end
-  end
-
-  // Track lanes that have waited a cycle for a word
-  logic [LANES-1:0] need_held;
-  logic [LANES-1:0] lane_waiting;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      need_held <= '0;
-    end else begin
-      need_held <= lane_need;
-    end
-  end
-
-  assign lane_waiting = lane_need & need_held;
-
-  // Find the groups to fill, counted from the stripe position. A group is
-  // filled once every lane of it needs a word. It is filled earlier, while
-  // every lane of it has room, when one of its lanes has waited a cycle,
-  // because a lane read in a phase of its own would otherwise wait for the
-  // rest of its group and for the groups ahead of it, and be read empty.
-  logic [PHASES-1:0]  group_fill;
-  logic [ADVANCE-1:0] ahead_fill;
-  logic [ADVANCE-1:0] fill_need;
-  logic [ADVANCE-1:0] fill_drain;
-
-  always_comb begin
-    for (int group = 0; group < PHASES; group++) begin
-      group_fill[group] = &lane_room[group * STEP +: STEP]
-                        & (&lane_need[group * STEP +: STEP] | (|lane_waiting[group * STEP +: STEP]));
-    end
-    ahead_fill = '0;
-    fill_drain = '0;
+    ahead_need = '0;
+    ahead_room = '0;
     for (int start = 0; start < PHASES; start++) begin
       if (int'(phase) == start) begin
-        for (int offset = 0; offset < ADVANCE; offset++) begin
-          ahead_fill[offset] = group_fill[(start + offset) % PHASES];
-          fill_drain[offset] = (start + offset < PHASES);
+        for (int offset = 0; offset < PHASES; offset++) begin
+          ahead_need[offset] = |lane_need[((start + offset) % PHASES) * STEP +: STEP];
+          ahead_room[offset] = &lane_room[((start + offset) % PHASES) * STEP +: STEP];
         end
       end
     end
   end
 
-  // Fill the leading groups in stripe order
+  // Reach every group up to the last one with a lane in need. A lane's words
+  // follow the stripe, so the groups ahead of it take an idle word too.
+  logic [PHASES-1:0] reach;
+  logic [PHASES-1:0] room_ahead;
+
   always_comb begin
-    fill_need[0] = ahead_fill[0];
-    for (int offset = 1; offset < ADVANCE; offset++) begin
-      fill_need[offset] = fill_need[offset - 1] & ahead_fill[offset];
+    logic beyond;
+    logic open;
+    beyond = 1'b0;
+    for (int offset = PHASES - 1; offset >= 0; offset--) begin
+      beyond = beyond | ahead_need[offset];
+      reach[offset] = beyond;
+    end
+    open = 1'b1;
+    for (int offset = 0; offset < PHASES; offset++) begin
+      open = open & ahead_room[offset];
+      room_ahead[offset] = open;
     end
   end
 
-  // Decide the write
-  logic [LANES-1:0]   target;
-  logic [ADVANCE-1:0] fill;
-  logic [LANES-1:0]   fill_lanes;
+  // Place a row that opens a burst behind idle groups when a lane in need
+  // lies beyond it, so that the row itself reaches that lane
+  localparam int SHIFT_MAX = PHASES - ADVANCE;
+  localparam int SHIFT_W = (SHIFT_MAX > 1) ? $clog2(SHIFT_MAX + 1) : 1;
+
+  logic [SHIFT_W-1:0] shift;
+
+  always_comb begin
+    shift = '0;
+    for (int count = 1; count <= SHIFT_MAX; count++) begin
+      if (reach[ADVANCE + count - 1] && room_ahead[ADVANCE + count - 1]) begin
+        shift = SHIFT_W'(count);
+      end
+    end
+  end
+
+  // Decide the writes
   logic               write_frame;
-  logic               write_idle;
+  logic               idle_open;
+  logic [SHIFT_W-1:0] row_shift;
+  logic [PHASES-1:0]  fill;
 
-  assign target = TARGET[phase];
-  assign fill = draining ? fill_drain : fill_need;
   assign write_frame = frame_valid & frame_ready;
-  assign write_idle = !frame_valid & frame_ready & last_ctrl & (!draining | framer_idle & !stripe_done) & fill[0];
+  assign idle_open = last_ctrl & (!draining | framer_idle & !stripe_done);
 
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      fill_lanes[lane] = 1'b0;
-      for (int offset = 0; offset < ADVANCE; offset++) begin
-        if (int'(WORD_SELECT[phase][lane]) / STEP == offset) begin
-          fill_lanes[lane] = target[lane] & fill[offset];
+    logic open_after;
+    open_after = 1'b1;
+    row_shift = '0;
+    fill = '0;
+    if (write_frame) begin
+      if (last_ctrl && !draining) begin
+        for (int offset = 0; offset < SHIFT_MAX; offset++) begin
+          fill[offset] = (offset < int'(shift));
+        end
+        row_shift = shift;
+      end else if (frame_ctrl[0] && !draining) begin
+        open_after = 1'b1;
+        for (int offset = ADVANCE; offset < PHASES; offset++) begin
+          open_after = open_after & ahead_room[offset];
+          fill[offset] = reach[offset] & open_after;
+        end
+      end
+    end else if (idle_open) begin
+      for (int offset = 0; offset < PHASES; offset++) begin
+        if (draining) begin
+          fill[offset] = (int'(phase) + offset < PHASES) & room_ahead[offset];
+        end else begin
+          fill[offset] = reach[offset] & room_ahead[offset];
         end
       end
     end
   end
 
-  // Spread the row over its lanes
+  // Spread the row over its lanes and idle words over the filled groups. The
+  // word for each shift is chosen from the registered stripe position, and
+  // the shift, which comes late from the lanes, picks among them last.
+  logic [SHIFT_MAX:0][LANES-1:0]       shift_target;
+  logic [SHIFT_MAX:0][LANES-1:0][63:0] shift_data;
+  logic [SHIFT_MAX:0][LANES-1:0]       shift_ctrl;
+  logic [LANES-1:0]                    row_lanes;
+  logic [LANES-1:0]                    idle_lanes;
+
+  always_comb begin
+    shift_target = '0;
+    shift_data = '0;
+    shift_ctrl = '0;
+    for (int count = 0; count <= SHIFT_MAX; count++) begin
+      for (int start = 0; start < PHASES; start++) begin
+        if (int'(phase) == start) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            shift_target[count][lane] = TARGET[(start + count) % PHASES][lane];
+            shift_data[count][lane] = frame_data[511 - 64 * int'(WORD_SELECT[(start + count) % PHASES][lane]) -: 64];
+            shift_ctrl[count][lane] = frame_ctrl[7 - int'(WORD_SELECT[(start + count) % PHASES][lane])];
+          end
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_wr_valid[lane] = write_frame & target[lane] | write_idle & fill_lanes[lane];
-      lane_wr_data[lane] = row_word[WORD_SELECT[phase][lane]];
-      lane_wr_ctrl[lane] = row_ctrl[WORD_SELECT[phase][lane]];
+      row_lanes[lane] = write_frame & shift_target[row_shift][lane];
+      idle_lanes[lane] = 1'b0;
+      for (int start = 0; start < PHASES; start++) begin
+        if (int'(phase) == start) begin
+          idle_lanes[lane] = fill[(lane / STEP - start + PHASES) % PHASES];
+        end
+      end
+      lane_wr_valid[lane] = row_lanes[lane] | idle_lanes[lane];
+      if (row_lanes[lane]) begin
+        lane_wr_data[lane] = shift_data[row_shift][lane];
+        lane_wr_ctrl[lane] = shift_ctrl[row_shift][lane];
+      end else begin
+        lane_wr_data[lane] = IDLE_WORD;
+        lane_wr_ctrl[lane] = 1'b1;
+      end
     end
   end
 
@@ -200,13 +245,9 @@ module iltx_striper
   logic [PHASE_W:0]   phase_sum;
 
   always_comb begin
-    groups_written = '0;
-    if (write_frame) begin
-      groups_written = (PHASE_W + 1)'(ADVANCE);
-    end else if (write_idle) begin
-      for (int offset = 0; offset < ADVANCE; offset++) begin
-        groups_written = groups_written + (PHASE_W + 1)'(fill[offset]);
-      end
+    groups_written = write_frame ? (PHASE_W + 1)'(ADVANCE) : '0;
+    for (int offset = 0; offset < PHASES; offset++) begin
+      groups_written = groups_written + (PHASE_W + 1)'(fill[offset]);
     end
     phase_sum = (PHASE_W + 1)'(phase) + groups_written;
     if (phase_sum >= (PHASE_W + 1)'(PHASES)) begin
@@ -218,7 +259,7 @@ module iltx_striper
 
   assign target_next = TARGET[phase_next];
 
-  // Predict room from this cycle's writes alone, since a lane's read at the
+  // Predict room from this cycle's writes alone, since a lane's load at the
   // coming edge is not known here, so that frame_ready can be a register.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
