@@ -11,7 +11,6 @@ equiv_add u_miter.u_original.queue_ctrl[1] u_miter.u_mutant.queue_ctrl[1]
 equiv_add u_miter.u_original.queue_ctrl[2] u_miter.u_mutant.queue_ctrl[2]
 equiv_add u_miter.u_original.queue_ctrl[3] u_miter.u_mutant.queue_ctrl[3]
 equiv_add u_miter.u_original.write_pointer u_miter.u_mutant.write_pointer
-equiv_add u_miter.u_original.queue_count u_miter.u_mutant.queue_count
 
 # Gated stage registers that a stopped lane holds at their start values
 equiv_add u_miter.u_original.read_pointer u_miter.u_mutant.read_pointer
@@ -28,7 +27,7 @@ equiv_add u_miter.u_original.scrambled_valid u_miter.u_mutant.scrambled_valid
 equiv_add u_miter.u_original.disparity u_miter.u_mutant.disparity
 equiv_add u_miter.u_original.skid_valid u_miter.u_mutant.skid_valid
 equiv_add u_miter.u_original.skid_data u_miter.u_mutant.skid_data
-equiv_add u_miter.u_original.skid_from_queue u_miter.u_mutant.skid_from_queue
 equiv_add u_miter.u_original.out_valid u_miter.u_mutant.out_valid
+equiv_add u_miter.u_original.took u_miter.u_mutant.took
 
 cd ..

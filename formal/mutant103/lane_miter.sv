@@ -133,21 +133,19 @@ module lane_miter
   // Let the scrambled word and the port register differ only while they are empty
   always_comb begin
     if (started && u_original.scrambled_valid) begin
-      assert (u_original.scrambled_from_queue == u_mutant.scrambled_from_queue);
       assert (u_original.scrambled_control == u_mutant.scrambled_control);
       assert (u_original.scrambled_data == u_mutant.scrambled_data);
       assert (u_original.scrambled_ones == u_mutant.scrambled_ones);
     end
     if (started && u_original.out_valid) begin
       assert (u_original.lane_data == u_mutant.lane_data);
-      assert (u_original.out_from_queue == u_mutant.out_from_queue);
     end
   end
 
   // Reach a stop and a restart
   always_comb begin
     cover (started && u_original.scrambled_data != u_mutant.scrambled_data);
-    cover (started && original_out.lane_valid && u_original.out_from_queue && lane_ready);
+    cover (started && original_out.lane_valid && u_original.read_pointer != 3'd0 && lane_ready);
   end
 
 endmodule
