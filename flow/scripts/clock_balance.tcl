@@ -82,6 +82,9 @@ set groups [balance_groups "" $balance_group_size]
 
 proc group_mean {node corner} {
   set times [lsearch -all -inline -not [lmap pin [dict get $::subtree_pins $node] { rise_arrival $pin $corner }] ""]
+  if {[llength $times] == 0} {
+    return ""
+  }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
@@ -102,7 +105,18 @@ balance_spread $balance_clock before
 # own delay model, and detailed placement moves trunk buffers out of the macro
 # band's seams after it. In R29 the gates' registers came 8 to 54 ps ahead of
 # the register tree at SS, so the groups are balanced here on the timer's figures.
-set means [dict create {*}[concat {*}[lmap node $groups { list $node [group_mean $node $balance_corner] }]]]
+set means [dict create]
+set timed_groups {}
+foreach node $groups {
+  set mean [group_mean $node $balance_corner]
+  if {$mean eq ""} {
+    puts "Clock balance: group [$node getName] has no timed register clock pin and is left out"
+    continue
+  }
+  dict set means $node $mean
+  lappend timed_groups $node
+}
+set groups $timed_groups
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "Clock balance: %d groups (%d clock gates), means %.1f to %.1f ps at %s" [llength $groups] \
   [dict size $::clock_gates] [tcl::mathfunc::min {*}[dict values $means]] $target $balance_corner]
