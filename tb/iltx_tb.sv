@@ -1754,6 +1754,7 @@ module iltx_tb;
 
   // One-segment packet on an idle link, returns the latency and the lane of its first word
   int latency_lane;
+  int latency_channel;
 
   task automatic latency_trial(int channel, int unsigned length, int gap, output int latency, output bit collided);
     int packet;
@@ -1765,37 +1766,116 @@ module iltx_tb;
     latency = int'(packet_first_present[packet] - packet_accept[packet]);
     collided = packet_collided[packet];
     latency_lane = packet_first_lane[packet];
+    latency_channel = channel;
   endtask
 
   // Line-rate sweep: exactly 825 takes in 2,278 cycles (67 bits at 1.0625 GHz against 25.78125 Gb/s)
   localparam int LINE_TRIALS = 3000;
+  localparam int RANDOM_TRIALS = 6000;
+  localparam int FIXED_TRIALS = 67;
   localparam int unsigned LINE_STEP = 825;
   localparam int unsigned LINE_PERIOD = 2278;
   localparam int PHASE_BINS = 23;
   localparam int LATENCY_SLOTS = 64;
+  localparam int LATENCY_SETS = 4;
 
   // Phase steps are odd and share no factor with 2,278, so each lane runs through every phase
   int unsigned phase_stride [LANE_SLOTS] = '{101, 211, 307, 401, 503, 601, 709, 809, 907, 1009, 1103, 1201, 1303,
                                             1409, 1511, 1601};
 
+  // Tallies of the line-rate trials, by phase set
+  string latency_set_name [LATENCY_SETS] = '{"shared phase", "stepped lane phases", "random lane phases",
+                                             "fixed lane phases"};
+  int set_trials [LATENCY_SETS];
+  int set_clear [LATENCY_SETS];
+  int set_worst [LATENCY_SETS];
+  int set_collisions [LATENCY_SETS];
+  int set_worst_collision [LATENCY_SETS];
+  int set_over [LATENCY_SETS];
+  int set_histogram [LATENCY_SETS][LATENCY_SLOTS];
+  bit [PHASE_BINS-1:0] set_bins_met [LATENCY_SETS][LANE_SLOTS];
+  bit [LANE_SLOTS-1:0] set_lanes_met [LATENCY_SETS];
+
+  function automatic void latency_sets_clear();
+    for (int set = 0; set < LATENCY_SETS; set++) begin
+      set_trials[set] = 0;
+      set_clear[set] = 0;
+      set_worst[set] = 0;
+      set_collisions[set] = 0;
+      set_worst_collision[set] = 0;
+      set_over[set] = 0;
+      set_lanes_met[set] = '0;
+      for (int slot = 0; slot < LATENCY_SLOTS; slot++)
+        set_histogram[set][slot] = 0;
+      for (int lane = 0; lane < LANE_SLOTS; lane++)
+        set_bins_met[set][lane] = '0;
+    end
+  endfunction
+
+  // Count one line-rate trial; a trial that met a metaframe word is kept apart
+  function automatic void latency_tally(int set, int latency, bit collided);
+    set_trials[set]++;
+    if (collided) begin
+      set_collisions[set]++;
+      if (latency > set_worst_collision[set])
+        set_worst_collision[set] = latency;
+      return;
+    end
+    set_clear[set]++;
+    set_histogram[set][latency < LATENCY_SLOTS ? latency : LATENCY_SLOTS - 1]++;
+    if (latency > set_worst[set])
+      set_worst[set] = latency;
+    if (latency > 13) begin
+      set_over[set]++;
+      if (set_over[set] <= 3)
+        $display("latency: %s, %0d cycles on channel %0d, first word on lane %0d, phases at the accepting edge %s (of %0d)",
+                 latency_set_name[set], latency, latency_channel, latency_lane, accept_phase_list(), LINE_PERIOD);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      set_bins_met[set][lane][accept_phase[lane] * PHASE_BINS / LINE_PERIOD] = 1'b1;
+    if (latency_lane >= 0)
+      set_lanes_met[set][latency_lane] = 1'b1;
+  endfunction
+
+  function automatic string accept_phase_list();
+    string text;
+    text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, lane == 0 ? "" : " ", $sformatf("%0d", accept_phase[lane])};
+    return text;
+  endfunction
+
+  // Phases of a 12-lane case that took 14 cycles: lane i at 0.293 + 0.110 i of a take period at the accepting edge
+  function automatic int unsigned fixed_accept_phase(int lane);
+    return ((293 + 110 * lane) % 1000) * LINE_PERIOD / 1000;
+  endfunction
+
+  // Set the fixed phases back by the edges between now and the accepting edge. The packet is queued after
+  // gap edges, offered at the next and accepted at the one after, and the phases advance at every edge
+  // before the accepting one.
+  task automatic fixed_latency_trial(int gap, output int latency, output bit collided);
+    int unsigned advance;
+    advance = ((gap + 1) * LINE_STEP) % LINE_PERIOD;
+    for (int lane = 0; lane < LANES; lane++)
+      ready_phase[lane] = (fixed_accept_phase(lane) + LINE_PERIOD - advance) % LINE_PERIOD;
+    latency_trial(18, 15, gap, latency, collided);
+    for (int lane = 0; lane < LANES; lane++)
+      if (accept_phase[lane] != fixed_accept_phase(lane)) begin
+        fail($sformatf("bench: the fixed trial with an idle gap of %0d met lane %0d at phase %0d, not %0d", gap, lane,
+                       accept_phase[lane], fixed_accept_phase(lane)));
+        break;
+      end
+  endtask
+
   task automatic run_latency();
     int worst_ready;
     int collisions_ready;
-    int trials [2];
-    int clear [2];
-    int worst [2];
-    int collisions [2];
-    int worst_collision [2];
-    int over [2];
-    int histogram [2][LATENCY_SLOTS];
-    bit [PHASE_BINS-1:0] bins_met [2][LANE_SLOTS];
-    bit [LANE_SLOTS-1:0] lanes_met [2];
-    string names [2] = '{"shared phase", "per-lane phases"};
     int worst_line;
+    int worst_lanes;
     int worst_linerate_collision;
     longint start_cycle;
     realtime start_time;
-    watchdog_cycles = 20000 + 130 * LINE_TRIALS;
+    watchdog_cycles = 20000 + 130 * (LINE_TRIALS + RANDOM_TRIALS + FIXED_TRIALS);
     start_link(64, 3, '1);
     wait_core(100);
 
@@ -1824,23 +1904,21 @@ module iltx_tb;
     ready_step = LINE_STEP;
     ready_period = LINE_PERIOD;
     wait_core(200);
-
-    // Alternate one shared phase with a phase for each lane; vary the idle time, size and channel
-    for (int set = 0; set < 2; set++) begin
-      trials[set] = 0;
-      clear[set] = 0;
-      worst[set] = 0;
-      collisions[set] = 0;
-      worst_collision[set] = 0;
-      over[set] = 0;
-      lanes_met[set] = '0;
-      for (int slot = 0; slot < LATENCY_SLOTS; slot++)
-        histogram[set][slot] = 0;
-      for (int lane = 0; lane < LANE_SLOTS; lane++)
-        bins_met[set][lane] = '0;
-    end
+    latency_sets_clear();
     start_cycle = cycle;
     start_time = $realtime;
+
+    // Fixed phases at the accepting edge, over idle gaps of 30 to 96 cycles
+    for (int trial = 0; trial < FIXED_TRIALS; trial++) begin
+      int latency;
+      bit collided;
+      fixed_latency_trial(30 + trial, latency, collided);
+      latency_tally(3, latency, collided);
+    end
+    $display("latency: fixed lane phases %s at the accepting edge, %0d idle gaps, worst %0d cycles",
+             accept_phase_list(), FIXED_TRIALS, set_worst[3]);
+
+    // Alternate one shared phase with stepped phases for each lane; vary the idle time, size and channel
     for (int trial = 0; trial < LINE_TRIALS; trial++) begin
       int set;
       int index;
@@ -1852,26 +1930,23 @@ module iltx_tb;
         ready_phase[lane] = set == 0 ? (index * 997) % LINE_PERIOD
                                      : (index * phase_stride[lane] + lane * 190) % LINE_PERIOD;
       latency_trial((trial * 13) % CHANNELS, 1 + (trial * 37) % 64, 30 + (trial * 29) % 67, latency, collided);
-      trials[set]++;
+      latency_tally(set, latency, collided);
       if ((trial + 1) % 500 == 0)
-        $display("latency: %0d line-rate trials done at cycle %0d, worst so far %0d (shared) and %0d (per lane)",
-                 trial + 1, cycle, worst[0], worst[1]);
-      if (collided) begin
-        collisions[set]++;
-        if (latency > worst_collision[set])
-          worst_collision[set] = latency;
-        continue;
-      end
-      clear[set]++;
-      histogram[set][latency < LATENCY_SLOTS ? latency : LATENCY_SLOTS - 1]++;
-      if (latency > worst[set])
-        worst[set] = latency;
-      if (latency > 13)
-        over[set]++;
+        $display("latency: %0d shared and stepped trials done at cycle %0d, worst so far %0d and %0d", trial + 1, cycle,
+                 set_worst[0], set_worst[1]);
+    end
+
+    // A random phase for each lane, with random idle time, size and channel
+    for (int trial = 0; trial < RANDOM_TRIALS; trial++) begin
+      int latency;
+      bit collided;
       for (int lane = 0; lane < LANES; lane++)
-        bins_met[set][lane][accept_phase[lane] * PHASE_BINS / LINE_PERIOD] = 1'b1;
-      if (latency_lane >= 0)
-        lanes_met[set][latency_lane] = 1'b1;
+        ready_phase[lane] = random_below(LINE_PERIOD);
+      latency_trial(random_below(CHANNELS), 1 + random_below(64), 30 + random_below(67), latency, collided);
+      latency_tally(2, latency, collided);
+      if ((trial + 1) % 500 == 0)
+        $display("latency: %0d random-phase trials done at cycle %0d, worst so far %0d, %0d over 13", trial + 1, cycle,
+                 set_worst[2], set_over[2]);
     end
     ready_mode = READY_ALL;
     ready_step = 100;
@@ -1880,47 +1955,60 @@ module iltx_tb;
       ready_phase[lane] = 0;
 
     // Report each set, with its latency counts
-    for (int set = 0; set < 2; set++) begin
+    for (int set = 0; set < LATENCY_SETS; set++) begin
       string counts;
       counts = "";
       for (int slot = 0; slot < LATENCY_SLOTS; slot++)
-        if (histogram[set][slot] != 0)
-          counts = {counts, $sformatf(" %0d:%0d", slot, histogram[set][slot])};
+        if (set_histogram[set][slot] != 0)
+          counts = {counts, $sformatf(" %0d:%0d", slot, set_histogram[set][slot])};
       $display("latency: line rate, %s, %0d trials, %0d clear of metaframe words, worst %0d cycles, %0d over 13; %0d met a metaframe word, worst %0d",
-               names[set], trials[set], clear[set], worst[set], over[set], collisions[set], worst_collision[set]);
-      $display("latency: line rate, %s, trials by latency (cycles:trials)%s", names[set], counts);
+               latency_set_name[set], set_trials[set], set_clear[set], set_worst[set], set_over[set],
+               set_collisions[set], set_worst_collision[set]);
+      $display("latency: line rate, %s, trials by latency (cycles:trials)%s", latency_set_name[set], counts);
     end
-    $display("latency: %0d line-rate trials in %0d cycles (%.0f ns of simulated time)", LINE_TRIALS, cycle - start_cycle,
-             $realtime - start_time);
+    $display("latency: %0d line-rate trials in %0d cycles (%.0f ns of simulated time)",
+             FIXED_TRIALS + LINE_TRIALS + RANDOM_TRIALS, cycle - start_cycle, $realtime - start_time);
 
     // The sweep itself: every lane met every part of its take period, and the first data word met every
     // row position of the stripe (rows of eight words on 12 lanes start on lanes 0, 8 and 4 in turn)
-    for (int set = 0; set < 2; set++) begin
-      if (clear[set] == 0 || collisions[set] == 0)
-        fail($sformatf("the line-rate sweep with %s missed either clear trials or metaframe words", names[set]));
-      $display("latency: line rate, %s, first data words on lanes %b", names[set], lanes_met[set][LANES-1:0]);
-      if ($countones(lanes_met[set]) < LANES / (LANES % 8 == 0 ? 8 : 4))
-        fail($sformatf("bench: with %s the first data word reached only lanes %b", names[set], lanes_met[set][LANES-1:0]));
+    for (int set = 0; set < 3; set++) begin
+      if (set_clear[set] == 0 || set_collisions[set] == 0)
+        fail($sformatf("the line-rate sweep with %s missed either clear trials or metaframe words",
+                       latency_set_name[set]));
+      $display("latency: line rate, %s, first data words on lanes %b", latency_set_name[set],
+               set_lanes_met[set][LANES-1:0]);
+      if ($countones(set_lanes_met[set]) < LANES / (LANES % 8 == 0 ? 8 : 4))
+        fail($sformatf("bench: with %s the first data word reached only lanes %b", latency_set_name[set],
+                       set_lanes_met[set][LANES-1:0]));
       for (int lane = 0; lane < LANES; lane++)
-        if (bins_met[set][lane] != '1)
-          fail($sformatf("bench: with %s lane %0d met only phase bins %b of its take period", names[set], lane,
-                         bins_met[set][lane]));
+        if (set_bins_met[set][lane] != '1)
+          fail($sformatf("bench: with %s lane %0d met only phase bins %b of its take period", latency_set_name[set],
+                         lane, set_bins_met[set][lane]));
     end
+    if (set_clear[3] == 0)
+      fail("bench: every fixed-phase trial met a metaframe word");
 
     drain(1000);
     check_counters();
-    worst_line = worst[0] > worst[1] ? worst[0] : worst[1];
-    worst_linerate_collision = worst_collision[0] > worst_collision[1] ? worst_collision[0] : worst_collision[1];
-    $display("FIGURE latency_shared_phase_cycles %0d", worst[0]);
-    $display("FIGURE latency_lane_phases_cycles %0d", worst[1]);
+    worst_lanes = set_worst[1];
+    for (int set = 2; set < LATENCY_SETS; set++)
+      if (set_worst[set] > worst_lanes)
+        worst_lanes = set_worst[set];
+    worst_line = set_worst[0] > worst_lanes ? set_worst[0] : worst_lanes;
+    worst_linerate_collision = 0;
+    for (int set = 0; set < LATENCY_SETS; set++)
+      if (set_worst_collision[set] > worst_linerate_collision)
+        worst_linerate_collision = set_worst_collision[set];
+    $display("FIGURE latency_shared_phase_cycles %0d", set_worst[0]);
+    $display("FIGURE latency_lane_phases_cycles %0d", worst_lanes);
     $display("FIGURE idle_latency_cycles %0d", worst_ready > worst_line ? worst_ready : worst_line);
     $display("FIGURE linerate_collision_cycles %0d", worst_linerate_collision);
     if (worst_ready > 13)
       fail($sformatf("idle-link latency %0d cycles with every lane ready, the limit is 13 (latency)", worst_ready));
-    for (int set = 0; set < 2; set++)
-      if (worst[set] > 13)
+    for (int set = 0; set < LATENCY_SETS; set++)
+      if (set_worst[set] > 13)
         fail($sformatf("idle-link latency %0d cycles at the line rate with %s (%0d of %0d clear trials over), the limit is 13 (latency)",
-                       worst[set], names[set], over[set], clear[set]));
+                       set_worst[set], latency_set_name[set], set_over[set], set_clear[set]));
   endtask
 
   // Core reset in traffic, then accesses in the first cycle after
