@@ -894,6 +894,9 @@ module iltx_tb;
   // Bubbles: a started lane ready with no word
   longint bubble_count = 0;
   longint ready_count = 0;
+  int first_bubble_lane = -1;
+  longint first_bubble_cycle = -1;
+  string first_bubble_phases = "";
 
   function automatic void watch_bubbles(logic [LANES-1:0] ready, logic [LANES-1:0] valid);
     for (int lane = 0; lane < LANES; lane++)
@@ -901,6 +904,11 @@ module iltx_tb;
         ready_count++;
         if (!valid[lane]) begin
           bubble_count++;
+          if (bubble_count == 1) begin
+            first_bubble_lane = lane;
+            first_bubble_cycle = cycle;
+            first_bubble_phases = phase_list();
+          end
           if (bubble_count <= 3)
             fail($sformatf("lane %0d ready with no word (bubble %0d)", lane, bubble_count));
         end
@@ -2791,6 +2799,7 @@ module iltx_tb;
     drain(8000);
     check_counters();
     count_idle_bubbles();
+    count_steady_bubbles();
   endtask
 
   // Idle-link windows at the line rate
@@ -2923,6 +2932,150 @@ module iltx_tb;
     lanes_ahead(0);
     idle_window("one-segment packets, lanes 4 and 5 ahead", 1000, 1'b1);
     drain(3000);
+    check_counters();
+  endtask
+
+  // Steady-phase windows at the exact line rate. Each set of phases is placed while the lane stage is
+  // stopped and is not changed again, so no read comes sooner than the line rate allows.
+  localparam int STEADY_RANDOM_SETS = 150;
+  localparam int STEADY_SETTLE = 300;
+  localparam int STEADY_IDLE_CYCLES = 500;
+  localparam int STEADY_PACKET_CYCLES = 500;
+  localparam int STEADY_FIXED_SETS = 5;
+
+  // Ready counts in hundredths of a take at a bubble that a 12-lane build showed on an idle link
+  int unsigned bubble_case_counts [12] = '{76, 32, 17, 57, 96, 29, 66, 53, 14, 0, 24, 23};
+  int unsigned group_thirds [3][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{3, 0, 1}};
+
+  function automatic string steady_phases(int setting);
+    case (setting)
+      0: begin
+        for (int lane = 0; lane < LANES; lane++)
+          ready_phase[lane] = 0;
+        return "every lane in one phase";
+      end
+      1, 2, 3: begin
+        for (int lane = 0; lane < LANES; lane++)
+          ready_phase[lane] = group_thirds[setting - 1][(lane / 4) % 3] * ready_period / 6;
+        return "groups of four in step";
+      end
+      4: begin
+        for (int lane = 0; lane < LANES; lane++)
+          ready_phase[lane] = bubble_case_counts[lane % 12] * ready_period / 100;
+        return "12-lane bubble case";
+      end
+      default: begin
+        random_phases();
+        return "a random phase for each lane";
+      end
+    endcase
+  endfunction
+
+  function automatic void judge_steady(string label, string phases, int cycles, longint words, longint bubbles,
+                                       longint ready_cycles, int lane, longint at_cycle, string bubble_phases);
+    if (bubbles != 0)
+      fail($sformatf("%s, phases %s of %0d: %0d bubbles in %0d ready lane-cycles, the first on lane %0d at cycle %0d with phases %s (Lane port)",
+                     label, phases, ready_period, bubbles, ready_cycles, lane, at_cycle, bubble_phases));
+    if (cycles != 0 && words < words_allowed(cycles))
+      fail($sformatf("%s, phases %s of %0d: %0d words in %0d cycles, under the %0d that the line rate allows (Lane port)",
+                     label, phases, ready_period, words, cycles, words_allowed(cycles)));
+  endfunction
+
+  task automatic steady_window(int window, int setting);
+    string label;
+    string phases;
+    longint start_words;
+    longint idle_words;
+    longint idle_bubbles;
+    longint idle_ready;
+    longint next_send;
+    longint window_end;
+
+    // Stop the lanes, set the phases, start again
+    reg_write_checked(ADDR_CONTROL, 0);
+    wait_lanes_stopped(3000);
+    label = $sformatf("steady window %0d (%s)", window, steady_phases(setting));
+    phases = phase_list();
+    enable_again();
+    wait_core(STEADY_SETTLE);
+
+    // Idle link
+    first_bubble_lane = -1;
+    first_bubble_cycle = -1;
+    first_bubble_phases = "";
+    bubble_count = 0;
+    ready_count = 0;
+    start_words = stream_words;
+    bubble_watch = 1'b1;
+    wait_core(STEADY_IDLE_CYCLES);
+    idle_words = stream_words - start_words;
+    idle_bubbles = bubble_count;
+    idle_ready = ready_count;
+
+    // One-segment packets, counted straight on
+    next_send = cycle;
+    window_end = cycle + STEADY_PACKET_CYCLES;
+    while (cycle < window_end) begin
+      if (cycle >= next_send) begin
+        send_packet(random_below(CHANNELS), 1 + random_below(64));
+        next_send = cycle + 30 + random_below(41);
+      end
+      wait_core(1);
+    end
+    bubble_watch = 1'b0;
+    $display("%s: %s, phases %s of %0d: idle %0d cycles, %0d words, %0d bubbles in %0d ready lane-cycles; with packets %0d cycles, %0d bubbles in %0d",
+             test_name, label, phases, ready_period, STEADY_IDLE_CYCLES, idle_words, idle_bubbles, idle_ready,
+             STEADY_PACKET_CYCLES, bubble_count - idle_bubbles, ready_count - idle_ready);
+    judge_steady(label, phases, STEADY_IDLE_CYCLES, idle_words, bubble_count, ready_count, first_bubble_lane,
+                 first_bubble_cycle, first_bubble_phases);
+    drain(3000);
+  endtask
+
+  task automatic count_steady_bubbles();
+    int windows;
+    int failed_windows;
+    int errors_before;
+    int first_count;
+    int short_count;
+    string short_message;
+    longint start_cycle;
+    if (!driver_idle() || !receiver_idle())
+      fail("bench: the steady-phase windows started with packets still queued");
+    windows = STEADY_FIXED_SETS + STEADY_RANDOM_SETS;
+    ready_step = LINE_STEP;
+    ready_period = LINE_PERIOD;
+    watchdog_cycles = cycle + 5000 + windows * (STEADY_SETTLE + STEADY_IDLE_CYCLES + STEADY_PACKET_CYCLES + 1500);
+    start_cycle = cycle;
+
+    // Feed the check a clean window, one word short, then a bubble
+    capture_failures = 1'b1;
+    captured_count = 0;
+    judge_steady("self-check", "0", 500, words_allowed(500), 0, 2000, -1, -1, "");
+    first_count = captured_count;
+    judge_steady("self-check", "0", 500, words_allowed(500) - 1, 0, 2000, -1, -1, "");
+    short_count = captured_count;
+    short_message = captured_message;
+    judge_steady("self-check", "0", 500, words_allowed(500), 1, 2000, 7, 1234, "5");
+    capture_failures = 1'b0;
+    if (first_count != 0 || short_count != 1 || captured_count != 2 || !has_text(short_message, "under")
+        || !has_text(captured_message, "lane 7 at cycle 1234"))
+      fail($sformatf("bench: the steady window check took %0d, %0d and %0d failures for a clean window, a short one and a bubble",
+                     first_count, short_count - first_count, captured_count - short_count));
+    else
+      $display("%s: bench self-check, the steady window check names the first bubble: %s", test_name,
+               captured_message);
+
+    // Fixed settings first, then random ones
+    failed_windows = 0;
+    for (int window = 0; window < windows; window++) begin
+      errors_before = error_count;
+      steady_window(window, window < STEADY_FIXED_SETS ? window : STEADY_FIXED_SETS);
+      failed_windows += error_count != errors_before;
+    end
+    $display("%s: %0d steady-phase windows in %0d cycles, %0d failed", test_name, windows, cycle - start_cycle,
+             failed_windows);
+    ready_step = 100;
+    ready_period = 276;
     check_counters();
   endtask
 
@@ -3297,6 +3450,7 @@ module iltx_tb;
       "bubbles": begin
         run_bubbles();
         count_idle_bubbles();
+        count_steady_bubbles();
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
