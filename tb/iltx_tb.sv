@@ -2941,7 +2941,7 @@ module iltx_tb;
   localparam int STEADY_SETTLE = 300;
   localparam int STEADY_IDLE_CYCLES = 500;
   localparam int STEADY_PACKET_CYCLES = 500;
-  localparam int STEADY_FIXED_SETS = 5;
+  localparam int STEADY_FIXED_SETS = 12;
 
   // Ready counts in hundredths of a take at a bubble that a 12-lane build showed on an idle link
   int unsigned bubble_case_counts [12] = '{76, 32, 17, 57, 96, 29, 66, 53, 14, 0, 24, 23};
@@ -2959,10 +2959,10 @@ module iltx_tb;
           ready_phase[lane] = group_thirds[setting - 1][(lane / 4) % 3] * ready_period / 6;
         return "groups of four in step";
       end
-      4: begin
+      4, 5, 6, 7, 8, 9, 10, 11: begin
         for (int lane = 0; lane < LANES; lane++)
           ready_phase[lane] = bubble_case_counts[lane % 12] * ready_period / 100;
-        return "12-lane bubble case";
+        return $sformatf("12-lane bubble case, ENABLE %0d cycles later", setting - 4);
       end
       default: begin
         random_phases();
@@ -2996,6 +2996,10 @@ module iltx_tb;
     wait_lanes_stopped(3000);
     label = $sformatf("steady window %0d (%s)", window, steady_phases(setting));
     phases = phase_list();
+
+    // Delay ENABLE for the bubble case, so that its lanes start at eight points of the take period
+    if (setting >= 5 && setting < 12)
+      wait_core(setting - 4);
     enable_again();
     wait_core(STEADY_SETTLE);
 
