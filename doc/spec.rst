@@ -514,10 +514,18 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
 With every lane ready, a metaframe collision brings the latency to 13. At the
 line rate a lane holds one word ahead of new data beyond the word it presents
 while its group is read in step, and two while a lane of its group is read in
-a phase of its own and the group was given idle words early. The testbench's
-``latency`` run measures 13 cycles, 9 with every lane ready and at the line
-rate 11 with one shared phase and 13 with a phase for each lane (bench
-``latency`` at e09da6b, 3 of 1,500 per-lane trials at 13).
+a phase of its own and the group was given idle words early.
+
+The testbench's ``latency`` run takes 90 trials with every lane ready. At the
+line rate it takes 1,500 trials with one shared phase, 1,500 with each lane's
+phase stepped by a stride of its own, 6,000 with a random phase for each lane
+drawn from the run's seed, and 67 with fixed phases (lane i at 0.293 + 0.110 i
+of its take period at the accepting edge) over idle gaps of 30 to 96 cycles.
+It reports the worst as ``idle_latency_cycles`` and fails over 13. On the RTL
+at 48b2cea the run measures 14 cycles at the default seed. It gives 9 with
+every lane ready, 11 with one shared phase and 13 with stepped phases, while
+12 of 5,981 clear random trials and one fixed trial take 14. A 16-lane build
+also measures 14.
 
 The write register costs one cycle of this latency. It takes the grant out of
 the path that carries write data across the macro band: the row to write is
@@ -550,8 +558,22 @@ fails on any bubble, or on fewer words than the line rate allows less four
 metaframe words and two words not yet destriped on each lane. Two windows of
 1,000 cycles follow with a one-segment packet of 1 to 64 bytes every 30 to 70
 cycles, and fail on any bubble. Each window is counted from 50 cycles after
-its phases are set. ``make bench16`` runs the packet count and the idle
-windows at 16 lanes.
+its phases are set.
+
+The run ends with 162 windows in which the phases never change. For each,
+``CONTROL.ENABLE`` is cleared, the phases are set once the lane stage has
+stopped, and ``ENABLE`` is set again. Counting starts 300 cycles later and
+covers 500 cycles of idle link, where the word count also applies, and then
+500 cycles with one-segment packets as above. The first twelve windows hold
+every lane in one phase, groups of four in step at three settings, and a
+12-lane case that showed a bubble on lane 9, with ``ENABLE`` set 0 to 7
+cycles after its phases. The other 150 take a random phase for each lane.
+These windows run at the exact line rate of 825 reads in 2,278 cycles and
+fail on any bubble. On the RTL at 48b2cea the 12-lane case showed a bubble in
+5 to 8 of its 8 windows in every run tried (12 lanes at the default seed and
+eight others, 16 lanes at the default seed and two others), and up to three
+random windows did as well. ``make bench16`` runs the packet
+count and all the idle windows at 16 lanes.
 
 
 Size
