@@ -198,12 +198,16 @@ Lanes are meant to be read at the line rate, one word every 2.76 core cycles
 (25.78125 Gb/s a lane against 67 bits at 1.0625 GHz). The stream supplies at
 most eight words a cycle, so with every ``lane_ready`` held at 1 each of 12
 lanes presents a word in two cycles of three while packets are queued. While the
-link is idle, the block fills the lanes with idle control words, and every
-lane read at the line rate presents a word at every ready, whatever its ready
-phase and those of the other lanes. After the phases change, a bubble can
-occur on a lane within the next 276 cycles while the stripe settles, and with
-packets arriving while lanes are read in phases of their own a lane can,
-rarely, present a bubble.
+link is idle, the block fills the lanes with idle control words. Every lane
+read at the line rate presents a word at every ready, with packets or
+without, whatever its ready phase and those of the other lanes.
+
+A read that comes sooner than the line rate allows, as when a lane's ready
+phase is moved earlier while the lane runs, can find no word. That lane then
+stays a word behind the other lanes, because no lane is read faster than the
+line rate, and new data striped onto it waits for one more word, about three
+cycles. The lanes line up again when the lane stage is stopped and started
+(``CONTROL.ENABLE`` cleared until the stage has stopped, then set).
 
 
 Flow-control calendar

@@ -279,17 +279,19 @@ it with idle control words. The striper adds constant idle control words only
 after a row whose last word is a control word or before the first row after a
 start, so no idle word it adds ever falls inside a CRC24 span. It adds them
 in groups of ``gcd(4, LANES)`` lanes (four at 12 and 16 lanes), in stripe
-order from the stripe position. A group is given idle words once every lane
-in it holds no word beyond the one it presents. When a lane of the group has
-waited a cycle in that state, the group is given them earlier, as long as
-none of its lanes holds more than one word beyond the one it presents. A lane
-read in a ready phase of its own therefore gets its next word before its
-next read at the line rate, whatever the phases of the other lanes, and
-holds at most two words ahead of new data beyond the word it presents. When
-the lanes' ready phases change, the stripe can take up to one period of the
-ready pattern (276 cycles) to settle, and a lane can present a bubble
-meanwhile. With packets arriving while lanes are read in phases of their
-own, a lane can also, rarely, present a bubble.
+order from the stripe position, and only when a lane asks for a word. A word
+written into a lane queue at edge e is presented after edge e + 2, and two
+reads at the line rate are at least five cycles apart, so a lane asks when
+it holds no word, or holds one and took none at the last edge. That is the
+last edge at which a word still reaches its reads in time. The striper then
+gives idle words to every group from the stripe position up to the group of
+that lane, up to a whole round of groups in one cycle. When a framer row
+follows a control word and a lane that asks lies beyond the row's groups,
+the striper places idle groups ahead of the row so that the row reaches that
+lane, and a row that ends a burst can be followed by idle groups in the same
+cycle. Each lane read at the line rate therefore gets every word before its
+read, whatever the ready phases, and lanes that ask late hold no more words
+ahead of new data than their reads require.
 A framer row starts at a lane that is a multiple of the group size.
 Where exactly idle control words fall is otherwise free, and a receiver must
 accept any placement.

@@ -176,15 +176,20 @@ Striper to lanes
 
 The striper writes at most one word a cycle into each lane queue
 (``lane_wr_valid``, ``lane_wr_data``, ``lane_wr_ctrl``), and only into a lane
-whose ``queue_count`` is below ``LANE_QUEUE_DEPTH`` (4). A lane updates
-``queue_count`` at every edge, so the value that the striper reads includes
-all writes and reads up to the last edge. A lane raises ``need`` when it holds
-no word beyond the one that it presents, and ``room`` when it holds at most
-one. The striper writes constant idle control words only when it has no
-framer row and the last row it wrote ended in a control word. It writes them
-to whole groups of four lanes in stripe order, up to two groups a cycle. A
-group is written when every lane in it has ``need`` set, or when every lane
-has ``room`` set and one lane has had ``need`` set for two cycles running.
+whose ``queue_count``, the number of words in its queue, is below
+``LANE_QUEUE_DEPTH`` (4). A lane raises ``room`` while that holds, and
+``need`` when it holds no word at all, or holds one and took none at the last
+edge. A framer row goes to the two groups at the stripe position when
+``frame_ready`` is 1. That register is set when every lane of those groups
+will still have a free queue entry after the cycle's writes. Constant idle
+control words are written only after a row that ended in a control word. They
+go to every group from the stripe position up to the last group with a lane in
+``need``, up to a whole round in one cycle, as long as every lane on the way
+has ``room``. A row that follows a control word is moved behind such idle
+groups when a lane in ``need`` lies beyond its own groups, and a row that ends
+a burst can be followed by them. The write data of each lane is chosen for
+every possible move from the registered stripe position, and the move, which
+comes late from the lanes, picks last.
 
 The striper also runs the lane stage. ``lane_run`` is 1 from the start of the
 stage until it has stopped, and ``lane_drain`` is 1 from the cycle after

@@ -48,17 +48,15 @@ it is the project's sign-off, and only its SIGNOFF PASS signs the block off.
 The block is not signed off, and release 1.0 is not yet marked.
 
 The RTL changed after the freeze for five failing tests, each listed with
-its reason in `runs/r27_rtl_mends.rst` and, for the striper's early fill,
-`runs/r30_striper_fill.rst` (specification, "RTL freeze"):
+its reason in `runs/r27_rtl_mends.rst` and, for the striper,
+`runs/r31_striper_need.rst` (specification, "RTL freeze"):
 
-- the striper gives a group of four lanes idle words once every lane of
-  the group holds no word beyond the one it presents, or earlier when one
-  of its lanes has waited a cycle and none holds more than one, so the
-  idle-link latency at the line rate is at most 13 cycles, where lanes read
-  in phases of their own reached 15, and a lane read at the line rate in a
-  phase of its own is no longer read empty while it waits for its group,
-  though it still can be after a change of phase or, rarely, with packets
-  arriving (`lane_stream` in `signoff/pending`);
+- the striper gives idle words only when a lane asks for one at the last
+  edge that still feeds its line-rate reads, to every group from the stripe
+  position up to that lane, and places a row that opens a burst behind idle
+  groups when a lane that asks lies beyond it, so every lane read at the
+  line rate presents a word at every ready, with packets or without,
+  whatever the lanes' ready phases;
 - `seg_afull` counts a segment at the edge that accepts it, so at
   `AFULL_ROWS` 1 an XOFF channel no longer blocks the bus;
 - the register port acknowledges no request that the host dropped in a
