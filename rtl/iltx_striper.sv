@@ -180,7 +180,7 @@ module iltx_striper
           fill[offset] = reach[offset] & open_after;
         end
       end
-    end else if (idle_open) begin
+    end else if (idle_open && !frame_valid) begin
       for (int offset = 0; offset < PHASES; offset++) begin
         if (draining) begin
           fill[offset] = (int'(phase) + offset < PHASES) & room_ahead[offset];
