@@ -24,18 +24,20 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - high
      - The path to the port is eight edges: the pick sees the write at edge
        1, the framer has two stages, the popcount sits in the scramble stage.
-       The striper writes idle words to a group of four lanes once every lane
-       of the group holds no word beyond the one it presents, or earlier when
-       one of its lanes has waited a cycle and none holds more than one, so
-       at most two words wait ahead of new data, and a lane read at the line
-       rate in a phase of its own is read empty only after a change of phase
-       or, rarely, with packets arriving. The limit is measured with every
+       The striper writes idle words only when a lane asks for one at the
+       last edge that still feeds its line-rate reads, to the groups from the
+       stripe position up to that lane, and places a row that opens a burst
+       behind idle groups when a lane that asks lies beyond it. Few words
+       then wait ahead of new data, and every lane read at the line rate
+       presents a word at every ready. The limit is measured with every
        lane ready and the metaframe position swept, and at the line rate
        with one ready phase shared by every lane and with a phase for each
-       lane, every phase swept, over packets of 1 to 64 bytes. A metaframe
-       collision at the line rate is reported without a limit.
+       lane, set while the lane stage is stopped, over many phase sets and
+       packets of 1 to 64 bytes. A metaframe collision at the line rate is
+       reported without a limit.
      - ``latency``, both measurements, printing the worse as
-       ``idle_latency_cycles``
+       ``idle_latency_cycles``; the steady-phase windows of ``linerate``
+       and ``bubbles``, which fail on any bubble
    * - 2
      - With one record per row and the read two rows behind the write, rows
        two apart share a row-store macro and the read wins, so rows move at

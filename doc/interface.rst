@@ -202,12 +202,17 @@ link is idle, the block fills the lanes with idle control words. Every lane
 read at the line rate presents a word at every ready, with packets or
 without, whatever its ready phase and those of the other lanes.
 
-A read that comes sooner than the line rate allows, as when a lane's ready
-phase is moved earlier while the lane runs, can find no word. That lane then
-stays a word behind the other lanes, because no lane is read faster than the
-line rate, and new data striped onto it waits for one more word, about three
-cycles. The lanes line up again when the lane stage is stopped and started
-(``CONTROL.ENABLE`` cleared until the stage has stopped, then set).
+A lane that takes fewer words than the others falls behind them, and stays
+behind, because no lane is read faster than the line rate. That happens
+when a lane is held not ready while the others run, and when a read comes
+sooner than the line rate allows (a lane's ready phase moved earlier while
+it runs), which can find no word. New data striped onto a lane that is
+behind waits for the words it lags by, about three cycles each. The lane
+queues absorb a lag of about five words. A lane that falls further behind
+holds back the stripe, and the lanes ahead of it are read empty in turn
+until every lane is back within that lag. The lanes line up again when the
+lane stage is stopped and started (``CONTROL.ENABLE`` cleared until the
+stage has stopped, then set).
 
 
 Flow-control calendar
