@@ -519,15 +519,20 @@ while its group is read in step, and two while a lane of its group is read in
 a phase of its own and the group was given idle words early.
 
 The testbench's ``latency`` run takes 90 trials with every lane ready. At the
-line rate it takes 1,500 trials with one shared phase, 1,500 with each lane's
-phase stepped by a stride of its own, 6,000 with a random phase for each lane
-drawn from the run's seed, and 67 with fixed phases (lane i at 0.293 + 0.110 i
-of its take period at the accepting edge) over idle gaps of 30 to 96 cycles.
-It reports the worst as ``idle_latency_cycles`` and fails over 13. On the RTL
-at 48b2cea the run measures 14 cycles at the default seed. It gives 9 with
-every lane ready, 11 with one shared phase and 13 with stepped phases, while
-12 of 5,981 clear random trials and one fixed trial take 14. A 16-lane build
-also measures 14.
+line rate, a phase moved earlier while a lane runs leaves that lane a word
+behind the others (see "Lane port" in the ILTX interface document), so the
+run sets per-lane phases only while the lane stage is stopped, lets the lanes
+settle for 300 cycles and keeps the phases for every trial that follows. It
+first takes 256 trials with one phase shared by every lane, moved for every
+lane together. It then takes 96 sets of phases stepped by a stride for each
+lane and 360 sets of random phases drawn from the run's seed, with 8 trials a
+set, and 4 sets of 16 trials with fixed phases (lane i at 0.293 + 0.110 i of
+its take period at the accepting edge), in which the idle gap of each trial is
+chosen to meet those phases. The line-rate trials use 256-word metaframes, so
+that some of them meet a metaframe word after a restart. The run reports the
+worst as ``idle_latency_cycles`` and fails over 13. On the RTL at 0c2b307 the
+worst over seeds 1 to 6 is 13 cycles at 12 and at 16 lanes, reached only with
+random phases.
 
 The write register costs one cycle of this latency. It takes the grant out of
 the path that carries write data across the macro band: the row to write is

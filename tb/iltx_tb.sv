@@ -1778,9 +1778,13 @@ module iltx_tb;
   endtask
 
   // Line-rate sweep: exactly 825 takes in 2,278 cycles (67 bits at 1.0625 GHz against 25.78125 Gb/s)
-  localparam int LINE_TRIALS = 3000;
-  localparam int RANDOM_TRIALS = 6000;
-  localparam int FIXED_TRIALS = 67;
+  localparam int SHARED_TRIALS = 256;
+  localparam int STEPPED_SETS = 96;
+  localparam int RANDOM_SETS = 360;
+  localparam int FIXED_SETS = 4;
+  localparam int SET_TRIALS = 8;
+  localparam int FIXED_SET_TRIALS = 16;
+  localparam int LATENCY_SETTLE = 300;
   localparam int unsigned LINE_STEP = 825;
   localparam int unsigned LINE_PERIOD = 2278;
   localparam int PHASE_BINS = 23;
@@ -1835,7 +1839,7 @@ module iltx_tb;
       set_worst[set] = latency;
     if (latency > 13) begin
       set_over[set]++;
-      if (set_over[set] <= 3)
+      if (set_over[set] <= 10)
         $display("latency: %s, %0d cycles on channel %0d, first word on lane %0d, phases at the accepting edge %s (of %0d)",
                  latency_set_name[set], latency, latency_channel, latency_lane, accept_phase_list(), LINE_PERIOD);
     end
@@ -1858,14 +1862,15 @@ module iltx_tb;
     return ((293 + 110 * lane) % 1000) * LINE_PERIOD / 1000;
   endfunction
 
-  // Set the fixed phases back by the edges between now and the accepting edge. The packet is queued after
-  // gap edges, offered at the next and accepted at the one after, and the phases advance at every edge
-  // before the accepting one.
-  task automatic fixed_latency_trial(int gap, output int latency, output bit collided);
-    int unsigned advance;
-    advance = ((gap + 1) * LINE_STEP) % LINE_PERIOD;
-    for (int lane = 0; lane < LANES; lane++)
-      ready_phase[lane] = (fixed_accept_phase(lane) + LINE_PERIOD - advance) % LINE_PERIOD;
+  // Choose the idle gap, from min_gap on, that brings the phases to the fixed ones at the accepting edge.
+  // The packet is queued after gap edges, offered at the next and accepted at the one after, and the phases
+  // advance at every edge before the accepting one. Checking lane 0 is enough because the relative phases
+  // were placed with the lane stage stopped.
+  task automatic fixed_latency_trial(int min_gap, output int latency, output bit collided);
+    int gap;
+    gap = min_gap;
+    while ((ready_phase[0] + (gap + 1) * LINE_STEP) % LINE_PERIOD != fixed_accept_phase(0))
+      gap++;
     latency_trial(18, 15, gap, latency, collided);
     for (int lane = 0; lane < LANES; lane++)
       if (accept_phase[lane] != fixed_accept_phase(lane)) begin
@@ -1875,15 +1880,51 @@ module iltx_tb;
       end
   endtask
 
+  // Place one set of phases with the lane stage stopped, then let the lanes settle. A phase moved earlier
+  // while a lane runs leaves that lane a word behind until the next restart (Lane port), so phases never
+  // change between the trials of a set.
+  task automatic latency_phase_set(int set, int index);
+    reg_write_checked(ADDR_CONTROL, 0);
+    wait_lanes_stopped(3000);
+    for (int lane = 0; lane < LANES; lane++)
+      case (set)
+        0: ready_phase[lane] = (index * 997) % LINE_PERIOD;
+        1: ready_phase[lane] = (index * phase_stride[lane] + lane * 190) % LINE_PERIOD;
+        2: ready_phase[lane] = random_below(LINE_PERIOD);
+        default: ready_phase[lane] = (fixed_accept_phase(lane) + index * LINE_PERIOD / FIXED_SETS) % LINE_PERIOD;
+      endcase
+    enable_again();
+    wait_core(LATENCY_SETTLE);
+  endtask
+
+  // Trials at the phases of one set; vary the idle time, size and channel
+  task automatic latency_set_trials(int set, int index);
+    for (int trial = 0; trial < SET_TRIALS; trial++) begin
+      int number;
+      int latency;
+      bit collided;
+      number = index * SET_TRIALS + trial;
+      if (set == 2)
+        latency_trial(random_below(CHANNELS), 1 + random_below(64), 30 + random_below(67), latency, collided);
+      else
+        latency_trial((number * 13) % CHANNELS, 1 + (number * 37) % 64, 30 + (number * 29) % 67, latency, collided);
+      latency_tally(set, latency, collided);
+    end
+  endtask
+
   task automatic run_latency();
     int worst_ready;
     int collisions_ready;
     int worst_line;
     int worst_lanes;
     int worst_linerate_collision;
+    int line_sets;
     longint start_cycle;
     realtime start_time;
-    watchdog_cycles = 20000 + 130 * (LINE_TRIALS + RANDOM_TRIALS + FIXED_TRIALS);
+    line_sets = 1 + STEPPED_SETS + RANDOM_SETS + FIXED_SETS;
+    watchdog_cycles = 20000 + (1000 + LATENCY_SETTLE) * line_sets
+                      + 130 * (SHARED_TRIALS + SET_TRIALS * (STEPPED_SETS + RANDOM_SETS))
+                      + (130 + LINE_PERIOD) * FIXED_SETS * FIXED_SET_TRIALS;
     start_link(64, 3, '1);
     wait_core(100);
 
@@ -1903,59 +1944,61 @@ module iltx_tb;
     if (collisions_ready == 0)
       fail("the every-ready sweep never met a metaframe word");
 
-    // Restart the lanes with 2,048-word metaframes, so that few line-rate trials meet a metaframe word
+    // Use 256-word metaframes at the line rate. Every restart opens a new metaframe, and a set runs for about
+    // 1,000 cycles after it, so a longer metaframe would put no metaframe word inside any trial.
     reg_write_checked(ADDR_CONTROL, 0);
     wait_lanes_stopped(3000);
-    reg_write_checked(ADDR_METAFRAME_LENGTH, 2048);
-    enable_again();
+    reg_write_checked(ADDR_METAFRAME_LENGTH, 256);
     ready_mode = READY_LINE;
     ready_step = LINE_STEP;
     ready_period = LINE_PERIOD;
-    wait_core(200);
     latency_sets_clear();
     start_cycle = cycle;
     start_time = $realtime;
 
-    // Fixed phases at the accepting edge, over idle gaps of 30 to 96 cycles
-    for (int trial = 0; trial < FIXED_TRIALS; trial++) begin
+    // One phase shared by every lane, moved between trials. Every lane moves with the others, so none falls
+    // behind the rest, and these trials come first, before any lane has had a phase of its own.
+    latency_phase_set(0, 0);
+    for (int trial = 0; trial < SHARED_TRIALS; trial++) begin
       int latency;
       bit collided;
-      fixed_latency_trial(30 + trial, latency, collided);
-      latency_tally(3, latency, collided);
-    end
-    $display("latency: fixed lane phases %s at the accepting edge, %0d idle gaps, worst %0d cycles",
-             accept_phase_list(), FIXED_TRIALS, set_worst[3]);
-
-    // Alternate one shared phase with stepped phases for each lane; vary the idle time, size and channel
-    for (int trial = 0; trial < LINE_TRIALS; trial++) begin
-      int set;
-      int index;
-      int latency;
-      bit collided;
-      set = trial % 2;
-      index = trial / 2;
       for (int lane = 0; lane < LANES; lane++)
-        ready_phase[lane] = set == 0 ? (index * 997) % LINE_PERIOD
-                                     : (index * phase_stride[lane] + lane * 190) % LINE_PERIOD;
+        ready_phase[lane] = (trial * 997) % LINE_PERIOD;
       latency_trial((trial * 13) % CHANNELS, 1 + (trial * 37) % 64, 30 + (trial * 29) % 67, latency, collided);
-      latency_tally(set, latency, collided);
-      if ((trial + 1) % 500 == 0)
-        $display("latency: %0d shared and stepped trials done at cycle %0d, worst so far %0d and %0d", trial + 1, cycle,
-                 set_worst[0], set_worst[1]);
+      latency_tally(0, latency, collided);
+    end
+    $display("latency: %0d shared-phase trials done at cycle %0d, worst %0d", SHARED_TRIALS, cycle, set_worst[0]);
+
+    // Stepped phases, each lane by a stride of its own
+    for (int index = 0; index < STEPPED_SETS; index++) begin
+      latency_phase_set(1, index);
+      latency_set_trials(1, index);
+      if ((index + 1) % 32 == 0)
+        $display("latency: %0d stepped-phase sets done at cycle %0d, worst so far %0d", index + 1, cycle,
+                 set_worst[1]);
     end
 
-    // A random phase for each lane, with random idle time, size and channel
-    for (int trial = 0; trial < RANDOM_TRIALS; trial++) begin
-      int latency;
-      bit collided;
-      for (int lane = 0; lane < LANES; lane++)
-        ready_phase[lane] = random_below(LINE_PERIOD);
-      latency_trial(random_below(CHANNELS), 1 + random_below(64), 30 + random_below(67), latency, collided);
-      latency_tally(2, latency, collided);
-      if ((trial + 1) % 500 == 0)
-        $display("latency: %0d random-phase trials done at cycle %0d, worst so far %0d, %0d over 13", trial + 1, cycle,
+    // A random phase for each lane
+    for (int index = 0; index < RANDOM_SETS; index++) begin
+      latency_phase_set(2, index);
+      latency_set_trials(2, index);
+      if ((index + 1) % 60 == 0)
+        $display("latency: %0d random-phase sets done at cycle %0d, worst so far %0d, %0d over 13", index + 1, cycle,
                  set_worst[2], set_over[2]);
     end
+
+    // Fixed phases at the accepting edge, each set started at another point of the take period
+    for (int index = 0; index < FIXED_SETS; index++) begin
+      latency_phase_set(3, index);
+      for (int trial = 0; trial < FIXED_SET_TRIALS; trial++) begin
+        int latency;
+        bit collided;
+        fixed_latency_trial(30 + index * FIXED_SET_TRIALS + trial, latency, collided);
+        latency_tally(3, latency, collided);
+      end
+    end
+    $display("latency: fixed lane phases %s at the accepting edge, %0d sets of %0d trials, worst %0d cycles",
+             accept_phase_list(), FIXED_SETS, FIXED_SET_TRIALS, set_worst[3]);
     ready_mode = READY_ALL;
     ready_step = 100;
     ready_period = 276;
@@ -1974,8 +2017,9 @@ module iltx_tb;
                set_collisions[set], set_worst_collision[set]);
       $display("latency: line rate, %s, trials by latency (cycles:trials)%s", latency_set_name[set], counts);
     end
-    $display("latency: %0d line-rate trials in %0d cycles (%.0f ns of simulated time)",
-             FIXED_TRIALS + LINE_TRIALS + RANDOM_TRIALS, cycle - start_cycle, $realtime - start_time);
+    $display("latency: %0d line-rate trials in %0d phase sets, %0d cycles (%.0f ns of simulated time)",
+             set_trials[0] + set_trials[1] + set_trials[2] + set_trials[3], line_sets, cycle - start_cycle,
+             $realtime - start_time);
 
     // The sweep itself: every lane met every part of its take period, and the first data word met every
     // row position of the stripe (rows of eight words on 12 lanes start on lanes 0, 8 and 4 in turn)
