@@ -1912,6 +1912,41 @@ module iltx_tb;
     end
   endtask
 
+  // Rows of eight words start every 8 lanes when LANES is a multiple of 8, else every 4
+  localparam int ROW_STEP = LANES % 8 == 0 ? 8 : 4;
+  localparam int ROW_POSITIONS = LANES / ROW_STEP;
+
+  // Judge each row position by the lanes from its start lane up to the next start
+  function automatic void judge_row_positions(bit [LANE_SLOTS-1:0] lanes_met);
+    for (int position = 0; position < ROW_POSITIONS; position++)
+      if (((lanes_met >> (position * ROW_STEP)) & ((1 << ROW_STEP) - 1)) == 0)
+        fail($sformatf("bench: over the line-rate sets the first data word reached only lanes %b, none of lanes %0d to %0d",
+                       lanes_met[LANES-1:0], position * ROW_STEP, position * ROW_STEP + ROW_STEP - 1));
+  endfunction
+
+  // Feed the row check the first data words of every row position, then of all but the last
+  function automatic void row_position_self_check();
+    bit [LANE_SLOTS-1:0] lanes_met;
+    int full_count;
+    lanes_met = '0;
+    for (int position = 0; position < ROW_POSITIONS; position++)
+      lanes_met[1 + position * ROW_STEP] = 1'b1;
+    capture_failures = 1'b1;
+    captured_count = 0;
+    captured_message = "";
+    judge_row_positions(lanes_met);
+    full_count = captured_count;
+    lanes_met[1 + (ROW_POSITIONS - 1) * ROW_STEP] = 1'b0;
+    judge_row_positions(lanes_met);
+    capture_failures = 1'b0;
+    if (full_count != 0 || captured_count != 1 || !has_text(captured_message, "reached only"))
+      fail($sformatf("bench: the row position check took %0d and %0d failures for every position and one missing",
+                     full_count, captured_count - full_count));
+    else
+      $display("%s: bench self-check, the row position check flags a missing position: %s", test_name,
+               captured_message);
+  endfunction
+
   task automatic run_latency();
     int worst_ready;
     int collisions_ready;
@@ -1919,6 +1954,7 @@ module iltx_tb;
     int worst_lanes;
     int worst_linerate_collision;
     int line_sets;
+    bit [LANE_SLOTS-1:0] lanes_met;
     longint start_cycle;
     realtime start_time;
     line_sets = 1 + STEPPED_SETS + RANDOM_SETS + FIXED_SETS;
@@ -2021,22 +2057,27 @@ module iltx_tb;
              set_trials[0] + set_trials[1] + set_trials[2] + set_trials[3], line_sets, cycle - start_cycle,
              $realtime - start_time);
 
-    // The sweep itself: every lane met every part of its take period, and the first data word met every
-    // row position of the stripe (rows of eight words on 12 lanes start on lanes 0, 8 and 4 in turn)
+    // The sweep itself: every lane met every part of its take period in each set, and the first data words of
+    // the sets together met every row position of the stripe (rows of eight words on 12 lanes start on lanes
+    // 0, 8 and 4 in turn). The shared set is not held to the row positions on its own, because with every lane
+    // in step the striper chooses where the idle words fall, and at 12 lanes it starts no burst row on lane 8.
+    row_position_self_check();
+    lanes_met = '0;
     for (int set = 0; set < 3; set++) begin
       if (set_clear[set] == 0 || set_collisions[set] == 0)
         fail($sformatf("the line-rate sweep with %s missed either clear trials or metaframe words",
                        latency_set_name[set]));
       $display("latency: line rate, %s, first data words on lanes %b", latency_set_name[set],
                set_lanes_met[set][LANES-1:0]);
-      if ($countones(set_lanes_met[set]) < LANES / (LANES % 8 == 0 ? 8 : 4))
-        fail($sformatf("bench: with %s the first data word reached only lanes %b", latency_set_name[set],
-                       set_lanes_met[set][LANES-1:0]));
+      lanes_met |= set_lanes_met[set];
       for (int lane = 0; lane < LANES; lane++)
         if (set_bins_met[set][lane] != '1)
           fail($sformatf("bench: with %s lane %0d met only phase bins %b of its take period", latency_set_name[set],
                          lane, set_bins_met[set][lane]));
     end
+    $display("latency: line rate, shared, stepped and random phases, first data words on lanes %b",
+             lanes_met[LANES-1:0]);
+    judge_row_positions(lanes_met);
     if (set_clear[3] == 0)
       fail("bench: every fixed-phase trial met a metaframe word");
 
