@@ -1912,11 +1912,11 @@ module iltx_tb;
     end
   endtask
 
-  // Rows of eight words start every 8 lanes when LANES is a multiple of 8, else every 4
+  // Row positions judged, one for each group of 4 lanes at 12 lanes and of 8 lanes at 16
   localparam int ROW_STEP = LANES % 8 == 0 ? 8 : 4;
   localparam int ROW_POSITIONS = LANES / ROW_STEP;
 
-  // Judge each row position by the lanes from its start lane up to the next start
+  // Find a first data word in every group
   function automatic void judge_row_positions(bit [LANE_SLOTS-1:0] lanes_met);
     for (int position = 0; position < ROW_POSITIONS; position++)
       if (((lanes_met >> (position * ROW_STEP)) & ((1 << ROW_STEP) - 1)) == 0)
