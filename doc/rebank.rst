@@ -76,12 +76,13 @@ The testbench's latency run measures 13 core cycles from the edge that
 accepts a one-segment packet on an idle link to the edge that presents its
 first data word with ``lane_valid``, against the limit of 13. The figure is
 the worse of two measurements. In one every ``lane_ready`` is held at 1 and
-the packet's arrival is swept over the metaframe (9 cycles). In the other the
-lanes are read at the line rate, in 3,000 trials with one phase shared by
-every lane (11 cycles) or a phase for each lane (13 cycles), every phase
-swept, packets of 1 to 64 bytes and 30 to 96 idle cycles before each
-(bench ``latency`` at e09da6b). A metaframe collision at the line rate,
-which has no limit, took 16 cycles in the same run.
+the packet's arrival is swept over the metaframe (12 cycles). In the other the
+lanes are read at the line rate, with one phase shared by every lane (10
+cycles) and with phases for each lane set while the lane stage is stopped, in
+stepped, random and fixed sets (13 cycles, reached with random phases), over
+packets of 1 to 64 bytes (bench ``latency`` at 6f3201a, seeds 1 to 3). A
+metaframe collision at the line rate, which has no limit, took 23 cycles in
+the same run.
 
 
 Withdrawn shape

@@ -513,10 +513,10 @@ is 13 cycles, in two measurements, and the figure is the worse of them:
    * - 9
      - lane: disparity, encode, presented at the port
 
-With every lane ready, a metaframe collision brings the latency to 13. At the
-line rate a lane holds one word ahead of new data beyond the word it presents
-while its group is read in step, and two while a lane of its group is read in
-a phase of its own and the group was given idle words early.
+With every lane ready, a metaframe collision brings the latency to 12. At the
+line rate new data waits only for the words that a lane holds for its next
+reads, so the stepped and random phase sets add up to four cycles to the
+nine edges above.
 
 The testbench's ``latency`` run takes 90 trials with every lane ready. At the
 line rate, a phase moved earlier while a lane runs leaves that lane a word
@@ -530,9 +530,10 @@ set, and 4 sets of 16 trials with fixed phases (lane i at 0.293 + 0.110 i of
 its take period at the accepting edge), in which the idle gap of each trial is
 chosen to meet those phases. The line-rate trials use 256-word metaframes, so
 that some of them meet a metaframe word after a restart. The run reports the
-worst as ``idle_latency_cycles`` and fails over 13. On the RTL at 0c2b307 the
-worst over seeds 1 to 6 is 13 cycles at 12 and at 16 lanes, reached only with
-random phases.
+worst as ``idle_latency_cycles`` and fails over 13. The worst is 13 cycles,
+reached with random phases, at 12 lanes over seeds 1 to 3 and at 16 lanes at
+seed 1 (bench ``latency`` at 6f3201a), and at both widths over seeds 1 to 6
+on the RTL at 0c2b307, before idle words waited for an offered row.
 
 The write register costs one cycle of this latency. It takes the grant out of
 the path that carries write data across the macro band: the row to write is
@@ -576,10 +577,12 @@ every lane in one phase, groups of four in step at three settings, and a
 12-lane case that showed a bubble on lane 9, with ``ENABLE`` set 0 to 7
 cycles after its phases. The other 150 take a random phase for each lane.
 These windows run at the exact line rate of 825 reads in 2,278 cycles and
-fail on any bubble. On the RTL at 48b2cea the 12-lane case showed a bubble in
-5 to 8 of its 8 windows in every run tried (12 lanes at the default seed and
-eight others, 16 lanes at the default seed and two others), and up to three
-random windows did as well. ``make bench16`` runs the packet
+fail on any bubble. Every one of them passes at 12 and 16 lanes, at the
+default seed and at seeds 2 to 9 (bench ``linerate`` and ``bubbles`` on the
+RTL at 60c5687). The earlier windows, which move the phases while the lanes
+run after lanes were held not ready, can meet the lag that the lane queues
+absorb (see "Lane port" in the ILTX interface document) at some other seeds.
+``make bench16`` runs the packet
 count and all the idle windows at 16 lanes.
 
 

@@ -29,7 +29,7 @@ in `signoff/pending`.
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
-| Idle-link latency | 13 cycles or fewer | 13 cycles: 9 with every lane ready, and in 3,000 line-rate trials 11 with one phase shared by every lane and 13 with a phase for each lane. A longer probe sweep went over 13 in a few trials (14 in 3 of 600 with random phases), listed as `idle_latency` in `signoff/pending` | bench `latency`, e09da6b |
+| Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1 | bench `latency`, 6f3201a |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 93.3% of mutants caught (90.0% of control mutants), survivors 10, 21, 100 and 103 | `signoff run --only coverage,mutants`, 41e66c8 |
@@ -56,7 +56,8 @@ its reason in `runs/r27_rtl_mends.rst` and, for the striper,
   position up to that lane, and places a row that opens a burst behind idle
   groups when a lane that asks lies beyond it, so every lane read at the
   line rate presents a word at every ready, with packets or without,
-  whatever the lanes' ready phases;
+  whatever the lanes' ready phases, and the idle-link latency at the line
+  rate is at most 13 cycles;
 - `seg_afull` counts a segment at the edge that accepts it, so at
   `AFULL_ROWS` 1 an XOFF channel no longer blocks the bus;
 - the register port acknowledges no request that the host dropped in a
