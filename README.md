@@ -86,12 +86,11 @@ that keeps the first M3 track outside a macro's pin edge out of the 27 to
 40 nm range where R26's and R27's one router marker lay; it stopped in
 global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
 `seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ended clean after five passes in 1 h 39 min at 11 threads, where R26 and R27 each kept one marker on a bank's pin edge (`runs/r28_framer_rotate.rst`). It was not extracted, and its route ECO and final stage have not run.
-R30 (`runs/r30_striper_fill.rst`) takes the striper's early group fill from
-synthesis. It reached the tree step, where the balance took the core_clk
-spread from 166.6 to 69.5 ps, the port clock step fed late leaves again for
-about an hour, and the tree's setup repair took setup at SS from -244.9 to -91.0 ps. A lane read in a phase of its own can still present a bubble after
-a change of phase and, rarely, with packets arriving (`lane_stream` in
-`signoff/pending`), so the striper may change again before the next layout.
+R30 (`runs/r30_striper_fill.rst`) laid out the striper's early group fill
+and stopped in global route. R31 (`runs/r31_striper_need.rst`) takes the
+current RTL, in which the striper serves each lane at its last edge, from
+synthesis: 158,272 cells, placement repaired to +0.2 ps at SS, and the tree
+step under way when recorded.
 
 Every layout figure that names R26 comes from the RTL before the mends and
 is kept only as the last final database.
