@@ -32,7 +32,7 @@ in `signoff/pending`.
 | Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1 | bench `latency`, 6f3201a |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 93.3% of mutants caught (90.0% of control mutants), survivors 10, 21, 100 and 103 | `signoff run --only coverage,mutants`, 41e66c8 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 | `signoff run --only lock,design,bench,mutants,coverage`, 558de65 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
 | Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R30, in global route when recorded) or of the RTL before the striper's early fill (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
@@ -159,7 +159,7 @@ for `make model` only, rumur (Debian package).
 | `make handoff` | the hand-off views from the final database into `build/handoff`, without running the flow: GDS, LEF abstract, SS and FF timing models, netlists with and without physical cells, SPEF at SS, TT and FF, the standalone SDC of each mode and the pin order; `make handoff-check` reads them back |
 | `make pin-order` | the pin order of the final database in `doc/pin_order.csv`, failing on lanes out of order or a pass-through bit off its track (`make pin-order-bad` shows both failing) |
 | `make framer-equiv` | the Yosys proof that the framer's rotate rewrite is equivalent to the framer of ba270d8 (`make framer-equiv-bad` must fail on a copy with two rotations swapped) |
-| `make mutant100-proof`, `make mutant103-proof` | the k-induction proofs that control mutants 100 and 103 change no output (103: none where `lane_valid` is 1); the `-bad` targets must fail on a variant that does |
+| `make mutant100-proof`, `make mutant103-proof` | the k-induction proofs that the scheduler's `tag_end_a` stuck at 1 and a lane's `run_seen` stuck at 1 (control mutants 99 and 102 in the draw at 558de65) change no output (the lane's: none where `lane_valid` is 1); the `-bad` targets must fail on a variant that does |
 | `python3 model/iltx_model.py vectors` | the reference model's test vectors in `tests/cases` |
 | `make reset-xcheck` | the four-state reset check of the synthesized netlist |
 | `make scan-shift` | the shift simulation of every scan chain in the placed netlist |
