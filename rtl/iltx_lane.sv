@@ -406,8 +406,43 @@ module iltx_lane
   assign queue_count = write_pointer - read_pointer;
   assign staged = 2'(scrambled_valid) + 2'(out_valid) + 2'(skid_valid);
   assign held = queue_count + 3'(staged);
-  assign need = (held == 3'd0) || (held == 3'd1 && !took);
-  assign room = queue_count < 3'(LANE_QUEUE_DEPTH);
+
+  // Register the word count and the room from the next state, so that need
+  // and room leave the lane from flip-flops. The striper's path from them
+  // back to every lane's queue data is the longest in the block.
+  logic [2:0] write_pointer_next;
+  logic [2:0] read_pointer_next;
+  logic       scrambled_next_valid;
+  logic       skid_next_valid;
+  logic       out_next_valid;
+  logic [2:0] queue_count_next;
+  logic [2:0] held_next;
+  logic [2:0] held_q;
+  logic       room_q;
+
+  assign write_pointer_next = !rst_n ? 3'd0 : write_pointer + 3'(wr_valid);
+  assign read_pointer_next = !rst_n ? 3'd0 : read_pointer + 3'(load && slot_payload);
+  assign scrambled_next_valid = running & (load | scrambled_valid & ~advance);
+  assign skid_next_valid = running & (skid_valid | advance) & ~out_free;
+  assign out_next_valid = port_rst_n & running & (out_free ? (skid_valid | advance) : out_valid);
+  assign queue_count_next = write_pointer_next - read_pointer_next;
+  assign held_next = queue_count_next + 3'(scrambled_next_valid) + 3'(skid_next_valid) + 3'(out_next_valid);
+
+  always_ff @(posedge clk) begin
+    held_q <= held_next;
+    room_q <= queue_count_next < 3'(LANE_QUEUE_DEPTH);
+  end
+
+  // Check the registered copies against the state they mirror
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (held_q == held);
+      assert (room_q == (queue_count < 3'(LANE_QUEUE_DEPTH)));
+    end
+  end
+
+  assign need = (held_q == 3'd0) || (held_q == 3'd1 && !took);
+  assign room = room_q;
   assign drained = (queue_count == 3'd0) && (staged == 2'd0);
 
 endmodule

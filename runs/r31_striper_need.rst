@@ -99,3 +99,24 @@ framer behind ``u_sched/row_burst_start``, 8 in lane scramble registers and
 The tree step stopped at once on the first run: the tree builder's dummy
 load ``clkload0`` formed a balance group with no timed register pin, and its
 mean divided by zero. The balance now leaves such a group out and names it.
+
+The tree step then ended in 4,088 s at 8 threads (R30 6,947 s at 12). The
+balance took the core_clk registers from 367.2 to 465.4 ps at SS to 426.2 to
+484.4 ps with 200 delay buffers. The port clock step left the core port
+registers 17.0 ps early and 64.6 ps late of their mean at SS (R30 32.3 and
+70.9) and the rx port registers 14.8 and 33.6 ps, with 105 delay buffers for
+late leaves. The tree's repair took setup at SS from -240.5 ps (6,015
+endpoints, TNS -250.6 ns) to -41.1 ps (1,903 endpoints, TNS -17.8 ns), and
+hold to +10.6 ps at SS and +8.2 ps at FF with 3,334 hold buffers (flow log of
+the tree step).
+
+The paths below 0 ps on the tree step's database (OpenROAD with placement
+parasitics, 3,259 endpoints) were mostly a new class: 2,660 endpoints ran
+from a lane's ``read_pointer`` through its ``need`` and ``room`` to the
+striper and back to every lane's ``queue_data``. The lane formed ``need``
+and ``room`` from a subtract and an add of its pointers and stage flags, and
+the striper's fill and row placement then selected each lane's write data.
+The next layout takes ``need`` and ``room`` from registers: each lane keeps
+its word count and its room as flip-flops loaded from the next state, and an
+assertion in every bench run checks them against the state they mirror.
+

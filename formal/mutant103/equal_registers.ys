@@ -11,6 +11,8 @@ equiv_add u_miter.u_original.queue_ctrl[1] u_miter.u_mutant.queue_ctrl[1]
 equiv_add u_miter.u_original.queue_ctrl[2] u_miter.u_mutant.queue_ctrl[2]
 equiv_add u_miter.u_original.queue_ctrl[3] u_miter.u_mutant.queue_ctrl[3]
 equiv_add u_miter.u_original.write_pointer u_miter.u_mutant.write_pointer
+equiv_add u_miter.u_original.held_q u_miter.u_mutant.held_q
+equiv_add u_miter.u_original.room_q u_miter.u_mutant.room_q
 
 # Gated stage registers that a stopped lane holds at their start values
 equiv_add u_miter.u_original.read_pointer u_miter.u_mutant.read_pointer
