@@ -297,3 +297,12 @@ this table.
      - \-
      - \-
      - 158,302 cells after synthesis
+   * - R31 striper that serves a lane at its last edge, from synthesis
+     - 60c5687
+     - global route, stopped by hand in its repair
+     - +0.2 after placement's repair; -240.5 before the tree's repair (6,015 endpoints), -41.1 after it (1,903 endpoints)
+     - -250.6 before the tree's repair, -17.8 after it
+     - +10.6 ps at SS, +8.2 ps at FF after the tree's repair
+     - none at the end of global route (extra iterations), 2,128,917 um
+     - \-
+     - 158,272 cells after synthesis

@@ -120,3 +120,13 @@ The next layout takes ``need`` and ``room`` from registers: each lane keeps
 its word count and its room as flip-flops loaded from the next state, and an
 assertion in every bench run checks them against the state they mirror.
 
+Global route on that database ended its first pass with overflow, cleared
+it in extra iterations and reported none at the end, with 2,128,917 um of
+wire (R26 1,942,423 um). It was stopped by hand during its repair, so it has
+no timing figure and no stamp, and the next layout starts from synthesis
+with the registered ``need`` and ``room``. The stage record is
+``runs/stages/r31.csv`` (``make stage-record RUN=R31``).
+
+Not run on this layout: detailed route, route ECO, final stage, make
+clock-report, make ir-drop and make signoff.
+

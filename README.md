@@ -87,10 +87,15 @@ that keeps the first M3 track outside a macro's pin edge out of the 27 to
 global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
 `seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ended clean after five passes in 1 h 39 min at 11 threads, where R26 and R27 each kept one marker on a bank's pin edge (`runs/r28_framer_rotate.rst`). It was not extracted, and its route ECO and final stage have not run.
 R30 (`runs/r30_striper_fill.rst`) laid out the striper's early group fill
-and stopped in global route. R31 (`runs/r31_striper_need.rst`) takes the
-current RTL, in which the striper serves each lane at its last edge, from
-synthesis: 158,272 cells, placement repaired to +0.2 ps at SS, and the tree
-step under way when recorded.
+and stopped in global route. R31 (`runs/r31_striper_need.rst`) took the
+striper that serves each lane at its last edge from synthesis to global
+route: placement repaired to +0.2 ps at SS, the tree's repair ended at
+-41.1 ps on 1,903 endpoints with hold +10.6 ps at SS and +8.2 ps at FF, and
+global route cleared its overflow. Most endpoints below 0 ps after the tree
+ran from a lane's pointers through `need` and `room` to the striper and back
+to every lane's queue, so the lanes now take `need` and `room` from
+registers loaded with the next state. R32 lays out that RTL from synthesis
+and was running when recorded.
 
 Every layout figure that names R26 comes from the RTL before the mends and
 is kept only as the last final database.
