@@ -34,7 +34,7 @@ in `signoff/pending`.
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 | `signoff run --only lock,design,bench,mutants,coverage`, 558de65 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
-| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R30, in global route when recorded) or of the RTL before the striper's early fill (R27 to R29), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
+| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R32, from synthesis, running when recorded) or of the earlier RTL (R27 to R31), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
