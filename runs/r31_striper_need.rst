@@ -76,6 +76,16 @@ trials. On this RTL, with phases kept fixed while the lanes run, no trial
 of any set or seed went over 13; the random sets reach 13 in 1 to 7 of
 2,880 trials per seed.
 
+The restructured latency run does not separate the two RTLs: built with
+the striper and lane of 48b2cea it also gives 13 cycles at seeds 1 to 7,
+with fewer trials at 12 and 13 than the current RTL. The 14-cycle cases of
+48b2cea came with phases moved between trials while the lanes ran. In that
+form of the run (6,000 random-phase trials, bench at 5336127) the current
+striper reached 24 cycles, because each early read leaves a lane behind and
+the lags add up, where 48b2cea, whose room rule read the lanes ahead empty
+instead, reached 14. This is listed as ``lane_lag_latency`` in
+``signoff/pending``.
+
 Over ``+seed=2`` to 9 the ``bubbles`` run passes at 12 and 16 lanes. The
 ``linerate`` run fails at 3 of 8 seeds at 12 lanes and 2 of 8 at 16, always
 in its older loaded windows, which move every lane's phase while the lanes
