@@ -29,7 +29,7 @@ in `signoff/pending`.
 | Layers | M1 to M7 signals, M8 and M9 power | held by the floorplan check | R11 |
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
-| Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1 | bench `latency`, 6f3201a |
+| Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1. With phases moved while the lanes run, lanes fall behind and the latency reached 24 (`lane_lag_latency` in `signoff/pending`) | bench `latency`, 6f3201a |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 (`mutant_110` in `signoff/pending`) | `signoff run --only lock,design,bench,mutants,coverage`, 7a5d778 |
