@@ -179,7 +179,9 @@ The striper writes at most one word a cycle into each lane queue
 whose ``queue_count``, the number of words in its queue, is below
 ``LANE_QUEUE_DEPTH`` (4). A lane raises ``room`` while that holds, and
 ``need`` when it holds no word at all, or holds one and took none at the last
-edge. A framer row goes to the two groups at the stripe position when
+edge. Both come from flip-flops that the lane loads with its next
+state, because the striper's path from them back to every lane's queue is the
+longest in the block. A framer row goes to the two groups at the stripe position when
 ``frame_ready`` is 1. That register is set when every lane of those groups
 will still have a free queue entry after the cycle's writes. Constant idle
 control words are written only after a row that ended in a control word. They
@@ -209,8 +211,9 @@ Lane
 ``iltx_lane`` reads its queue at edge 8 into the metaframe, scramble and
 popcount stage and registers the encoded word at edge 9 into the output stage,
 which drives ``lane_data`` and ``lane_valid`` straight from its registers.
-``lane_ready`` reaches only the output stage. Earlier stages advance on
-registered state, and the output stage has room for the word that is in
+``lane_ready`` reaches only the output stage and the registered copies of
+the lane's word count and room, which feed ``need`` and ``room``. Earlier
+stages advance on registered state, and the output stage has room for the word that is in
 flight when ``lane_ready`` falls. While ``lane_drain`` is 1 the lane loads a
 word, metaframe or not, only when its queue holds one, so it falls silent
 after its last queued word. While ``lane_run`` is 0 the lane holds its
