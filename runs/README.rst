@@ -306,3 +306,12 @@ this table.
      - none at the end of global route (extra iterations), 2,128,917 um
      - \-
      - 158,272 cells after synthesis
+   * - R32 need and room from registers, from synthesis
+     - 7a5d778
+     - placement; tree step running when recorded
+     - -43.0 before placement's repair, +0.1 after it
+     - -0.7 before placement's repair, 0.0 after it
+     - \-
+     - \-
+     - \-
+     - 158,636 cells after synthesis

@@ -94,8 +94,9 @@ route: placement repaired to +0.2 ps at SS, the tree's repair ended at
 global route cleared its overflow. Most endpoints below 0 ps after the tree
 ran from a lane's pointers through `need` and `room` to the striper and back
 to every lane's queue, so the lanes now take `need` and `room` from
-registers loaded with the next state. R32 lays out that RTL from synthesis
-and was running when recorded.
+registers loaded with the next state. R32 lays out that RTL from synthesis:
+158,636 cells, placement repaired from -43.0 to +0.1 ps at SS, and the tree
+step running when recorded (flow log of R32's placement).
 
 Every layout figure that names R26 comes from the RTL before the mends and
 is kept only as the last final database.
