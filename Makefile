@@ -7,6 +7,7 @@ include flow/flow.mk
 include formal/Makefile.model
 include flow/handoff.mk
 include formal/mutants.mk
+include formal/faults.mk
 include formal/framer_equiv.mk
 
 SIGNOFF_CONFIG = signoff/iltx.toml

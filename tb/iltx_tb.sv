@@ -64,6 +64,7 @@ module iltx_tb;
   longint rx_cycle = 0;
   int error_count = 0;
   int errors_printed = 0;
+  int order_failures_total = 0;
 
   // A self-check of the bench collects its failures here instead
   bit capture_failures = 1'b0;
@@ -91,6 +92,8 @@ module iltx_tb;
       $display("BENCH PASS");
     end else begin
       $display("%s: %0d errors, stopped at cycle %0d", test_name, error_count, cycle);
+      if (order_failures_total != 0)
+        $display("%s: %0d of the errors are round-robin order failures", test_name, order_failures_total);
       $display("BENCH FAIL");
     end
     $finish;
@@ -641,6 +644,161 @@ module iltx_tb;
   int cuts_checked = 0;
   int cuts_differ = 0;
 
+  // Round-robin order of burst starts inside a window of packets queued before its gate opened
+  bit order_open = 1'b0;
+  bit order_from_reset = 1'b0;
+  int order_last = -1;
+  int order_channels = 0;
+  int order_rows = 0;
+  int order_bursts = 0;
+  int order_checked = 0;
+  int order_checked_total = 0;
+  int order_failures = 0;
+  int order_skips = 0;
+  int order_repeats = 0;
+  int order_one_row = 0;
+  int order_multi_row = 0;
+  int order_cut = 0;
+  longint order_left [CHANNELS];
+  int last_burst_channel = CHANNELS - 1;
+
+  function automatic string order_queued();
+    string text;
+    text = "";
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (order_left[channel] > 0)
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", channel)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  // Next channel after last, with wrap-around, that still has bytes queued
+  function automatic int order_expected(int last);
+    for (int step = 1; step <= CHANNELS; step++)
+      if (order_left[(last + step) % CHANNELS] > 0)
+        return (last + step) % CHANNELS;
+    return -1;
+  endfunction
+
+  // Check a burst start against the channel of the burst before it. A channel counts as queued while bytes
+  // of its packets are still to come, so the check holds wherever the cuts fall.
+  function automatic void order_start(int channel);
+    int expected;
+    string message;
+    if (!order_open)
+      return;
+    message = "";
+    if (order_last < 0) begin
+      if (order_left[channel] <= 0)
+        message = $sformatf("first burst of a window on channel %0d, which has no bytes queued", channel);
+    end else begin
+      expected = order_expected(order_last);
+      order_checked++;
+      order_checked_total++;
+      order_skips += expected != (order_last + 1) % CHANNELS;
+      order_repeats += expected == order_last;
+      if (channel != expected && order_from_reset && order_bursts == 0)
+        message = $sformatf("first burst after a core reset on channel %0d, expected channel %0d, the first from channel 31 on with bytes queued (channels %s)",
+                            channel, expected, order_queued());
+      else if (channel != expected)
+        message = $sformatf("burst on channel %0d after a burst on channel %0d, expected channel %0d, the next with bytes queued (channels %s)",
+                            channel, order_last, expected, order_queued());
+    end
+    if (message != "") begin
+      order_failures++;
+      order_failures_total++;
+      fail({message, " (round-robin order)"});
+    end
+    order_bursts++;
+    order_last = channel;
+  endfunction
+
+  // Take the bytes of a finished burst off its channel
+  function automatic void order_end(int channel, int unsigned bytes, bit final_burst);
+    if (!order_open)
+      return;
+    order_left[channel] -= bytes;
+    if (bytes <= 64)
+      order_one_row++;
+    else
+      order_multi_row++;
+    order_cut += !final_burst;
+  endfunction
+
+  // Open a window on every packet accepted and not yet seen. The previous burst's channel is given
+  // where the gate opens for every channel at one edge, and -1 where the first burst is left free.
+  function automatic void order_window_open(int last, bit from_reset);
+    order_open = 1'b1;
+    order_from_reset = from_reset;
+    order_last = last;
+    order_channels = 0;
+    order_rows = 0;
+    order_bursts = 0;
+    order_checked = 0;
+    order_failures = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int rows;
+      order_left[channel] = 0;
+      rows = 0;
+      foreach (expect_queue[channel][index]) begin
+        order_left[channel] += packet_length[expect_queue[channel][index]];
+        rows += (packet_length[expect_queue[channel][index]] + 63) / 64;
+      end
+      if (rows > 16 || rx_open[channel])
+        fail($sformatf("bench: round-robin window opened with %0d rows queued on channel %0d%s", rows, channel,
+                       rx_open[channel] ? " and a packet already begun" : ""));
+      order_channels += rows != 0;
+      order_rows += rows;
+    end
+  endfunction
+
+  function automatic void order_window_close(string label);
+    order_open = 1'b0;
+    $display("%s: round-robin window, %s: %0d channels, %0d rows, %0d bursts, %0d checked against the burst before, %0d out of order",
+             test_name, label, order_channels, order_rows, order_bursts, order_checked, order_failures);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (order_left[channel] != 0)
+        fail($sformatf("bench: round-robin window closed with %0d bytes left on channel %0d", order_left[channel],
+                       channel));
+    if (order_bursts < order_channels)
+      fail($sformatf("bench: %0d bursts in a round-robin window of %0d channels", order_bursts, order_channels));
+  endfunction
+
+  // Feed the order check a skipped channel, a repeated one and the right one, with 3, 7 and 20 queued after 7
+  function automatic void order_self_check();
+    int count [3];
+    string message [3];
+    int channel [3] = '{3, 7, 20};
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int index = 0; index < CHANNELS; index++)
+        order_left[index] = index inside {3, 7, 20} ? 64 : 0;
+      order_open = 1'b1;
+      order_from_reset = 1'b0;
+      order_last = 7;
+      order_bursts = 1;
+      capture_failures = 1'b1;
+      captured_count = 0;
+      captured_message = "";
+      order_start(channel[trial]);
+      capture_failures = 1'b0;
+      count[trial] = captured_count;
+      message[trial] = captured_message;
+    end
+    order_open = 1'b0;
+    order_checked_total = 0;
+    order_failures_total = 0;
+    order_skips = 0;
+    order_repeats = 0;
+    for (int index = 0; index < CHANNELS; index++)
+      order_left[index] = 0;
+    if (count[0] != 1 || count[1] != 1 || count[2] != 0 || !has_text(message[0], "round-robin order")
+        || !has_text(message[1], "round-robin order"))
+      fail($sformatf("bench: the round-robin check took %0d, %0d and %0d failures for a skipped channel, a repeated one and the right one",
+                     count[0], count[1], count[2]));
+    else
+      $display("%s: bench self-check, the round-robin check flags a skipped channel: %s; and a repeated one: %s",
+               test_name, message[0], message[1]);
+  endfunction
+
   function automatic void stream_restart();
     stripe_lane = 0;
     row_word = 0;
@@ -663,6 +821,7 @@ module iltx_tb;
     bit size_ok;
     packet = rx_packet[burst_channel];
     rx_cuts[burst_channel].push_back(burst_bytes);
+    order_end(burst_channel, burst_bytes, final_burst);
 
     // Settings as they stood when the burst started, old and new while a write lands
     max_ok = burst_bytes <= burst_max_now || burst_bytes <= burst_max_then;
@@ -881,6 +1040,12 @@ module iltx_tb;
       else
         data_word(entry);
       row_word++;
+
+      // Check the order once the word has closed the burst before
+      if (entry.control && entry.data[62] && entry.data[39:32] < CHANNELS) begin
+        order_start(int'(entry.data[39:32]));
+        last_burst_channel = int'(entry.data[39:32]);
+      end
     end
   endfunction
 
@@ -1356,6 +1521,7 @@ module iltx_tb;
     errors_injected = 0;
     packets_received = 0;
     bursts_received = 0;
+    last_burst_channel = CHANNELS - 1;
   endfunction
 
   function automatic void core_reset_release();
@@ -1723,6 +1889,7 @@ module iltx_tb;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_hold_edges = 2;
+    last_burst_channel = CHANNELS - 1;
 
     // The register side sees the core leave reset a few reg_clk cycles later
     wait_core(60);
@@ -2623,6 +2790,7 @@ module iltx_tb;
     logic [31:0] mask;
     watchdog_cycles = 14000;
     start_link(2048, 2, '1);
+    round_robin_windows();
     tx_size_mode = 2;
     for (int channel = 0; channel < CHANNELS; channel++)
       tx_fill[channel] = 1'b1;
@@ -2638,6 +2806,177 @@ module iltx_tb;
     stop_fill();
     drain(6000);
     check_counters();
+  endtask
+
+  // Gates of a round-robin window
+  localparam int GATE_XON = 0;
+  localparam int GATE_ENABLE = 1;
+  localparam int GATE_RESET = 2;
+
+  // Queue 1 to packets_most whole packets of length_least to length_most bytes on each channel of the
+  // mask, up to 16 rows a queue
+  function automatic void order_fill(logic [31:0] channels, int packets_most, int unsigned length_least,
+                                     int unsigned length_most);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int count;
+      int unsigned rows;
+      if (!channels[channel])
+        continue;
+      count = 1 + random_below(packets_most);
+      rows = 0;
+      for (int index = 0; index < count; index++) begin
+        int unsigned length;
+        length = length_least + random_below(length_most - length_least + 1);
+        if (rows + (length + 63) / 64 > 16)
+          break;
+        rows += (length + 63) / 64;
+        send_packet(channel, length);
+      end
+    end
+  endfunction
+
+  // Open the gate on the queued packets and check the order of their bursts. The XON bits of the calendar
+  // cross into core_clk one by one and may be seen a cycle apart, so the first burst after XON may go to
+  // any channel that has bytes queued and only the bursts after it are held to the order. CONTROL.ENABLE
+  // is one register bit, which makes every queued channel eligible at one edge, so there the first burst is
+  // checked too, against the last burst before the gate closed, or channel 31 after a core reset.
+  task automatic order_release(string label, int gate);
+    int waited;
+    waited = 0;
+    while (!driver_idle() && waited < 2000) begin
+      wait_core(5);
+      waited += 5;
+    end
+    if (!driver_idle())
+      fail($sformatf("bench: segments of the round-robin window still waiting after %0d cycles", waited));
+
+    // Let the last rows commit
+    wait_core(20);
+    order_window_open(gate == GATE_XON ? -1 : last_burst_channel, gate == GATE_RESET);
+    if (gate == GATE_XON)
+      load_calendar('1);
+    else
+      enable_again();
+    drain(4000);
+    order_window_close(label);
+  endtask
+
+  // Round-robin order over several channel sets and burst lengths, then after a core reset. The windows
+  // share one call of each task, because Verilator inlines every call into the main process and the
+  // build time grows faster than its size.
+  task automatic round_robin_windows();
+    int unsigned burst_max;
+    int unsigned burst_min;
+    int gate;
+    string label;
+    logic [31:0] channels;
+    int packets_most;
+    int unsigned length_least;
+    int unsigned length_most;
+    watchdog_cycles += 10000;
+    order_self_check();
+    order_skips = 0;
+    order_repeats = 0;
+    order_one_row = 0;
+    order_multi_row = 0;
+    order_cut = 0;
+    tx_obey_afull = 1'b0;
+    for (int window = 0; window < 6; window++) begin
+      length_least = 1;
+      case (window)
+        // Every channel, one packet of up to 16 rows, cut at BURST_MAX 256
+        0: begin
+          burst_max = 256;
+          burst_min = 64;
+          gate = GATE_XON;
+          channels = '1;
+          packets_most = 1;
+          length_most = 1024;
+          label = "every channel, one packet each, BURST_MAX 256, XON";
+        end
+        // Most channels, one-row packets
+        1: begin
+          burst_max = 128;
+          burst_min = 64;
+          gate = GATE_ENABLE;
+          channels = random32() | random32();
+          packets_most = 4;
+          length_most = 64;
+          label = "most channels, one-row packets, BURST_MAX 128, ENABLE";
+        end
+        // A few channels with long bursts
+        2: begin
+          burst_max = 960;
+          burst_min = 64;
+          gate = GATE_XON;
+          channels = (random32() & random32()) | 32'h0010_0100;
+          packets_most = 3;
+          length_most = 640;
+          label = "a few channels, BURST_MAX 960, XON";
+        end
+        // Half the channels at BURST_MIN 256, where the enhancement moves the cuts
+        3: begin
+          burst_max = 512;
+          burst_min = 256;
+          gate = GATE_ENABLE;
+          channels = random32() | 32'h0000_0003;
+          packets_most = 2;
+          length_most = 1024;
+          label = "half the channels, BURST_MAX 512 BURST_MIN 256, ENABLE";
+        end
+        // Three-row packets on channels 0, 11 and 31, sent as one row and then two, beside 16 one-row
+        // packets on channel 7, which then has the link to itself
+        4: begin
+          burst_max = 128;
+          burst_min = 64;
+          gate = GATE_XON;
+          channels = 32'h8000_0801;
+          packets_most = 1;
+          length_least = 129;
+          length_most = 192;
+          label = "channel 7 backlogged beside 0, 11 and 31, BURST_MAX 128, XON";
+        end
+        // After a core reset, with channels 0 and 31 queued among others: only a pointer at 31 gives
+        // channel 0 first, whatever the channel of the last burst before the reset
+        default: begin
+          gate = GATE_RESET;
+          channels = random32() | 32'h8000_0001;
+          packets_most = 2;
+          length_most = 512;
+          label = "after a core reset, BURST_MAX 256, ENABLE";
+        end
+      endcase
+
+      // Hold every channel back: XOFF, CONTROL.ENABLE at 0 until the lanes stop, or a core reset
+      if (gate == GATE_RESET) begin
+        if (last_burst_channel == CHANNELS - 1)
+          fail("bench: last burst before the core reset on channel 31, where the reset rule cannot be seen");
+        core_reset(6);
+        wait_core(60);
+      end else begin
+        burst_settings(burst_max, burst_min, 0);
+        if (gate == GATE_XON) begin
+          load_calendar('0);
+          wait_core(10);
+        end else begin
+          reg_write_checked(ADDR_CONTROL, 0);
+          wait_lanes_stopped(3000);
+        end
+      end
+
+      order_fill(channels, packets_most, length_least, length_most);
+      if (window == 4)
+        for (int index = 0; index < 16; index++)
+          send_packet(7, 1 + random_below(64));
+      order_release(label, gate);
+    end
+    tx_obey_afull = 1'b1;
+
+    $display("%s: round-robin windows: %0d bursts checked, %0d out of order, %0d skipped a channel with nothing queued, %0d repeated the channel before; %0d one-row, %0d longer, %0d cut before the end of their packet",
+             test_name, order_checked_total, order_failures_total, order_skips, order_repeats, order_one_row,
+             order_multi_row, order_cut);
+    if (order_skips == 0 || order_repeats == 0 || order_one_row == 0 || order_multi_row == 0 || order_cut == 0)
+      fail("bench: the round-robin windows missed a skip, a repeat, a one-row burst, a longer one or a cut");
   endtask
 
   // Fill one XOFF channel a row at a time and check seg_afull
@@ -3412,8 +3751,11 @@ module iltx_tb;
       while (!driver_idle())
         wait_core(5);
       wait_core(10);
+      order_window_open(-1, 1'b0);
       load_calendar('1);
       drain(3000);
+      order_window_close($sformatf("burst table lines %0d to %0d, BURST_MAX %0d BURST_MIN %0d, XON", first, line - 1,
+                                   burst_max, burst_min));
     end
     $display("bursts: %0d of %0d packets cut as the model cuts them", cuts_checked - cuts_differ, line);
     if (cuts_checked != line)

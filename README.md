@@ -147,6 +147,7 @@ for `make model` only, rumur (Debian package).
 | `bash .ci/run` | the checks that run at every landing, the function checks and the flow side by side, with their logs in `build/ci` |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make bench16` | the line-rate bubble count of the testbench at 16 lanes, built with Verilator outside the sign-off runs |
+| `make sched-order-fault` | the testbench built with a copy of the scheduler whose round-robin pointer moves in every cycle without a new burst, running `xon`; passes only when that run fails on the round-robin order, with no other error |
 | `make model` | the Murphi models of the queue and scheduler protocol |
 | `make synth`, `make floorplan`, `make place` | the flow, stage by stage, under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | clock trees with timing repair, global route alone, detailed route, fill, the final database and the GDS |
