@@ -14,10 +14,11 @@ $(SCHED_ORDER_DIR)/iltx_sched.sv: rtl/iltx_sched.sv
 
 # Build the bench with the copy in place of the scheduler and run xon. Pass only when the run ends in
 # BENCH FAIL and every error it counts is the round-robin check's, printed or not.
+# Compile at -O0, which takes minutes where -O1 takes most of an hour on the bench's main process.
 sched-order-fault: $(SCHED_ORDER_DIR)/iltx_sched.sv
-	verilator --binary -j 2 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	verilator --binary -j 4 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SCHED_ORDER_DIR)/obj --top-module iltx_tb -o bench -Itb -Irtl \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --Mdir $(SCHED_ORDER_DIR)/obj --top-module iltx_tb -o bench -Itb -Irtl \
 	  tb/models/fakeram7_64x256.sv tb/models/fakeram7_256x32.sv tb/models/icg_cell.sv \
 	  $(patsubst rtl/iltx_sched.sv,$<,$(DESIGN_FILES)) tb/iltx_tb_pkg.sv tb/iltx_tb.sv
 	@echo "sched-order-fault: running xon on the scheduler that moves its pointer without a new burst"
