@@ -161,9 +161,10 @@ The pipeline model was cut down to finish within five minutes. It leaves out:
 The message model leaves out bank conflicts, the row-store structure and rows
 passing each other in the write queue, and its channel 1 also carries one-row
 packets only. The write register needs no change to it: the model already lets
-any delay pass between a row's allocation and its buffer write. The unit
-testbench of the scheduler covers the scheduler's part of these cases at full
-size.
+any delay pass between a row's allocation and its buffer write. At full size
+the block testbench covers the scheduler's part of these cases: ``bursts``
+compares every burst cut with the reference model's, and ``xon`` and
+``bursts`` check the round-robin order of burst starts.
 
 
 Decisions
@@ -210,7 +211,7 @@ state them.
 #. Rules 2 and 3 of the burst rules hold for a packet whose bursts all start
    under one setting of ``BURST_MAX`` and ``BURST_MIN``. A write of either
    while a packet is partly sent can leave its last burst under the new
-   ``BURST_MIN``. The unit testbench found this with random writes in traffic.
+   ``BURST_MIN``.
 
 
 Results
@@ -387,13 +388,28 @@ full size:
      - packets in order
 
 
-Unit testbench findings
------------------------
+Round-robin order in the testbench
+----------------------------------
 
-The scheduler's own testbench compares every grant with a cycle model that
-follows the pipeline model's rules. It found one fault in the first RTL: a
-row committed into an empty queue and granted at the same edge was also
-written into the last slot of the row flags, so the next burst of that
-channel got a wrong length. Back-to-back one-row packets on one channel showed
-it, and the fault was fixed before the numbers above were taken. It also found
-decision 8.
+The scheduler has no testbench of its own. The block testbench checks its
+grant order at the lanes, from the channel in each burst control word. A
+window holds every channel back (XOFF in the calendar, ``CONTROL.ENABLE`` at 0,
+or a core reset), queues whole packets of at most 16 rows on a set of
+channels, and then lets them go together. From the second burst on, each
+burst must go to the next channel after that of the burst before it, in
+increasing channel number with wrap-around, among the channels that still
+have bytes queued. Behind ``CONTROL.ENABLE`` and a core reset the first burst
+is checked too, against the last burst before the window or against channel
+31, since one register bit makes every channel eligible at one edge. Behind
+XON the first burst may go to any queued channel, because the calendar bits
+cross into ``core_clk`` one by one.
+
+``xon`` opens with six such windows (32 channels down to four, ``BURST_MAX``
+128 to 960, one-row bursts and bursts cut before the end of their packet, a
+channel granted again when it is the only one left), and the burst-table
+windows of ``bursts`` are checked the same way. Channels that become eligible
+or drop out inside a window are not covered, so a fault confined to the
+commit of the same cycle joining the pick, or to XOFF inside a burst, can
+pass. ``make sched-order-fault`` builds the testbench with a scheduler whose
+round-robin pointer moves in every cycle without a new burst and passes only
+when ``xon`` fails on the order alone.

@@ -144,7 +144,7 @@ for `make model` only, rumur (Debian package).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the checks that run at every landing, the function checks and the flow side by side, with their logs in `build/ci` |
+| `bash .ci/run` | the checks that run at every landing, the function checks and the flow side by side and `make sched-order-fault` after the function checks, with their logs in `build/ci` |
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make bench16` | the line-rate bubble count of the testbench at 16 lanes, built with Verilator outside the sign-off runs |
 | `make sched-order-fault` | the testbench built with a copy of the scheduler whose round-robin pointer moves in every cycle without a new burst, running `xon`; passes only when that run fails on the round-robin order, with no other error |
