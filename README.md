@@ -32,7 +32,7 @@ in `signoff/pending`.
 | Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1. With phases moved while the lanes run, lanes fall behind and the latency reached 24 (`lane_lag_latency` in `signoff/pending`) | bench `latency`, 6f3201a |
 | Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 (`mutant_110` in `signoff/pending`) | `signoff run --only lock,design,bench,mutants,coverage`, 7a5d778 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 (`mutant_110` in `signoff/pending`) | `signoff run --only lock,design,bench,mutants,coverage`, 5c3d5de |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
 | Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R32, from synthesis, running when recorded) or of the earlier RTL (R27 to R31), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
