@@ -198,6 +198,7 @@ module iltx_sched
     logic            eligible_issue;
     logic            fill_stay;
     logic            fill_issue;
+    (* keep *) logic eligible_next;
     logic            bank_enable;
     logic            bank_clk;
     logic [ROWS-1:0]      ends;
@@ -234,15 +235,22 @@ module iltx_sched
         head_q[c] <= '0;
         count_q[c] <= '0;
         armed_q[c] <= 1'b0;
-        eligible_q[c] <= 1'b0;
         fill_q[c] <= 1'b0;
       end else begin
         head_q[c] <= head_q[c] + 4'(issue_here[c]);
         count_q[c] <= issue_here[c] ? count_issue : count_stay;
         armed_q[c] <= cfg_enable & xon[c];
-        eligible_q[c] <= cfg_enable & xon[c] & (issue_here[c] ? eligible_issue : eligible_stay);
         fill_q[c] <= cfg_enable & xon[c] & (issue_here[c] ? fill_issue : fill_stay);
       end
+    end
+
+    // Apply the reset as a last AND behind a kept net. The next state loops
+    // back through issue_new, and synthesis otherwise spread the reset over
+    // that loop, where a four-state simulation left eligible_q unknown.
+    assign eligible_next = issue_here[c] ? eligible_issue : eligible_stay;
+
+    always_ff @(posedge clk) begin
+      eligible_q[c] <= rst_n & cfg_enable & xon[c] & eligible_next;
     end
 
     // Shift the rows toward the head on issue, write the committed row behind them.
