@@ -382,6 +382,15 @@ module iltx_sched
     end
     if (issue) begin
       burst_row_q <= issue_continue ? burst_row_q + 4'd1 : pick_row_next;
+    end
+  end
+
+  // Clear the next-read bank, which the segment input compares even while
+  // rd_next_valid is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_bank_q <= '0;
+    end else if (issue) begin
       burst_bank_q <= issue_continue ? burst_bank_q + 3'd1 : pick_bank_next;
     end
   end
