@@ -30,9 +30,9 @@ in `signoff/pending`.
 | Static IR drop | 3% per rail | 1.61% on VDD and 1.69% on VSS in sign-off's ir check on R26's final database, fed at the chip's 160 VDD and 140 VSS points (estimate, since the macros' power rests on the typical-only SRAM model) | R26 sign-off run |
 | Peak rate | at least 500 Gb/s | 506 Gb/s | bench `workload`, 6381f18 |
 | Idle-link latency | 13 cycles or fewer | 13 cycles: 12 with every lane ready (a metaframe collision), and at the line rate 10 with one phase shared by every lane and 13 with phases for each lane set while the lane stage is stopped (stepped, random and fixed sets, 3,968 trials), at 12 lanes over seeds 1 to 3 and at 16 lanes at seed 1. With phases moved while the lanes run, lanes fall behind and the latency reached 24 (`lane_lag_latency` in `signoff/pending`) | bench `latency`, 6f3201a |
-| Withdrawn 256x128 shape | in no netlist | none in R29's synthesized netlist; none in R26's final netlist | R29 and R26, `scripts/check_no_256x128.py` |
-| Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R29's synthesized netlist | R29, `make reset-xcheck`, 87e8f67 |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 85.0% of control mutants (17 of 20), survivors 10, 99, 102 and 110 (`mutant_110` in `signoff/pending`) | `signoff run --only lock,design,bench,mutants,coverage`, 5c3d5de |
+| Withdrawn 256x128 shape | in no netlist | none in R34's synthesized netlist; none in R26's final netlist | R34 and R26, `scripts/check_no_256x128.py` |
+| Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R34's synthesized netlist; R33's netlist of the RTL before 64c1ae9 failed all eight | R34 and R33, `make reset-xcheck`, 64c1ae9 |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 90.0% of control mutants (18 of 20), survivors 10, 100 and 103 in the draw of this RTL (`mutant_10`, `mutant_103` in `signoff/pending`; 100 is `make mutant100-proof`'s) | `signoff run --only lock,design,bench,mutants,coverage`, 64c1ae9 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
 | Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL (R32, from synthesis, running when recorded) or of the earlier RTL (R27 to R31), none of which has reached its final stage. Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
@@ -67,69 +67,37 @@ its reason in `runs/r27_rtl_mends.rst` and, for the striper,
   unknown request reaches the registers.
 
 Two rewrites for timing followed, each proven equivalent to the RTL
-before it with Yosys (`runs/r28_framer_rotate.rst`):
+before it with Yosys (`runs/r28_framer_rotate.rst`): the framer rotates
+each candidate head row by each candidate start and lets the late selects
+pick last (`make framer-equiv`), and `seg_afull` is written as the base
+compare OR the accepted segment at the limit. The lanes take `need` and
+`room` from registers loaded with the next state (`runs/r31_striper_need.rst`).
 
-- the framer rotates each candidate head row by each candidate start and
-  lets the late selects (`buffer_empty`, `new_burst`) pick last
-  (`make framer-equiv`);
-- `seg_afull` is written as the base compare OR the accepted segment at the
-  limit, with both compares kept as nets, so that `seg_channel` only
-  decodes and gates.
+The four-state reset check failed on the synthesized netlist of that RTL:
+synthesis let the reset reach the scheduler's `eligible_q` only through a
+loop with unreset burst registers, and `rd_next_bank` was unknown until the
+first burst. The scheduler now applies the reset as the last term of
+`eligible_q` and clears `burst_bank_q` (64c1ae9), and the check passes on
+the new netlist (`runs/r33_reset_structure.rst`).
 
-R27, the layout of the four mends, was routed (`runs/r27_rtl_mends.rst`).
-Extracted before its route ECO it read setup -57.5 ps at SS on 339
-endpoints, all of the worst behind the framer's rotate, hold -3.9 ps at SS
-and -9.3 ps at FF, and rx port registers within 32.2 ps of their mean at SS
-and 42.2 ps at FF. Its ECO was stopped in favour of the framer rewrite, so
-it has no final database. R28 added the framer rewrite and a floorplan rule
-that keeps the first M3 track outside a macro's pin edge out of the 27 to
-40 nm range where R26's and R27's one router marker lay; it stopped in
-global route, held at -37.5 ps by the `seg_afull` path. R29 adds the
-`seg_afull` form. It reached global route with no overflow and setup -16.4 ps at SS on 13 endpoints (estimate), and its detailed route ended clean after five passes in 1 h 39 min at 11 threads, where R26 and R27 each kept one marker on a bank's pin edge (`runs/r28_framer_rotate.rst`). It was not extracted, and its route ECO and final stage have not run.
-R30 (`runs/r30_striper_fill.rst`) laid out the striper's early group fill
-and stopped in global route. R31 (`runs/r31_striper_need.rst`) took the
-striper that serves each lane at its last edge from synthesis to global
-route: placement repaired to +0.2 ps at SS, the tree's repair ended at
--41.1 ps on 1,903 endpoints with hold +10.6 ps at SS and +8.2 ps at FF, and
-global route cleared its overflow. Most endpoints below 0 ps after the tree
-ran from a lane's pointers through `need` and `room` to the striper and back
-to every lane's queue, so the lanes now take `need` and `room` from
-registers loaded with the next state. R32 lays out that RTL from synthesis:
-158,636 cells, placement repaired from -43.0 to +0.1 ps at SS, and the tree
-step running when recorded (flow log of R32's placement).
+R33 laid out the RTL before that change: no overflow after global route,
+setup +0.5 ps at SS and hold +23.3 ps at SS and +9.1 ps at FF after the
+global route's repair (estimate). R34 lays out the current RTL from
+synthesis (158,069 cells) and had not reached its final stage when
+recorded, so no layout of the current RTL has a routed, extracted figure,
+hand-off views or a sign-off run yet. Until it does, the picture above, the
+hand-off views (`make handoff`), `doc/pin_order.csv` and the final-database
+figures in the table come from R26, on the RTL before the mends
+(`runs/r26_spread_chains.rst`), and a top level built from them would carry
+the defects that the mends remove.
 
-Every layout figure that names R26 comes from the RTL before the mends and
-is kept only as the last final database.
-
-R26 (`runs/r26_spread_chains.rst`), on the previous RTL, reached the
-final stage with one M2 spacing marker at the pin edge of buffer macro
-`u_buffer/g_bank[3].u_low`, setup -42.4 ps at SS on 290 endpoints (the
-worst through a slew buffer that the route ECO put on a 65-load select
-net), hold +10.5 ps at SS and +5.1 ps at FF, and rx port registers 57.8 ps
-from the rx mean at SS against 50 ps. A second repair round on its final
-database stopped in slew repair (RSZ-0074). Its sign-off run was stopped
-after about 4 h 10 min with routing, goals and record not ended: slack
-open, clocks failing on the rx port skew, every other ended check passing.
-The route ECO's three pins that stopped R26's router are kept in
-`flow/eco/r26_route_eco_pins.txt`, outside the build; at f66c047 they were
-`flow/route_eco_pins.txt`, and R27 started with an empty list.
-
-The hand-off views (`make handoff`) and `doc/pin_order.csv` come from
-R26's final database and describe the previous RTL until a layout of the
-current RTL reaches its final stage.
+R26's route ECO named three pins that stopped its router; they are kept in
+`flow/eco/r26_route_eco_pins.txt`, outside the build, and were read from
+`flow/route_eco_pins.txt` at f66c047.
 
 Open, each in `signoff/pending`: setup at SS, the rx port-register window,
 the routing marker, and a whole `make signoff` to its verdict on a layout of
-the current RTL. The core_clk tree's spread of arrival (134 ps across all
-core_clk registers in R27's extraction) is the next limit on setup: the
-worst paths of R27, R28 and R29 launch from late leaves into early ones
-(`runs/r28_framer_rotate.rst`, "Clock tree"). The tree step now ends with
-a balance by measurement, which delays each clock gate and register subtree
-toward the latest group's mean: on R29's placement it took the core_clk
-spread from 102.8 to 55.1 ps and setup after the tree's repair from -57.6 to
--41.6 ps at SS, with the framer's paths worse and one macro lead 1.6 ps
-outside its window (`runs/r29_clock_tree.rst`). It has not yet been routed.
-The pass-through's stage A and stage B registers are
+the current RTL. The pass-through's stage A and stage B registers are
 split between the south and north bands, where the specification's
 floorplan puts A in the south band and B in the north; two attempts are
 recorded in `runs/r25_pass_regions.rst`, and neither is in the flow yet.
@@ -166,7 +134,7 @@ for `make model` only, rumur (Debian package).
 | `make handoff` | the hand-off views from the final database into `build/handoff`, without running the flow: GDS, LEF abstract, SS and FF timing models, netlists with and without physical cells, SPEF at SS, TT and FF, the standalone SDC of each mode and the pin order; `make handoff-check` reads them back |
 | `make pin-order` | the pin order of the final database in `doc/pin_order.csv`, failing on lanes out of order or a pass-through bit off its track (`make pin-order-bad` shows both failing) |
 | `make framer-equiv` | the Yosys proof that the framer's rotate rewrite is equivalent to the framer of ba270d8 (`make framer-equiv-bad` must fail on a copy with two rotations swapped) |
-| `make mutant100-proof`, `make mutant103-proof` | the k-induction proofs that the scheduler's `tag_end_a` stuck at 1 and a lane's `run_seen` stuck at 1 (control mutants 99 and 102 in the draw at 558de65) change no output (the lane's: none where `lane_valid` is 1); the `-bad` targets must fail on a variant that does |
+| `make mutant100-proof`, `make mutant103-proof` | the k-induction proofs that the scheduler's `tag_end_a` stuck at 1 and a lane's `run_seen` stuck at 1 (control mutants 100 and 103 in the draw at 64c1ae9, 99 and 102 at 558de65) change no output (the lane's: none where `lane_valid` is 1); the `-bad` targets must fail on a variant that does |
 | `python3 model/iltx_model.py vectors` | the reference model's test vectors in `tests/cases` |
 | `make reset-xcheck` | the four-state reset check of the synthesized netlist |
 | `make scan-shift` | the shift simulation of every scan chain in the placed netlist |
