@@ -315,3 +315,12 @@ this table.
      - \-
      - \-
      - 158,636 cells after synthesis
+   * - R33 the RTL at faffe62 through detailed route
+     - faffe62
+     - detailed route, stopped by hand in its fourth pass
+     - +0.1 after placement's repair; -27.2 after the tree's repair (16 endpoints); -61.8 before global route's repair, +0.5 after it (estimate)
+     - -0.1 after the tree's repair, 0.0 after global route's
+     - +23.3 ps at SS, +9.1 ps at FF after global route's repair
+     - none at the end of global route, 2,075,250 um
+     - 54,382, 7,547 and 5,061 router violations after the first three passes
+     - 158,636 cells after synthesis
