@@ -324,3 +324,12 @@ this table.
      - none at the end of global route, 2,075,250 um
      - 54,382, 7,547 and 5,061 router violations after the first three passes
      - 158,636 cells after synthesis
+   * - R34 the scheduler's reset as the last term, from synthesis
+     - 64c1ae9
+     - placement; tree step stopped by hand in its port clock step
+     - -56.9 before placement's repair, +0.2 after it
+     - -3.3 before placement's repair, 0.0 after it
+     - \-
+     - \-
+     - \-
+     - 158,069 cells after synthesis
