@@ -123,5 +123,5 @@ setup at SS from -56.9 ps (TNS -3.3 ns) to +0.2 ps. Its tree step ran at
 four threads and was stopped by hand in the port clock step after 1 h 40
 min. There the core_clk port registers started 97.4 ps late of their mean
 at SS, where R33's started 36.3 ps late, and the step was still feeding late
-leaves one by one (flow log of R34's tree step, not kept). The next run of
+leaves one by one (flow log of R34's tree step). The next run of
 the tree step starts from R34's placement.
