@@ -78,7 +78,13 @@ foreach entry $tree {
 }
 
 # One tap beside each macro's clock pin, 3 um out into the channel, with
-# the tree nets that pass within 100 um, timed at their nearest pin
+# the tree nets that pass within 100 um, timed at their nearest pin. The tap
+# is driven by a feed buffer that stands at the feed net's nearest pin, so
+# that the tree net carries one buffer's pin and no wire to the macro: R35's
+# taps, driven from tree nets 38 to 96 um away, some of them the clock
+# balance's BUFx2 delay nets with three taps each, made the registers below
+# those nets up to 90 ps later and left three macros lagging the registers'
+# mean (lead -48.4 ps at SS on u_buffer/g_bank[0].u_high).
 set taps {}
 set index 0
 foreach name [dict keys $::macro_clock_nets] {
@@ -99,6 +105,11 @@ foreach name [dict keys $::macro_clock_nets] {
   $net setSigType CLOCK
   [$tap findITerm Y] connect $net
   $clock_pin connect $net
+  set feeder [odb::dbInst_create $block $tap_master "macro_clock_feed_$index"]
+  set feeder_net [odb::dbNet_create $block "macro_clock_feed_$index"]
+  $feeder_net setSigType CLOCK
+  [$feeder findITerm Y] connect $feeder_net
+  [$tap findITerm A] connect $feeder_net
 
   set reach [expr {100 * $dbu}]
   set nearby {}
@@ -120,13 +131,13 @@ foreach name [dict keys $::macro_clock_nets] {
     lassign $entry cnet distance iterm
     set arrival [rise_arrival [iterm_pin $iterm] $lead_corner]
     if {$arrival ne ""} {
-      lappend timed [list $cnet $arrival [expr {$distance / double($dbu)}]]
+      lappend timed [list $cnet $arrival [expr {$distance / double($dbu)}] [iterm_xy $iterm]]
     }
   }
   if {[llength $timed] == 0} {
     utl::error FLW 943 "No $clock_name tree net passes near $name"
   }
-  dict set taps $name [dict create tap $tap pin [iterm_pin $clock_pin] timed $timed delay 45.0 feeds {} tried {}]
+  dict set taps $name [dict create tap $tap feeder $feeder pin [iterm_pin $clock_pin] timed $timed delay 60.0 feeds {} tried {}]
   incr index
 }
 
@@ -134,6 +145,29 @@ foreach name [dict keys $::macro_clock_nets] {
 # with the wire to the tap (about 0.005 ps/um2 at the slow corner) and the
 # tap's own delay; measure, and after five rounds keep each tap's best feed
 set wire_delay 0.005
+
+# Connect a tap's feed buffer to a tree net and move it to that net's pin
+# nearest the tap
+proc tap_feed {entry net} {
+  set feeder [dict get $entry feeder]
+  set input [$feeder findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    if {[$input getNet] eq $net} {
+      return 0
+    }
+    $input disconnect
+  }
+  $input connect $net
+  foreach candidate [dict get $entry timed] {
+    if {[lindex $candidate 0] eq $net} {
+      lassign [lindex $candidate 3] x y
+      set master [$feeder getMaster]
+      $feeder setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $feeder setPlacementStatus PLACED
+    }
+  }
+  return 1
+}
 for {set round 0} {$round < 5} {incr round} {
   set changed 0
   dict for {name entry} $taps {
@@ -154,12 +188,8 @@ for {set round 0} {$round < 5} {incr round} {
       set predicted [expr {$arrival + $wire_delay * $distance * $distance + [dict get $entry delay]}]
       list [expr {abs($predicted - $target)}] {*}$candidate
     }]] 0]
-    set input [[dict get $entry tap] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex $best 1]
-    dict set taps $name feed [lrange $best 1 end]
+    tap_feed $entry [lindex $best 1]
+    dict set taps $name feed [lrange $best 1 3]
     dict set taps $name feeds [concat [dict get $entry feeds] [list [lindex $best 1]]]
     incr changed
   }
@@ -173,7 +203,7 @@ for {set round 0} {$round < 5} {incr round} {
   set target [expr {[register_mean $clock_name $lead_corner] - $macro_hold}]
   dict for {name entry} $taps {
     set arrival [rise_arrival [dict get $entry pin] $lead_corner]
-    set input [iterm_pin [[dict get $entry tap] findITerm A]]
+    set input [iterm_pin [[dict get $entry feeder] findITerm A]]
     dict set taps $name delay [expr {$arrival - [rise_arrival $input $lead_corner]}]
     set result [list [expr {abs($arrival - $target)}] {*}[lrange [dict get $entry feed] 0 2] [expr {$arrival - $target}]]
     dict set taps $name tried [concat [dict get $entry tried] [list $result]]
@@ -185,12 +215,7 @@ set changed 0
 dict for {name entry} $taps {
   set best [lrange [lindex [lsort -real -index 0 [dict get $entry tried]] 0] 1 end]
   dict set taps $name feed $best
-  set input [[dict get $entry tap] findITerm A]
-  if {[$input getNet] ne [lindex $best 0]} {
-    $input disconnect
-    $input connect [lindex $best 0]
-    incr changed
-  }
+  incr changed [tap_feed $entry [lindex $best 0]]
 }
 estimate_parasitics -placement
 sta::find_timing
@@ -218,10 +243,7 @@ dict for {name entry} $taps {
   set feed [lindex $early 0]
   set tap [dict get $entry tap]
   set input [$tap findITerm A]
-  if {[$input getNet] ne [lindex $feed 1]} {
-    $input disconnect
-    $input connect [lindex $feed 1]
-  }
+  tap_feed $entry [lindex $feed 1]
   dict set taps $name feed [lrange $feed 1 3]
   estimate_parasitics -placement
   sta::find_timing
