@@ -333,3 +333,12 @@ this table.
      - \-
      - \-
      - 158,069 cells after synthesis
+   * - R35 feed buffers for the macro clock taps, RTL of 64c1ae9
+     - 43eef03
+     - global route
+     - +0.2 after placement's repair; -3.1 after the tree's repair (8 endpoints); -62.0 before global route's repair, -0.0 after it (1 endpoint, estimate)
+     - 0.0 after the tree's repair and after global route's
+     - +10.6 ps at SS, +9.4 ps at FF after global route's repair
+     - none at the end of global route, 2,029,471 um
+     - \-
+     - stage keys of R34 through placement

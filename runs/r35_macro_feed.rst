@@ -1,0 +1,94 @@
+R35: the RTL at 64c1ae9 with feed buffers for the macro clock taps
+==================================================================
+
+R35 lays out the RTL at 64c1ae9, whose RTL is that of 2beb550, from
+synthesis, with ``make flow-stages``. Its synthesis, floorplan and placement
+stage keys equal R34's (cbdad3692205, 8ea61b0dfe10, e9b089edf7da), and so do
+placement's figures: setup at SS repaired from -56.9 ps (TNS -3.3 ns) to
++0.2 ps. R35 ran them at 12 threads, R34 at two. The tree step, at 43eef03,
+drives each macro clock tap from a feed buffer (below). The stage record is
+``runs/stages/r35.csv`` (``make stage-record RUN=R35``).
+
+The macro clock taps
+--------------------
+
+The tree step of 2beb550 was run from this placement at seven threads and
+stopped by hand in its port clock step once the run with the change below
+had passed its macro taps. Its log read:
+
+.. code-block:: text
+
+   Clock balance after: core_clk 19158 registers at slow: min 444.5 mean 457.6 max 479.0 ps
+   Macro taps: u_buffer/g_bank[0].u_high/u_macro fed from clknet_4_5_0_core_clk_regs (380.4 ps, 21.4 um away); lead -48.4 ps at slow lead -6.8 ps at fast
+   Macro taps: u_buffer/g_bank[0].u_low/u_macro fed from clock_balance_8743196 (335.3 ps, 80.0 um away); lead -3.9 ps at slow lead 14.4 ps at fast
+   Macro taps: u_row_store/g_macro[0].u_sram/u_macro fed from clock_balance_8743196 (335.3 ps, 74.7 um away); lead -4.3 ps at slow lead 13.6 ps at fast
+   Macro taps: u_row_store/g_macro[1].u_sram/u_macro fed from clock_balance_8743196 (335.3 ps, 77.4 um away); lead -4.1 ps at slow lead 13.8 ps at fast
+   Port clocks before: core_clk 2274 registers at slow: 26.1 ps early, 97.4 ps late of the mean 471.3
+
+The balance had left every core_clk register between 444.5 and 479.0 ps.
+The macro taps then hung on tree nets 21 to 97 um away, three of them on
+one BUFx2 delay net of the balance, and the wires to the taps slowed every
+register below those nets: the registers' mean moved 13.7 ps later, port
+registers reached 97.4 ps late of it, and four macros lagged or barely led
+the mean, where the window is 50 +/- 20 ps. The same figure, 97.4 ps, had
+stopped R34's tree step. Feeding the late leaves anew cannot mend that: a
+trial that chose all 59 late leaves' feeds before any edit fed them all from
+one net and left them 34.7 to 59.3 ps late of the mean in the lines read
+(log not kept).
+
+From 43eef03 each tap beside a macro's clock pin is driven by a feed
+buffer (BUFx12, as the tap) that stands at the feed net's pin nearest the
+tap, so the tree net carries one buffer pin and no wire to the macro. On
+the same placement:
+
+.. code-block:: text
+
+   Macro taps: core_clk registers' mean arrival 457.6 ps at slow
+   Port clocks before: core_clk 2274 registers at slow: 13.5 ps early, 16.6 ps late of the mean 458.7
+   Port clocks before: rx_clk 1184 registers at slow: 39.2 ps early, 127.0 ps late of the mean 358.9
+   Port clocks: clkbuf_leaf_109_rx_clk (5 registers, 127.6 ps late) fed from rx_clk (40.3 ps, 34.4 um away); 2 buffers of its old branch removed
+   Port clocks after the late leaves: rx_clk 1184 registers at slow: 29.6 ps early, 23.0 ps late of the mean 364.6
+   Port clocks after the late leaves: rx_clk 1184 registers at fast: 36.7 ps early, 23.7 ps late of the mean 250.8
+
+All 18 macros lead the core_clk registers' mean by 41.3 to 57.6 ps at SS,
+and no core_clk leaf needs feeding again. The rx_clk tree, which has no
+macro, left four leaves 59.0 to 127.6 ps late; the port clock step fed them
+from the rx_clk port net and earlier nets with 17 or 18 delay buffers each
+(71 in all). ``make clock-report CLOCK_STAGE=4_cts`` (estimate, placement
+parasitics) passed: macros 41.6 to 58.4 ps ahead at SS, port registers of
+core_clk within 17.2 ps of their mean at SS, rx_clk's within 29.6 ps at SS
+and 36.8 ps at FF (window 50 ps), reg_clk's within 3.7 ps.
+
+Layout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at SS and FF
+     - Notes
+   * - placement, before and after repair
+     - -56.9 ps (TNS -3.3 ns), +0.2 ps
+     - \-
+     - stage keys of R34
+   * - tree, before its repair
+     - -131.5 ps, 3,588 endpoints, TNS -109.1 ns
+     - -74.6 ps, -58.5 ps
+     - 944 hold endpoints
+   * - tree, after its repair
+     - -3.1 ps, 8 endpoints, TNS 0.0 ns
+     - +10.4 ps, +6.5 ps
+     - 4,088 hold buffers; step 1,644 s at 8 threads
+   * - global route, before its repair
+     - -62.0 ps, 766 endpoints, TNS -7.8 ns
+     - \-
+     - worst at ``u_sched/g_channel[27].u_gate.u_icg/ENA``
+   * - global route, after its repair
+     - -0.0 ps, 1 endpoint
+     - +10.6 ps, +9.4 ps
+     - no overflow, 2,029,471 um; 498 hold buffers; step 1,712 s at 12 threads
+
+Figures of the tree and global route are the flow's estimates (flow logs
+of R35).
