@@ -47,6 +47,7 @@ if { $from_repaired } {
 
 set script_dir [file dirname [info script]]
 source [file join $script_dir timing_summary.tcl]
+source [file join $script_dir net_names.tcl]
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

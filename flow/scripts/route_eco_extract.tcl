@@ -9,6 +9,7 @@
 utl::set_metrics_stage "route_eco_extract__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [expr {[env_var_exists_and_non_empty ROUTE_ECO_INPUT] ? $::env(ROUTE_ECO_INPUT) : "5_2_route.odb"}] 5_1_grt.sdc
+source [file join [file dirname [info script]] net_names.tcl]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
