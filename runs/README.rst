@@ -335,10 +335,10 @@ this table.
      - 158,069 cells after synthesis
    * - R35 feed buffers for the macro clock taps, RTL of 64c1ae9
      - 43eef03
-     - global route
-     - +0.2 after placement's repair; -3.1 after the tree's repair (8 endpoints); -62.0 before global route's repair, -0.0 after it (1 endpoint, estimate)
-     - 0.0 after the tree's repair and after global route's
-     - +10.6 ps at SS, +9.4 ps at FF after global route's repair
+     - detailed route, clean
+     - +0.2 after placement's repair; -3.1 after the tree's repair (8 endpoints); -0.0 after global route's repair (1 endpoint, estimate); -46.8 routed and extracted, before the ECO (292 endpoints)
+     - 0.0 after the tree's and global route's repair; -3.1 routed and extracted
+     - -8.7 ps at SS, -10.4 ps at FF routed and extracted (36 endpoints); +10.6 and +9.4 ps after global route's repair
      - none at the end of global route, 2,029,471 um
-     - \-
+     - 0 after eight router passes (52,752 after the first), no antenna violation
      - stage keys of R34 through placement

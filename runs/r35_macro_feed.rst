@@ -92,3 +92,32 @@ Layout
 
 Figures of the tree and global route are the flow's estimates (flow logs
 of R35).
+
+Detailed route
+--------------
+
+The detailed route ran at 13 threads with nothing beside it and ended
+clean: 52,752, 6,990, 5,081, 166, 21, 6, 6 and 0 violations after its
+eight passes, no antenna violation, in 5,860 s (1 h 37 min), with a peak of
+46.7 GB (flow log of R35's detailed route; R29: 54,174, 7,049, 4,699, 116,
+4 and 0 in 5,941 s at 11 threads).
+
+Extracted in the route ECO's own session (``route_eco_before.spef``), the
+routed database reads, before the ECO:
+
+.. code-block:: text
+
+   Timing routed, before the ECO, slow: setup WNS -46.8 ps, TNS -3.1 ns; hold WNS -8.7 ps, TNS -0.1 ns
+   Timing routed, before the ECO, fast: setup WNS 247.6 ps, TNS 0.0 ns; hold WNS -10.4 ps, TNS -0.1 ns
+   Timing routed, before the ECO: 292 setup and 36 hold endpoints violated
+
+The feed buffers of the macro taps and their output nets share their names
+(``macro_clock_feed_N``), and a SPEF writes a net's inner nodes as
+``NET:N``: the ECO's first start read ``macro_clock_feed_0:24`` as pin 24
+of the instance and warned over 1,000 times (STA-1652). It was stopped
+after 15 min in its repair. From 3e76472 both ECO sessions rename such nets
+with the suffix ``_net`` before extraction or annotation (18 nets,
+``flow/scripts/net_names.tcl``); the second start read the same figures as
+above with no warning. The tree step keeps its names, so the stages
+through detailed route stand as built; the next change to the tree step
+should name the feed nets apart there.
