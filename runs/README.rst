@@ -334,11 +334,11 @@ this table.
      - \-
      - 158,069 cells after synthesis
    * - R35 feed buffers for the macro clock taps, RTL of 64c1ae9
-     - 43eef03
-     - detailed route, clean
-     - +0.2 after placement's repair; -3.1 after the tree's repair (8 endpoints); -0.0 after global route's repair (1 endpoint, estimate); -46.8 routed and extracted, before the ECO (292 endpoints)
-     - 0.0 after the tree's and global route's repair; -3.1 routed and extracted
-     - -8.7 ps at SS, -10.4 ps at FF routed and extracted (36 endpoints); +10.6 and +9.4 ps after global route's repair
+     - 43eef03, route ECO at 3e76472
+     - route ECO, clean
+     - +0.2 after placement's repair; -3.1 after the tree's repair (8 endpoints); -0.0 after global route's repair (1 endpoint, estimate); -46.8 routed and extracted before the ECO (292 endpoints), -37.0 after it (66 endpoints)
+     - 0.0 after the tree's and global route's repair; -3.1 routed before the ECO, -0.8 after it
+     - +11.1 ps at SS, +5.7 ps at FF after the ECO; -8.7 and -10.4 ps before it
      - none at the end of global route, 2,029,471 um
-     - 0 after eight router passes (52,752 after the first), no antenna violation
+     - 0 after eight router passes (52,752 after the first), no antenna violation; 0 after the ECO's five
      - stage keys of R34 through placement

@@ -121,3 +121,37 @@ with the suffix ``_net`` before extraction or annotation (18 nets,
 above with no warning. The tree step keeps its names, so the stages
 through detailed route stand as built; the next change to the tree step
 should name the feed nets apart there.
+
+Route ECO
+---------
+
+The second start of the route ECO (``make flow-stages FLOW_THROUGH=eco
+FLOW_THREADS=14``, key 69f489bbecb9) repaired slew first and then setup and
+hold in 179 s; its repair ended at +5.0 ps of setup at SS (the margin) and
++10.0 ps of hold in its own estimate, where the first start, with the feed
+nets part annotated, had stood at -19.0 ps after 15 min. It changed 698
+nets, 340 of them new, and rerouted them: 3,245, 773, 730, 2 and 0
+violations after five passes, no DRT-1231, one router run. Extracted
+again after the ECO:
+
+.. code-block:: text
+
+   Timing routed, after the ECO, slow: setup WNS -37.0 ps, TNS -0.8 ns; hold WNS 11.1 ps, TNS 0.0 ns
+   Timing routed, after the ECO, fast: setup WNS 254.9 ps, TNS 0.0 ns; hold WNS 5.7 ps, TNS 0.0 ns
+   Timing routed, after the ECO: 66 setup and 0 hold endpoints violated
+
+OpenROAD's slew, capacitance and fanout check lists no violator after the
+ECO (``route_eco_drv_after.rpt`` is empty). The stage took 4,620 s with a
+peak of 47.2 GB (``runs/stages/r35.csv``; the stopped first start is not
+in it). The repair read its result 42 ps better than the extraction
+after rerouting; the failing paths were not read yet.
+
+Open
+----
+
+R35's final stage (fill, final report, GDS), ``make signoff``, the
+project's checks on its final netlist, the clock report with the final
+extraction, the hand-off views, the pin order and the routed picture have
+not run. ``make flow-status`` keeps every stage through the ECO, so the
+next run starts at the final stage. Setup at SS misses by 37.0 ps on 66
+endpoints after the ECO.

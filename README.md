@@ -17,7 +17,7 @@ in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R35, current RTL, routed and extracted, before its ECO: setup -46.8 ps at SS (292 endpoints, TNS -3.1 ns), hold -8.7 ps at SS and -10.4 ps at FF (36 endpoints); after global route (estimate) setup -0.0 ps at SS on 1 endpoint. Last final database, R26 on the RTL before the mends: setup -42.4 ps at SS (290 endpoints), hold +10.5 ps at SS and +5.1 ps at FF | R35 route ECO log and global route stage, 3e76472; R26 final report |
+| Core clock | 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C | R35, current RTL, after its route ECO, routed and extracted: setup -37.0 ps at SS (66 endpoints, TNS -0.8 ns), hold +11.1 ps at SS and +5.7 ps at FF; before the ECO -46.8 ps at SS (292 endpoints), hold -8.7 and -10.4 ps. Last final database, R26 on the RTL before the mends: setup -42.4 ps at SS (290 endpoints), hold +10.5 ps at SS and +5.1 ps at FF | R35 route ECO log and global route stage, 3e76472; R26 final report |
 | rx and register clocks | 1.000 ns and 10 ns, asynchronous | constrained; crossings bounded at 941 ps | R11, early sign-off |
 | Uncertainty | setup 28 ps, hold 8 ps | in the constraints | `flow/constraints/iltx.sdc` |
 | Port budgets | 425, 330, 470, 400 ps and 4 ns | in the constraints, `sdc` check passed | R11, early sign-off |
@@ -34,7 +34,7 @@ in `signoff/pending`.
 | Reset outputs | no control output unknown after reset | none unknown in the eight power-up sequences (all resets together, and each release order) on R34's synthesized netlist; R33's netlist of the RTL before 64c1ae9 failed all eight | R34 and R33, `make reset-xcheck`, 64c1ae9 |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches; 96.7% of mutants caught (29 of 30) and 90.0% of control mutants (18 of 20), survivors 10, 100 and 103 in the draw of this RTL (`mutant_10`, `mutant_103` in `signoff/pending`; 100 is `make mutant100-proof`'s) | `signoff run --only lock,design,bench,mutants,coverage`, 64c1ae9 |
 | Size | about 150,000 instances at 12 lanes, 18 macros (ceiling 300,000), derived by unit in the specification, "Size" | 136,975 cells in the sign-off size check, 162,695 instances in the final netlist, 18 macros | R26 sign-off run |
-| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL, none of which has reached its final stage (R35 has gone furthest, routed clean, before its route ECO), or of the earlier RTL (R27 to R33). Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
+| Sign-off | SIGNOFF PASS | no verdict on a layout of the current RTL, none of which has reached its final stage (R35 has gone furthest, through its route ECO), or of the earlier RTL (R27 to R33). Last run: R26's, on the RTL before the mends, stopped with routing, goals and record not ended, slack open (-42.4 ps) and clocks failing (rx port skew 57.8 ps, limit 50 ps); every other ended check passed. Last verdict: SIGNOFF FAIL on R17's layout | R26 sign-off run, 9d1450e; R17 sign-off run, 9b8d2d3 |
 
 LANES is 12, the value in the accepted range of 12 to 16 that comes nearest
 the planned size after the first synthesis (`runs/r06_twelve_lanes.rst`).
@@ -84,9 +84,10 @@ R35 lays out the current RTL (64c1ae9) with the tree step of 43eef03,
 which drives each macro clock tap from a feed buffer at its feed net
 (`runs/r35_macro_feed.rst`). Global route left no overflow, and the
 detailed route ended clean (0 violations after eight passes, no antenna
-violation). Routed and extracted, before its route ECO, it reads setup
--46.8 ps at SS on 292 endpoints and hold -8.7 ps at SS and -10.4 ps at FF
-on 36. It is the run that has gone furthest on the current RTL. No
+violation). After its route ECO, which rerouted 698 nets clean, it reads
+setup -37.0 ps at SS on 66 endpoints and hold +11.1 ps at SS and +5.7 ps
+at FF, routed and extracted. It is the run that has gone furthest on the
+current RTL; its final stage has not run. No
 layout of the current RTL has reached its final stage, so none has a
 routed, extracted figure, hand-off views or a sign-off run yet. The last
 finished layout is R26 (flow at cec4aa9, route ECO and final stage at
